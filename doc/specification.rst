@@ -37,7 +37,7 @@ Because S ≤ 130,560 < 2^23, Q(S) = 255 exactly, so the weights of a non-empty 
 Scoring
 ~~~~~~~
 
-For a query with weights q(w) and a stored keyframe K with posting weights d(K, w), score(K) is the sum over the query's weighted words of min(q(w), d(K, w)), with d = 0 for a word that K does not hold. This is the L1 similarity 2 − |q − d|₁ of the two unit-sum vectors, in units of 1/255 and with both sums at 255. The result is the at most four keyframes with score(K) > THRESHOLD, best first, with the lower keyframe number first among equal scores.
+For a query with weights q(w) and a stored keyframe K with posting weights d(K, w), score(K) is the sum over the query's weighted words of min(q(w), d(K, w)), with d = 0 for a word that K does not hold. For vectors that each sum to 1 this is the L1 similarity 1 − ½‖q − d‖₁, here in units of 1/255 with both sums at 255. The result is the at most four keyframes with score(K) > THRESHOLD, best first, with the lower keyframe number first among equal scores.
 
 Database
 ~~~~~~~~
@@ -351,3 +351,272 @@ The memory enables therefore fall one cycle before the core logic is cleared, an
 After ``core_rst_n`` releases, the bag-of-words unit writes 0 to all 1,024 count rows, the index writes 0 to bits [23:0] of all 1,024 index entries through the bit mask, and the scorer writes 0 to all 256 score rows. The sweep takes 1,024 cycles, and ``feat_ready`` stays low until it ends. Macro contents are random at power-up, so nothing is read before the sweep. A clear (CONTROL.CLEAR) repeats the index part of the sweep and resets KEYFRAMES and FREE_ROW.
 
 The core side of the register handshake is reset by ``port_rst_n``, not by ``rst_n``, so a core reset alone neither repeats nor loses an access that the host has already seen acknowledged. VOCAB_INDEX and IDF_INDEX are in the same domain and are updated on the same edge as the memory access and the core's done flag. A vocabulary write waiting across a core reset therefore lands at the index that the host set. The holding flops of address, data and write enable have no reset.
+
+Floorplan
+---------
+
+We count utilization as the synthesized standard-cell area, scan flops included, plus the macro area, over the core area. Clock-tree, repair and hold cells come later and are not counted, so the placed design reads a few points higher. Coordinates in this section are measured from the lower-left corner of the core. All figures are planned until the first synthesis sets the cell area.
+
+Outline
+~~~~~~~
+
+The 16 macros take 2.807 mm² at the sizes in the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm²)
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 4
+     - 0.373
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - 8
+     - 2.112
+   * - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 236.80 x 336.46
+     - 1
+     - 0.080
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - 1
+     - 0.045
+   * - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - 1
+     - 0.140
+   * - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 419.95 x 136.97
+     - 1
+     - 0.058
+
+The core height is the larger of two figures, rounded up to whole rows of 3.78 um:
+
+- the height of a 3:2 core at 56%, that is sqrt((cell area + 2.807 mm²) / 0.56 / 1.5);
+- the height of the macro column below with a 57-um strip above it, 2,030.40 um.
+
+The die adds 32 sites (15.36 um) at each side and 3 rows (11.34 um) at the top and bottom, and its width is exactly 1.5 times its height.
+
+The planned cell area is 0.60 mm² (about 31,000 cells with scan flops). At 56% that needs a core of 6.08 mm², only 2,014 um high, so the macro column sets the outline. The core is then 3,053.76 x 2,033.64 um (6.21 mm²) and the die 3,084.48 x 2,056.32 um. Utilization comes out at 54.9%, and the 56% figure takes over only above about 0.70 mm² of cells. The outline is fixed at RTL freeze.
+
+Because 2.8 of the 3.4 mm² counted are macros, the standard cells fill only about a fifth of the area left between the macros. The channels and the right region are sized for the macros' pin wiring and the wide read buses, not for cell area.
+
+Macro groups
+~~~~~~~~~~~~
+
+Every macro has all of its signal pins on one long edge (Metal2), and Metal1 to Metal4 are blocked over its whole area. Each group of four macros is therefore two rows facing a logic channel. The upper row is placed unflipped (R0, pins down) and the lower row mirrored about the x axis (MX, pins up). The left and right macros of a row are 30 um apart, which leaves room for vertical wiring and power, so a row spans 2 x 784.48 + 30 = 1,598.96 um, from x 120 to 1,718.96.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lower row, MX (y, um)
+     - Channel (y, um)
+     - Upper row, R0 (y, um)
+   * - posting (``u_post_mem0`` to ``3``)
+     - 10.00 to 346.46
+     - 346.46 to 466.46 (120)
+     - 466.46 to 802.92
+   * - leaf (``u_leaf_mem0`` to ``3``)
+     - 822.92 to 1,159.38
+     - 1,159.38 to 1,279.38 (120)
+     - 1,279.38 to 1,615.84
+   * - node (``u_node_mem0`` to ``3``)
+     - 1,635.84 to 1,754.62
+     - 1,754.62 to 1,854.62 (100)
+     - 1,854.62 to 1,973.40
+
+The groups are 20 um apart, and these gaps face the backs of macros, so they carry wiring only, as does the strip of 57 um or more above the node group. Each macro's origin is then moved up to the next row boundary, so placed positions lie up to 3.78 um higher than the table.
+
+Each channel holds the read registers of the four macros around it, within about 50 um of their pins, and the delay cells that the macros' input hold needs (see Clocks). The node and leaf channels also hold the eight distance slices and the fold logic. We estimate about 40,000 um² of cells for the fullest channel, against 160,000 um² (node) and 192,000 um² (leaf, posting) of channel area, so no channel is planned above 25% cell density. Every channel opens to the west corridor at one end and to the right region at the other.
+
+West corridor
+~~~~~~~~~~~~~
+
+The corridor is x 0 to 120 over the full height. The ingest sits in it at y 1,200 to 1,820, between the base revision's feature pins on the north edge and revision B's on the west edge, about 600 um from each, and feeds features into the node and leaf channels at their west ends. The corridor is held at a low placement density, because revision B buffers the feature nets through it.
+
+Right region
+~~~~~~~~~~~~
+
+The right region runs from x 1,718.96 to the east edge over the full height (about 2.7 mm², of which 0.32 mm² are macros). Its memories face the logic that uses them:
+
+- The count memory (R0) sits above the mouth of the leaf channel and the list memory (MX) below it, both with their pins toward the mouth.
+- The index memory (R0) sits above the mouth of the posting channel, pins down.
+- The score memory sits against the east edge just above the candidate pins, pins down toward the scorer and the output registers.
+
+The sorter and the normalizer sit in the middle of the region, and the registers and the register port near their pins on the south edge.
+
+Pins
+~~~~
+
+- Feature stream, base revision: the north edge, x 10 to 115, about 1.5 um apart, over the corridor so that no pin lies over a macro. The order from west to east is the feature extractor's pin order given in the integration notes.
+- Feature stream, revision B: the west edge, y 850 to 1,015, at the top of its lower half, in the same order from bottom to top.
+- Candidate stream: the east edge, within 40 um of mid-height, just below the score memory.
+- Register port, clocks, resets and scan: the south edge of the right region. West of x 1,719 the south edge runs close under the posting group, which leaves no room for their wiring. ``clk`` is at the west end of the span (x about 1,734), so that its trunk runs north along the west side of the right region past all three channel mouths.
+
+Clocks
+------
+
+clk
+~~~
+
+``clk`` has one tree, rooted at its pin. The trunk runs north along the west side of the right region and branches west into the three channels at their mouths and east into the right region. A leaf net drives at most 8 sinks, because the kit's Liberty limits every net to a fanout of 8, clock nets included. With up to 4,800 ``clk`` flops (planned) that is up to 600 leaf nets and about five buffer levels under the trunk.
+
+The clock pins of the 16 macros are tapped about 0.8 ns ahead of the registers around them at the slow corner. The tap is made of buffer delay, which roughly halves at the fast corner, so it is about 0.4 ns there. It serves two ends:
+
+- The 1024-deep macros' read is the longest path in the block, and the tap adds about 0.76 ns to its margin (see Timing budgets).
+- The macros' inputs need a long hold time, which no register next to a macro meets without it.
+
+The table below gives the hold times from the kit's Liberty, for clock slews of 0.1 to 0.2 ns and data slews of 0.06 to 0.11 ns, and the margin left with the tap for a register next to its macro. The margin is 0.95 times the tap plus 0.95 times the register's clock-to-output time (0.33 ns at slow, 0.15 ns at fast), less the hold time and the 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+     - Margin, slow (ns)
+     - Margin, fast (ns)
+   * - address
+     - 0.85 to 0.97
+     - 0.34 to 0.40
+     - +0.05 to +0.17
+     - +0.07 to +0.13
+   * - data and mask (64-bit macros)
+     - 0.99 to 1.05
+     - 0.37 to 0.41
+     - −0.03 to +0.03
+     - +0.06 to +0.10
+   * - enables
+     - 0.38 to 0.53
+     - 0.18 to 0.25
+     - +0.49 to +0.64
+     - +0.22 to +0.29
+
+Without the tap, every one of the 1,936 macro input pins next to its register would miss hold at slow, the address, data and mask pins by 0.6 to 0.8 ns. With it, only data and mask pins with slow edges still fall short, and each takes one delay cell (``sg13g2_dlygate4sd3_1``, 0.61 ns at slow, 0.28 ns at fast). The area budget carries up to 2,000 of them (0.033 mm²). Hold is timed at both corners from the first placement. The cost of the tap is 0.8 ns of setup on the paths into the macros, which have over 8 ns.
+
+The registers on the ports are kept within 500 ps of the mean clock arrival at the block's registers, the sign-off limit for a block with macros, because the port budgets count from that mean. The macros' clock pins are not registers and do not enter the mean.
+
+Every enabled register bank of 8 bits or more is clocked through ``vpr_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is ``scan_en``, so gated banks still shift. A clock gate heads its own subtree and sees the clock earlier than its registers by that subtree's latency, about 1 ns at slow (estimate), which comes out of its enable path.
+
+rclk
+~~~~
+
+``rclk`` clocks only the ``rclk`` side of the register port, about 150 flops (planned), through a small tree of its own from its south pin. It has no phase relation to ``clk``, so the two trees are not balanced against each other. The paths between them are bounded (see Timing budgets).
+
+In shift mode both clocks run at 40 ns from their own pins.
+
+Test
+----
+
+Every flop is replaced by ``sg13g2_sdfrbpq_1`` for full scan. The scan flop is 63.5 um² against 49.0 um² for ``sg13g2_dfrbpq_1``, so scan adds 14.5 um² a flop, about 0.07 mm² over 4,950 flops, and the planned cell area includes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 7
+     - ``clk``
+     - at most 600 flops each (planned)
+   * - 8
+     - ``rclk``
+     - about 150 flops (planned)
+
+- No chain mixes the two clocks, so no chain needs a lockup latch.
+- Eight chains of 600 hold at most 4,800 ``clk`` flops. The first synthesis gives the real count, which is checked against this ceiling together with P, since a sorter built from registers holds P entries of 27 bits.
+- Chains are stitched by placement after global placement and start and end near their pins on the south edge.
+- No chain ends on the first stage of a synchronizer. That flop would then drive a scan output directly, and the crossing would lose its two-flop structure.
+- The memory wrappers hold every macro enable low while ``scan_en`` is high, so shifting never reads or writes a macro and the vocabulary and IDF survive a scan load.
+- With ``scan_mode`` high, every reset synchronizer output (``core_stop_n``, ``core_rst_n``, ``port_rst_n``, ``rport_rst_n``) follows its reset pin, so the resets are controllable from the pins in test. ``rst_n`` and ``rrst_n`` must therefore be held high while shifting, or the flops' asynchronous resets clear the chains.
+- Shift mode has ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. A full load of 600 flops takes 24 us. The scan ports are timed in this mode against the specification's 10-ns budgets.
+- A shift simulation of the final netlist flushes a pattern through all nine chains.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Its grid has three parts:
+
+- Metal1 rails along every cell row, 0.44 um wide.
+- ``VDD`` and ``VSS`` straps on TopMetal1, vertical, 2.2 um wide, one pair every 75.6 um (planned). They are the block's supply pins, and they are joined to the Metal1 rails by via stacks wherever they cross.
+- Over every macro, horizontal Metal5 straps cross its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``) and are joined up to TopMetal1. Most ``VDD!`` pins run only in the 38.8 um next to the macro's pin edge (47.0 um on the two-port macro), and ``VDDARRAY!`` above that. Straps 2 um wide, one pair every 20 um (planned), put one or two ``VDD`` straps across that band in either orientation.
+
+Nothing is drawn on TopMetal2, which belongs to the top level's grid.
+
+The static IR drop limit of 3% per rail is this block's share of the chip's budget, because the top level's own drop adds to it. At the typical corner that is 36 mV. We estimate the block's power while quantizing at about 65 mW (54 mA). Of that, 38 mW are the macros, from the kit's read energies (the node macros read every cycle at 49.6 pJ, the leaf macros every other cycle at 91.8 pJ), and about 25 mW are clock and logic. On that estimate the largest drops are well inside the share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Estimated drop
+   * - Metal1 rail between two straps, at full local cell density
+     - under 0.1 mV
+   * - via stack from a rail to TopMetal1 (about 20 ohm)
+     - under 0.5 mV
+   * - TopMetal1 strap fed only at its two ends
+     - about 3 mV
+
+The strap pitches are therefore set by the macros' pin bands and by routing, not by IR drop. Sign-off measures the drop on the workload's activity, which replaces these estimates.
+
+Timing budgets
+--------------
+
+The budgets are at the slow corner with a 10-ns period, 0.3 ns of setup uncertainty and a 5% derate on cells and wires. Cell figures come from the kit's Liberty at 0.1-ns slews and light loads. A scan flop takes 0.33 ns from clock to output (0.35 ns derated) and needs 0.34 ns of setup, so a path between two registers has 9.0 ns. The last column is the time left as timed, that is, for logic and wire with their own derate applied, rounded down. Buffered wire is taken at 0.5 to 0.7 ns per mm. Logic delays marked as estimates are not yet synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Fixed part (ns)
+     - Left for logic and wire (ns)
+   * - 1024-deep macro read to its register
+     - 7.33 read (7.70 derated), 0.76 gained from the tap
+     - 2.4, of which under 0.1 is the wire to a register within 50 um
+   * - 512-deep macro read to its register
+     - 6.30 read
+     - 3.5
+   * - 256-deep and two-port macro reads to their registers
+     - 5.20 and 5.13 read
+     - 4.6
+   * - register to macro address, data and mask
+     - 0.84 lost to the tap, setup −0.60 to −0.77
+     - 9.1
+   * - register to macro enable, ``core_stop_n`` to every enable
+     - 0.84 lost to the tap, setup 0.45
+     - 8.0
+   * - slice XOR and popcount, inside one channel
+     - register to register
+     - 9.0, for about 4.5 of logic (estimate)
+   * - partial sum and fold, partials at most 900 um away
+     - register to register
+     - 9.0, for about 0.6 of wire and 3.5 of adder, compare and update (estimate)
+   * - score loop, forward multiplexer and 16-bit add
+     - register to register
+     - 9.0, for about 3 of logic (estimate)
+   * - clock gate enable
+     - about 1.0 of earlier gate clock (estimate), gate setup 0.19
+     - 8.1
+   * - ``core_rst_n`` to every flop's reset
+     - recovery 0.20
+     - 9.1, for a buffered tree across the die
+   * - feature inputs, 3.5 outside (5.0 in revision B)
+     - 0.5 of port-register spread
+     - 5.3 (3.8) for about 600 um of wire
+   * - candidate outputs, 4.0 outside (5.5 in revision B)
+     - 0.5 of port-register spread
+     - 4.8 (3.3) for the wire to the east edge
+   * - register port, 18 outside of 40 ns
+     - 1.2 setup uncertainty, 0.5 of port-register spread
+     - 19.9
+
+The crossings between ``rclk`` and ``clk``, and each reset pin to the first stage of its synchronizers, are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with hold cut. The qualified crossing of the register port needs far less, because the core samples the held address and data only after the request has passed its two-flop synchronizer.
+
+Hold at the ports uses a minimum outside delay of 0. An input register clocked up to 0.5 ns after the mean arrival therefore needs about that much delay from its pin at the fast corner (its own hold time is negative), and hold repair adds delay cells where the wire does not give it.
+
+The kit's fast view of the macros is characterized at −55 °C, against −40 °C for the standard cells. The fast-corner hold figures above come from that view.

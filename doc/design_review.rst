@@ -1,0 +1,85 @@
+Rowan-VPR design review
+=======================
+
+The architecture was reviewed twice by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown with a failing case were kept. Every one is fixed in the specification and the interface description, and each is covered by a bench run (named by its ``+test`` argument), a project script or a layout result. The last four rows come from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 16
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A keyframe of 400 distinct words (288 seen once, 112 twice), every IDF 128. Rounding each word's v·R on its own gave every weight 0, so a query missed its own stored copy and an insert stored 64 zero postings.
+     - serious
+     - Cumulative rounding, so every non-empty keyframe sums to exactly 255. Inserts keep the P heaviest words, queries keep all.
+     - ``+test=scoring``
+   * - At power-up a random non-zero count of one word keeps that word off the distinct list and out of the clear. A core reset in mid-keyframe leaves stale counts the same way.
+     - serious
+     - The reset sweep writes 0 to all 1,024 count rows, all 256 score rows and the heads and tails of all 1,024 index entries.
+     - ``+test=core_reset``, and every run on the netlists from random memory contents
+   * - A one-feature query starts scoring near cycle 95 while a row-per-cycle score clear is near row 95. Keyframe 150 keeps the previous query's score, and the clear and a score write meet on port A.
+     - serious
+     - Port A writes 0 to each row one cycle after the best-four scan has read it. The reset sweep clears the memory at start-up.
+     - ``+test=query``
+   * - List A ends with keyframe 5 at cycle t and list B starts with keyframe 5 at t+3. Its read is captured on the edge that writes score(5), so one addition is lost.
+     - serious
+     - Forwarding from every write captured at or after the read edge, three cycles deep, matched by cycle. The best-four scan starts after the last write.
+     - ``+test=scoring``
+   * - An insert right behind a 512-feature query reaches the count memory during the query's pass 1 and corrupts both keyframes' counts.
+     - serious
+     - After a keyframe's last beat, ``feat_ready`` stays low until its result has been accepted.
+     - ``+test=insert``, ``+test=workload``
+   * - ``rrst_n`` alone while an IDF write waits makes that write answer the host's next access. ``rst_n`` alone after a vocabulary write but before its acknowledge makes the held request run twice.
+     - serious
+     - The core side of the handshake is reset by ``rrst_n`` synchronized into ``clk``, a request that falls before it is performed is dropped, the ``rclk`` side waits for the acknowledge to fall, and the holding flops have no reset.
+     - ``+test=port_reset``, ``+test=core_reset``, ``+test=both_resets``
+   * - Macro input hold at slow is 1.03 ns on data and mask and 0.89 ns on address. A register clocked 0.5 ns after its macro misses by 0.23 ns, on about 1,900 pins.
+     - serious
+     - Macro clock pins tapped about 0.8 ns early at slow (0.4 ns at fast), hold timed at both corners from the first placement, and delay cells for the rest (up to 2,000 in the area budget).
+     - placed and routed hold at both corners
+   * - The node group ended 2.4 um below the north edge while the feature pins spanned x 20 to 200, so about 30 of the 68 pins lay over a macro that blocks Metal1 to Metal4.
+     - serious
+     - Feature pins over the west corridor (x 10 to 115) and a free strip above the node group.
+     - the floorplan check in CI (``scripts/check_floorplan``)
+   * - At P = 32 the capacity is 256, which an 8-bit keyframe count never reaches, so the database never reports full.
+     - minor
+     - A 9-bit keyframe count.
+     - ``scripts/sim_capacity.sh``
+   * - In a 600-feature keyframe ``feat_last`` arrives on a feature past the 512th and was dropped with it.
+     - minor
+     - ``feat_last`` closes the keyframe even on a dropped feature.
+     - ``+test=errors``
+   * - After a core reset in mid-keyframe the stream resumes at beat 2 of a feature.
+     - minor
+     - The first beat after a core reset opens a new keyframe as beat 0, and the integration notes say how to reset the feature extractor.
+     - ``+test=core_reset``
+   * - With keyframes back to back, a vocabulary write waits forever for an idle engine.
+     - minor
+     - A waiting memory access holds off the next keyframe's first beat and is performed first.
+     - ``+test=regport``
+   * - A keyframe whose words all have IDF 0 divides by a zero sum.
+     - minor
+     - It is an empty keyframe and returns KIND 4.
+     - ``+test=errors``
+   * - Two leaf rows and their channel needed 802.9 um in an 800-um region.
+     - minor
+     - Region table recomputed from the kit's LEF sizes.
+     - the floorplan check in CI (``scripts/check_floorplan``)
+   * - An asynchronous reset clears the flops driving macro addresses and enables inside the macros' hold window (0.9 to 1.0 ns at slow) while a query reads, which can disturb vocabulary and IDF rows. ``rrst_n`` could start a vocabulary write the same way through the handshake flops.
+     - serious
+     - Both resets synchronized on assertion as well as release. ``core_stop_n`` forces the memory enables low one cycle before the logic clears.
+     - reset paths to the macro pins timed as ordinary paths, and ``+test=core_reset`` (vocabulary intact after a reset in mid-query)
+   * - A stored keyframe holds words 500 to 563 at weight 4. A query with words 0 to 63 and 500 to 563, four features each and equal IDFs, was cut to its 64 heaviest words, kept 0 to 63 on the tie rule, and scored 0.
+     - serious
+     - P applies to inserts only. A query weighs and walks all its distinct words.
+     - ``+test=scoring``
+   * - A minimum weight of 1 gave weight to words of IDF 0 and broke the unit sum (318 instead of 255), which reported a false loop closure at threshold 50.
+     - serious
+     - Cumulative rounding, with words of weight 0 left out.
+     - ``+test=errors``
+   * - A vocabulary write pending across a core reset landed at index 0.
+     - serious
+     - VOCAB_INDEX and IDF_INDEX in the register-port reset domain, updated on the same edge as the write and its done flag.
+     - ``+test=core_reset``
