@@ -135,6 +135,8 @@ A keyframe is a sequence of features, and a feature is four beats. The first bea
 - A keyframe holds at most 512 features. Later complete features are accepted and dropped, and DROPPED_FEATURES counts each. ``feat_last`` still closes the keyframe, even on a dropped feature.
 - A keyframe with no counted word weight (no feature, or only words whose IDF is 0) is empty.
 
+``feat_ready`` is driven from a flip-flop and is never high on two consecutive cycles, so the block takes at most one beat every two cycles (eight cycles a feature, against the quantizer's 20). This is what lets a registered ready close a keyframe on its last beat without taking a beat of the next one.
+
 After the beat with ``feat_last`` is accepted, ``feat_ready`` stays low until the keyframe's last result beat has been accepted on the candidate stream. Exactly one result is returned for every keyframe. ``feat_ready`` can also be low inside a keyframe when the quantizer is busy (backpressure), during a core reset and the reset sweep that follows it, during a database clear, and, before a keyframe's first beat, while a vocabulary or IDF access is waiting (see Ordering).
 
 Candidate stream

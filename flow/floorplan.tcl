@@ -1,0 +1,313 @@
+source flow/common.tcl
+
+read_lef $cell_dir/lef/sg13g2_tech.lef
+read_lef $cell_dir/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+read_libraries
+read_verilog $build_dir/synth.v
+link_design vpr
+set_parasitics
+set_flow_dont_use
+read_constraints constraints/vpr_func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# SYNTHESIS BUFFERS
+# Buffers that touch a port are kept: removing them drops the output ports that
+# share a net with another port or a constant.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set at_port 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      set at_port 1
+    }
+  }
+  if {!$at_port} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}[get_cells $synthesis_buffers]
+}
+
+# MACRO GROUPS
+proc find_macros {master_pattern name_pattern count} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_pattern [$master getName]]
+        && [regexp $name_pattern [$inst getName] -> index]} {
+      lappend found [list [expr {$index eq "" ? 0 : $index}] $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count macros $master_pattern named $name_pattern, found [llength $found]"
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set node_macros [find_macros RM_IHPSG13_1P_256x64_* {^u_node_mem([0-3])\.} 4]
+set leaf_macros [find_macros RM_IHPSG13_1P_1024x64_* {^u_leaf_mem([0-3])\.} 4]
+set post_macros [find_macros RM_IHPSG13_1P_1024x64_* {^u_post_mem([0-3])\.} 4]
+set count_macro [find_macros RM_IHPSG13_1P_1024x16_* {^u_count_mem()\.} 1]
+set list_macro [find_macros RM_IHPSG13_1P_512x16_* {^u_list_mem()\.} 1]
+set index_macro [find_macros RM_IHPSG13_1P_1024x32_* {^u_index_mem()\.} 1]
+set score_macro [find_macros RM_IHPSG13_2P_256x16_* {^u_score_mem()\.} 1]
+
+proc width_of {inst} {
+  return [[$inst getMaster] getWidth]
+}
+proc height_of {inst} {
+  return [[$inst getMaster] getHeight]
+}
+
+# OUTLINE
+# Each group is two rows of two macros around its channel. The groups stack on
+# the west side from the bottom edge, posting, leaf and node, and leave the top
+# clearance for the north pins' wiring. Every figure is in database units.
+set corridor [um 120]
+set column_gap [um 30]
+set edge_gap [um 10]
+set group_gap [um 20]
+set top_clearance [um 57]
+set post_channel [um 120]
+set leaf_channel [um 120]
+set node_channel [um 100]
+
+set post_y $edge_gap
+set leaf_y [expr {$post_y + 2 * [height_of [lindex $post_macros 0]] + $post_channel + $group_gap}]
+set node_y [expr {$leaf_y + 2 * [height_of [lindex $leaf_macros 0]] + $leaf_channel + $group_gap}]
+set stack_height [expr {$node_y + 2 * [height_of [lindex $node_macros 0]] + $node_channel + $top_clearance}]
+set right_x [expr {$corridor + 2 * [width_of [lindex $node_macros 0]] + $column_gap}]
+set stack_width [expr {$right_x + $column_gap + [width_of $index_macro] + $column_gap + [width_of $score_macro] + $edge_gap}]
+
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set area [expr {double([width_of $inst]) * [height_of $inst] / $dbu / $dbu}]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+set utilization 0.56
+set aspect 1.5
+set area_height [um [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]]
+
+set site [[[ord::get_db] findLib sg13g2_stdcell] findSite CoreSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core_height [expr {max($area_height, $stack_height, round(ceil($stack_width / $aspect)))}]
+set core_height [expr {int(ceil(double($core_height) / $row_height)) * $row_height}]
+
+# The die is exactly 3:2. Its margins are whole sites and rows, so the cells'
+# pins fall on the routing tracks.
+set margin_x [expr {32 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {$die_height * 3 / 2}]
+set core_width [expr {($die_width - 2 * $margin_x) / $site_width * $site_width}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
+  -core_area [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
+                   [expr {double($margin_x + $core_width) / $dbu}] [expr {double($margin_y + $core_height) / $dbu}]]
+
+puts [format "standard cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
+  $cell_area $macro_area [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] \
+  [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
+puts [format "utilization %.1f%% (macro stack needs a core %.1f um high)" \
+  [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / $core_width / $core_height}] \
+  [expr {double($stack_height) / $dbu}]]
+
+# TRACKS
+# The kit's standard cells put their pins on a 0.48 um grid across and
+# 0.42 um up, from the cell origin, on every layer up to Metal5. The core
+# margins are whole multiples of both pitches, so the tracks start at the die
+# origin and cover the margins too, which the global router needs.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# MACRO PLACEMENT
+set core_x $margin_x
+set core_y $margin_y
+proc snap {value step} {
+  return [expr {int(ceil(double($value) / $step)) * $step}]
+}
+proc place {inst x y orientation} {
+  global core_x core_y site_width row_height dbu
+  set x [expr {$core_x + [snap $x $site_width]}]
+  set y [expr {$core_y + [snap $y $row_height]}]
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Macro k holds node bits [64k+63:64k]: 0 and 1 form the lower row, which is
+# mirrored so that its pins face up into the channel.
+proc place_group {macros y channel} {
+  global corridor column_gap
+  set width [width_of [lindex $macros 0]]
+  set height [height_of [lindex $macros 0]]
+  foreach inst $macros index {0 1 2 3} {
+    set x [expr {$corridor + ($index % 2) * ($width + $column_gap)}]
+    if {$index < 2} {
+      place $inst $x $y MX
+    } else {
+      place $inst $x [expr {$y + $height + $channel}] R0
+    }
+  }
+}
+place_group $post_macros $post_y $post_channel
+place_group $leaf_macros $leaf_y $leaf_channel
+place_group $node_macros $node_y $node_channel
+
+# The count and list memories face each other across the leaf channel's
+# mouth, and the index memory sits over the posting channel's mouth. The score
+# memory is at the east edge, just above the candidate pins.
+set leaf_low_top [expr {[[[lindex $leaf_macros 0] getBBox] yMax] - $core_y}]
+set leaf_high_bottom [expr {[[[lindex $leaf_macros 2] getBBox] yMin] - $core_y}]
+set post_high_bottom [expr {[[[lindex $post_macros 2] getBBox] yMin] - $core_y}]
+set right_macro_x [expr {$right_x + $column_gap}]
+place $count_macro $right_macro_x $leaf_high_bottom R0
+place $list_macro $right_macro_x [expr {$leaf_low_top - [height_of $list_macro]}] MX
+place $index_macro $right_macro_x $post_high_bottom R0
+set score_x [expr {($core_width - $edge_gap - [width_of $score_macro]) / $site_width * $site_width}]
+place $score_macro $score_x [expr {$core_height / 2 + [um 50]}] R0
+
+# Rows stop short of every macro, so the Metal1 rails that follow them never
+# cross a macro's Metal1 obstruction.
+cut_rows -halo_width_x 2 -halo_width_y 2
+
+# PLACEMENT BLOCKAGES
+proc block_area {x0 y0 x1 y1 {max_density ""}} {
+  global core_x core_y dbu
+  set region [list [expr {double($core_x + $x0) / $dbu}] [expr {double($core_y + $y0) / $dbu}] \
+                   [expr {double($core_x + $x1) / $dbu}] [expr {double($core_y + $y1) / $dbu}]]
+  if {$max_density eq ""} {
+    create_blockage -region $region
+  } else {
+    create_blockage -region $region -max_density $max_density
+  }
+}
+
+# West of the right region, cells go only into the three channels. The
+# strips between groups and along the edges and the gaps between macro columns
+# are too narrow for logic and are kept for wiring and power.
+set channels {}
+foreach group [list $post_macros $leaf_macros $node_macros] {
+  lappend channels [expr {[[[lindex $group 0] getBBox] yMax] - $core_y}]
+  lappend channels [expr {[[[lindex $group 2] getBBox] yMin] - $core_y}]
+}
+set bottom 0
+foreach {channel_bottom channel_top} [concat $channels [list $core_height $core_height]] {
+  if {$channel_bottom > $bottom} {
+    block_area $corridor $bottom $right_x $channel_bottom
+  }
+  set bottom $channel_top
+}
+
+# Every macro gets a halo on all sides.
+set macro_halo [um 4]
+foreach inst [concat $node_macros $leaf_macros $post_macros $count_macro $list_macro $index_macro $score_macro] {
+  set box [$inst getBBox]
+  block_area [expr {[$box xMin] - $core_x - $macro_halo}] [expr {[$box yMin] - $core_y - $macro_halo}] \
+             [expr {[$box xMax] - $core_x + $macro_halo}] [expr {[$box yMax] - $core_y + $macro_halo}]
+}
+
+# The west corridor is kept at low density, so that the repeaters of the
+# feature stream's west pins in revision B find room there. The global placer
+# fills a partial blockage to 100 minus its maximum density before its own 60%
+# target applies: at 40 it left the corridor empty, and 70 leaves room for
+# about 30% of cells.
+set corridor_density 70
+block_area 0 0 $corridor $core_height $corridor_density
+
+# PINS
+proc port_names {patterns} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+proc die_um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# The feature stream enters over the west corridor, clear of the node macros,
+# in the feature extractor's order from west to east. The pins are spread
+# evenly over the Metal2 tracks from 10 to 115 um.
+set feature_order {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend feature_order "feat_data\[$bit\]"
+}
+lappend feature_order feat_last feat_mode feat_valid feat_ready
+set track [um 0.48]
+set first_track [expr {int(ceil(double([um 10]) / $track))}]
+set last_track [expr {int(floor(double([um 115]) / $track))}]
+set gaps [expr {[llength $feature_order] - 1}]
+for {set index 0} {$index < [llength $feature_order]} {incr index} {
+  set x [expr {$core_x + ($first_track + round(double($index) * ($last_track - $first_track) / $gaps)) * $track}]
+  place_pin -pin_name [lindex $feature_order $index] -layer Metal2 -pin_size {0.3 0.6} -force_to_die_boundary \
+    -location [list [die_um $x] [die_um $die_height]]
+}
+
+# The candidate stream leaves at the middle of the east edge, below the score memory.
+set candidate_ports [port_names {cand_*}]
+set middle [expr {$core_y + $core_height / 2}]
+set_io_pin_constraint -pin_names $candidate_ports \
+  -region right:[die_um [expr {$middle - [um 40]}]]-[die_um [expr {$middle + [um 40]}]]
+
+# Clocks, resets, register port and scan use the south edge of the right
+# region, since the posting macros leave no room for wiring along the edge
+# further west. clk takes the end nearest the middle.
+set south_start [expr {$core_x + $right_x}]
+place_pin -pin_name clk -layer Metal2 -pin_size {0.3 0.6} -force_to_die_boundary \
+  -location [list [die_um [expr {$south_start + $column_gap / 2}]] 0]
+set south_ports [port_names {rclk rst_n rrst_n reg_* scan_*}]
+set_io_pin_constraint -pin_names $south_ports \
+  -region bottom:[die_um [expr {$south_start + $column_gap}]]-[die_um [expr {$core_x + $core_width - $edge_gap}]]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# REPORT
+set channel [open $report_dir/floorplan.rpt w]
+puts $channel [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
+  [die_um $die_width] [die_um $die_height] [die_um $core_width] [die_um $core_height] [die_um $core_x] [die_um $core_y]]
+puts $channel [format "standard cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / $core_width / $core_height}]]
+puts $channel [format "core height for the macro stack %.2f um, for 56%% utilization %.2f um" \
+  [die_um $stack_height] [die_um $area_height]]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                [concat $node_macros $leaf_macros $post_macros $count_macro $list_macro $index_macro $score_macro]] {
+  set box [$inst getBBox]
+  puts $channel [format "%-36s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+    [die_um [$box xMin]] [die_um [$box yMin]] [die_um [$box xMax]] [die_um [$box yMax]]]
+}
+close $channel
+puts [read [open $report_dir/floorplan.rpt]]
+
+save_stage floorplan

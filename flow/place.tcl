@@ -1,0 +1,102 @@
+source flow/common.tcl
+
+open_stage global_place
+read_constraints constraints/vpr_func.sdc
+
+# TIE CELLS
+# Synthesis left one tie cell for each value, and repair_tie_fanout would give
+# every load its own copy. Instead the loads are taken in serpentine order over
+# 20 um bands and given one tie for every eight, placed at their centre. The
+# legalizer then moves each tie to the nearest free site.
+proc group_tie_loads {master_name fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set band [expr {20 * [$block getDbUnitsPerMicron]}]
+  set index 0
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} continue
+    set output [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] {$iterm isOutputSignal}] 1]]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set row [expr {$y / $band}]
+      lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+      set copy [odb::dbInst_create $block $master tie_${master_name}_$index]
+      set copy_net [odb::dbNet_create $block tie_${master_name}_net_$index]
+      incr index
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load row order x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [lindex [$copy getITerms] [lsearch -exact [lmap iterm [$copy getITerms] {$iterm isOutputSignal}] 1]] connect $copy_net
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+    }
+    # A constant output port stays on the original tie.
+    if {![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "$index $master_name cells for at most $fanout loads each"
+}
+group_tie_loads sg13g2_tielo 8
+group_tie_loads sg13g2_tiehi 8
+global_connect
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+# The corridor's partial blockage steers only the global placer. The detailed
+# placer takes it as a full blockage and would push the ingest logic out of the
+# corridor, so it is removed first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cell_classes $report_dir/place_cells.rpt
+report_design_area
+
+set channel [open $report_dir/place_summary.rpt w]
+foreach {label scene side} {
+  "setup WNS, slow" slow max
+  "hold WNS, slow" slow min
+  "hold WNS, fast" fast min
+} {
+  puts $channel [format "%-18s %8.3f ns" $label [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+}
+puts $channel [format "%-18s %8.3f ns" "setup TNS, slow" [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
+close $channel
+puts [read [open $report_dir/place_summary.rpt]]
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $report_dir/place_setup_end.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report_dir/place_setup.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $report_dir/place_hold_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/place_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+
+save_stage place
+write_def $build_dir/place.def

@@ -1,0 +1,287 @@
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/vpr/place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+
+set failures 0
+proc rule {name passed detail} {
+  puts [format "%-5s %s (%s)" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+proc um {value} {
+  return [format %.2f [expr {double($value) / $::dbu}]]
+}
+proc overlaps {a b} {
+  return [expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+                && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
+}
+proc box_of {object} {
+  set box [expr {[catch {$object getBBox} found] ? $object : $found}]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# TARGETS
+set utilization_target 0.56
+set corridor_width [expr {120 * $dbu}]
+set corridor_density_limit 0.45
+set feature_span [list [expr {10 * $dbu}] [expr {115 * $dbu}]]
+set top_clearance [expr {57 * $dbu}]
+set pin_halo [expr {2 * $dbu}]
+
+# OUTLINE
+set die [box_of [$block getDieArea]]
+set core [box_of [$block getCoreArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+lassign $core core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+rule "outline is a 3:2 rectangle" [expr {2 * $die_width == 3 * $die_height}] "[um $die_width] x [um $die_height] um"
+
+# UTILIZATION
+set macros {}
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) / $dbu / $dbu}]
+set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+if {$property eq "NULL"} {
+  rule "synthesized cell area recorded by the floorplan" 0 "property synthesized_cell_area missing"
+  set synthesized_area $cell_area
+} else {
+  set synthesized_area [$property getValue]
+}
+set planned [expr {($synthesized_area + $macro_area) / $core_area}]
+set node_top 0
+foreach inst $macros {
+  if {[string match u_node_mem* [$inst getName]]} {
+    set node_top [expr {max($node_top, [lindex [box_of $inst] 3])}]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set stack_bound [expr {$core_y1 - $node_top < $top_clearance + $row_height}]
+rule "synthesized utilization at most 56%" [expr {$planned <= $utilization_target + 0.005}] \
+  [format "%.1f%% of a %.0f um2 core" [expr {100 * $planned}] $core_area]
+rule "outline set by the 56% target or by the macro stack" [expr {$planned >= $utilization_target - 0.01 || $stack_bound}] \
+  "[um [expr {$core_y1 - $node_top}]] um above the node group"
+puts [format "note  placed utilization %.1f%% (%.0f um2 of cells, %.0f um2 of macros)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+
+# MACROS
+set grid [$tech getManufacturingGrid]
+set grid [expr {$grid > 0 ? $grid : 1}]
+foreach inst $macros {
+  set box [box_of $inst]
+  set name [$inst getName]
+  rule "$name inside the core" [expr {[lindex $box 0] >= $core_x0 && [lindex $box 1] >= $core_y0
+                                      && [lindex $box 2] <= $core_x1 && [lindex $box 3] <= $core_y1}] \
+    "at [um [lindex $box 0]], [um [lindex $box 1]]"
+  rule "$name on the manufacturing grid and fixed" \
+    [expr {[lindex $box 0] % $grid == 0 && [lindex $box 1] % $grid == 0
+           && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+  rule "$name outside the west corridor" [expr {[lindex $box 0] >= $core_x0 + $corridor_width}] \
+    "west edge [um [expr {[lindex $box 0] - $core_x0}]] um into the core"
+}
+set overlapping {}
+foreach a $macros {
+  foreach b $macros {
+    if {[$a getId] < [$b getId] && [overlaps [box_of $a] [box_of $b]]} {
+      lappend overlapping "[$a getName] [$b getName]"
+    }
+  }
+}
+rule "macros do not overlap" [expr {![llength $overlapping]}] [expr {[llength $overlapping] ? [join $overlapping ", "] : "none"}]
+
+# Every macro's pins are on its bottom edge in R0. The lower row of each
+# group is mirrored and the upper row is not, so that both face the channel,
+# and every pin edge must face at least 50 um of core free of other macros.
+proc pin_band {inst} {
+  set box [box_of $inst]
+  set reach [expr {50 * $::dbu}]
+  if {[$inst getOrient] eq "MX"} {
+    return [list [lindex $box 0] [lindex $box 3] [lindex $box 2] [expr {[lindex $box 3] + $reach}]]
+  }
+  return [list [lindex $box 0] [expr {[lindex $box 1] - $reach}] [lindex $box 2] [lindex $box 1]]
+}
+foreach group {node leaf post} {
+  set members [lsort -command {apply {{a b} {expr {[lindex [box_of $a] 1] - [lindex [box_of $b] 1]}}}} \
+                 [lmap inst $macros {expr {[string match u_${group}_mem* [$inst getName]] ? $inst : [continue]}}]]
+  set orientations [lmap inst $members {$inst getOrient}]
+  rule "$group group: lower row mirrored, upper row unflipped" [expr {$orientations eq {MX MX R0 R0}}] $orientations
+}
+foreach inst $macros {
+  set band [pin_band $inst]
+  set blocked [expr {[lindex $band 1] < $core_y0 || [lindex $band 3] > $core_y1}]
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $band [box_of $other]]} {
+      set blocked 1
+    }
+  }
+  rule "[$inst getName] pins face free core" [expr {!$blocked}] [$inst getOrient]
+}
+
+# KEEP-OUTS
+set corridor [list $core_x0 $core_y0 [expr {$core_x0 + $corridor_width}] $core_y1]
+set corridor_cells 0.0
+set in_halo {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+  set box [box_of $inst]
+  if {[overlaps $box $corridor]} {
+    set corridor_cells [expr {$corridor_cells + double([$master getWidth]) * [$master getHeight]}]
+  }
+  foreach macro $macros {
+    lassign [box_of $macro] x0 y0 x1 y1
+    if {[overlaps $box [list [expr {$x0 - $pin_halo}] [expr {$y0 - $pin_halo}] [expr {$x1 + $pin_halo}] [expr {$y1 + $pin_halo}]]]} {
+      lappend in_halo [$inst getName]
+    }
+  }
+}
+set corridor_density [expr {$corridor_cells / ($corridor_width * double($core_y1 - $core_y0))}]
+rule "west corridor density at most 45%" [expr {$corridor_density <= $corridor_density_limit}] \
+  [format "%.1f%%" [expr {100 * $corridor_density}]]
+rule "no cell within 2 um of a macro" [expr {![llength $in_halo]}] \
+  [expr {[llength $in_halo] ? "[llength $in_halo] cells, first [lindex $in_halo 0]" : "none"}]
+
+# PINS
+proc edge_of {box} {
+  global die_x0 die_y0 die_x1 die_y1
+  lassign $box x0 y0 x1 y1
+  if {$y1 == $die_y1} {return north}
+  if {$y0 == $die_y0} {return south}
+  if {$x1 == $die_x1} {return east}
+  if {$x0 == $die_x0} {return west}
+  return inside
+}
+set south_pins {}
+set feature_pins {}
+set wrong_side {}
+set over_macro {}
+set outside_span {}
+set signal_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set box [box_of $shape]
+      lappend signal_layers [[$shape getTechLayer] getName]
+      set edge [edge_of $box]
+      if {[string match feat_* $name]} {
+        set want north
+        lappend feature_pins [list [lindex $box 0] $name]
+        set offset [expr {([lindex $box 0] + [lindex $box 2]) / 2 - $core_x0}]
+        if {$offset < [lindex $feature_span 0] || $offset > [lindex $feature_span 1]} {
+          lappend outside_span $name
+        }
+        foreach macro $macros {
+          lassign [box_of $macro] x0 y0 x1 y1
+          if {[lindex $box 2] > $x0 && [lindex $box 0] < $x1} {
+            lappend over_macro $name
+          }
+        }
+      } elseif {[string match cand_* $name]} {
+        set want east
+        set middle [expr {($core_y0 + $core_y1) / 2}]
+        if {abs(([lindex $box 1] + [lindex $box 3]) / 2 - $middle) > 40 * $dbu} {
+          lappend wrong_side "$name away from the middle"
+        }
+      } else {
+        set want south
+        lappend south_pins [list $name [expr {([lindex $box 0] + [lindex $box 2]) / 2}]]
+      }
+      if {$edge ne $want} {
+        lappend wrong_side "$name on $edge"
+      }
+    }
+  }
+}
+rule "pins on their edges" [expr {![llength $wrong_side]}] [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 4] ", "] : "north, east, south"}]
+rule "feature pins over the west corridor" [expr {![llength $outside_span]}] \
+  [expr {[llength $outside_span] ? [join [lrange $outside_span 0 4] ", "] : "x 10 to 115 um from the core edge"}]
+rule "feature pins not over a macro" [expr {![llength $over_macro]}] \
+  [expr {[llength $over_macro] ? [join [lsort -unique [lrange $over_macro 0 4]] ", "] : "none"}]
+set feature_order {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend feature_order "feat_data\[$bit\]"
+}
+lappend feature_order feat_last feat_mode feat_valid feat_ready
+set placed_order [lmap pin [lsort -integer -index 0 $feature_pins] {lindex $pin 1}]
+rule "feature pins in the feature extractor's order" [expr {$placed_order eq $feature_order}] \
+  "west to east from [lindex $placed_order 0] to [lindex $placed_order end]"
+set middle [expr {($die_x0 + $die_x1) / 2}]
+set nearest [lindex [lsort -integer -index 1 [lmap pin $south_pins {list [lindex $pin 0] [expr {abs([lindex $pin 1] - $middle)}]}]] 0 0]
+rule "clk is the south pin nearest the middle" [expr {$nearest eq "clk"}] "nearest is $nearest"
+
+# ROUTING LAYERS
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+rule "signal layers Metal2 to TopMetal1" [expr {$lowest eq "Metal2" && $highest eq "TopMetal1"}] "$lowest to $highest"
+rule "signal pins on Metal2 and Metal3" [expr {[lsort -unique $signal_layers] in {Metal2 Metal3 {Metal2 Metal3}}}] [lsort -unique $signal_layers]
+set top_metal2 0
+set supply_pin_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layers [list [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$sbox getTechLayer] getName]]
+      }
+      if {"TopMetal2" in $layers} {
+        incr top_metal2
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        lappend supply_pin_layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+}
+rule "nothing drawn on TopMetal2" [expr {$top_metal2 == 0}] "$top_metal2 supply shapes"
+rule "supply pins on TopMetal1" [expr {[lsort -unique $supply_pin_layers] eq "TopMetal1"}] [lsort -unique $supply_pin_layers]
+
+# SCAN
+set plain_flops {}
+set scan_flops 0
+set other_gates {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name eq "sg13g2_sdfrbpq_1"} {
+    incr scan_flops
+  } elseif {[regexp {^sg13g2_(s?df|dl)} $name]} {
+    lappend plain_flops "[$inst getName] ($name)"
+  } elseif {[string match sg13g2_*gcp* $name] && $name ne "sg13g2_slgcp_1"} {
+    lappend other_gates [$inst getName]
+  }
+}
+rule "every flop is sg13g2_sdfrbpq_1" [expr {$scan_flops > 0 && ![llength $plain_flops]}] \
+  [expr {[llength $plain_flops] ? "[llength $plain_flops] others, first [lindex $plain_flops 0]" : "$scan_flops scan flops"}]
+rule "every clock gate is sg13g2_slgcp_1" [expr {![llength $other_gates]}] [expr {[llength $other_gates] ? [lindex $other_gates 0] : "none other"}]
+set scan_ports [llength [lmap bterm [$block getBTerms] {expr {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]] ? 1 : [continue]}}]]
+rule "nine scan inputs and nine scan outputs" [expr {$scan_ports == 18}] "$scan_ports scan ports"
+
+puts "floorplan check of $database: $failures failed"
+if {$failures} {
+  exit 1
+}
