@@ -104,6 +104,7 @@ module vpr_quantizer (
 
   logic [3:0][6:0]    node_partial;
   logic [255:0]       node_feature;
+  logic               node_feature_clk;
   logic [3:0][63:0]   node_row;
   logic               node_capture;
   logic [8:0]         node_distance;
@@ -332,7 +333,20 @@ module vpr_quantizer (
   end
 
   assign node_capture = node_read.valid | (vocab_stage[1] & ~vocab_target[3]);
-  assign node_feature = slot_feature[node_compare.slot];
+
+  // The slices compare against a copy of the feature taken on the same edge
+  // as the row. Selecting the slot in the compare cycle put a 256-load select
+  // and a multiplexer ahead of the popcount and missed 10 ns after placement.
+  vpr_clock_gate u_node_feature_gate (
+    .clk       (clk),
+    .enable    (node_read.valid),
+    .scan_en   (scan_en),
+    .gated_clk (node_feature_clk)
+  );
+
+  always_ff @(posedge node_feature_clk) begin
+    node_feature <= slot_feature[node_read.slot];
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_node_slice
     vpr_distance_slice u_node_slice (

@@ -173,8 +173,10 @@ module vpr_scorer (
         end
       end
       PHASE_WALK: begin
-        if (query_closed && walk_idle) begin
-          phase_next = query_was_empty ? PHASE_SEND : PHASE_SCAN;
+        if (query_closed && walk_idle && query_was_empty) begin
+          phase_next = PHASE_SEND;
+        end else if (query_closed && walk_idle) begin
+          phase_next = PHASE_SCAN;
         end
       end
       PHASE_SCAN: begin
@@ -289,8 +291,10 @@ module vpr_scorer (
       row_valid <= issue;
       pending_valid <= {pending_valid[2:1], row_valid};
       rows_owed <= rows_owed + 3'(issue) - 3'(pop);
-      assert (row_rvalid == pending_valid[3]);
-      assert (!row_rvalid || row_data[63:62] == 2'b00);
+      // Written with case equality so that the unknown state before the
+      // first reset passes in a four-state simulation.
+      assert (row_rvalid === pending_valid[3]);
+      assert (row_rvalid !== 1'b1 || row_data[63:62] === 2'b00);
     end
   end
 
@@ -569,7 +573,7 @@ module vpr_scorer (
         skid_valid <= 1'b1;
       end
       result_done <= cand_valid & cand_ready & cand_data[31];
-      assert (!(push && skid_valid));
+      assert (push !== 1'b1 || skid_valid !== 1'b1);
     end
   end
 
