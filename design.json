@@ -19,19 +19,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "rclk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "rclk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vpr_tb",
-    "files": ["model/vpr_model_pkg.sv", "tb/vpr_tb.sv"],
+    "files": [
+      "model/vpr_model_pkg.sv",
+      "tb/vpr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=query",
+      "+test=insert",
+      "+test=full",
+      "+test=stalls",
+      "+test=regport",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=both_resets",
+      "+test=errors",
+      "+test=scoring",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vpr_model_pkg.sv",
@@ -44,7 +78,18 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/vpr_func.sdc"]},
-  "goal": {"figure": "query_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vpr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "query_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

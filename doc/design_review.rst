@@ -14,7 +14,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - A keyframe of 400 distinct words (288 seen once, 112 twice), every IDF 128. Rounding each word's v·R on its own gave every weight 0, so a query missed its own stored copy and an insert stored 64 zero postings.
      - serious
      - Cumulative rounding, so every non-empty keyframe sums to exactly 255. Inserts keep the P heaviest words, queries keep all.
-     - ``+test=scoring``
+     - ``+test=errors``
    * - At power-up a random non-zero count of one word keeps that word off the distinct list and out of the clear. A core reset in mid-keyframe leaves stale counts the same way.
      - serious
      - The reset sweep writes 0 to all 1,024 count rows, all 256 score rows and the heads and tails of all 1,024 index entries.
@@ -22,7 +22,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - A one-feature query starts scoring near cycle 95 while a row-per-cycle score clear is near row 95. Keyframe 150 keeps the previous query's score, and the clear and a score write meet on port A.
      - serious
      - Port A writes 0 to each row one cycle after the best-four scan has read it. The reset sweep clears the memory at start-up.
-     - ``+test=query``
+     - ``+test=query``, ``+test=scoring``
    * - List A ends with keyframe 5 at cycle t and list B starts with keyframe 5 at t+3. Its read is captured on the edge that writes score(5), so one addition is lost.
      - serious
      - Forwarding from every write captured at or after the read edge, three cycles deep, matched by cycle. The best-four scan starts after the last write.
@@ -83,3 +83,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
      - serious
      - VOCAB_INDEX and IDF_INDEX in the register-port reset domain, updated on the same edge as the write and its done flag.
      - ``+test=core_reset``
+   * - The first synthesis has 5,791 ``clk`` flops at P = 56, of which the sorter holds about 1,500. Eight chains of at most 600 hold only 4,800.
+     - minor
+     - The chain limit becomes 730, which adds 5 us to a full load at 25 MHz. The sorter's size follows from P, which is set by the cell count, so we keep it.
+     - the floorplan and scan check in CI (``scripts/check_floorplan``), and the scan shift simulation once chains are stitched

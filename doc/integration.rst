@@ -104,9 +104,9 @@ The budgets below are the time outside the block, counted from the mean clock ar
 Scan
 ----
 
-The block is fully scanned into nine chains. Chains 0 to 7 are on ``clk`` with at most 600 flops each (planned), and chain 8 is on ``rclk`` with about 150 (planned).
+The block is fully scanned into nine chains. Chains 0 to 7 are on ``clk`` with at most 730 flops each, and chain 8 is on ``rclk`` with 85.
 
 - In functional mode ``scan_en`` and ``scan_mode`` must be held low.
-- To shift, hold ``scan_en`` and ``scan_mode`` high and run both clocks at 25 MHz. A full load takes 600 cycles.
+- To shift, hold ``scan_en`` and ``scan_mode`` high and run both clocks at 25 MHz. A full load takes 730 cycles.
 - Hold ``rst_n`` and ``rrst_n`` high while shifting. With ``scan_mode`` high the reset pins drive the flops' resets directly.
 - The memories are disabled while ``scan_en`` is high, so a scan load leaves the vocabulary and IDF intact.

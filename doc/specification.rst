@@ -1,7 +1,7 @@
 Rowan-VPR specification
 =======================
 
-Rowan-VPR is the loop-closure place recognizer of the warehouse-robot SoC. It turns each keyframe's 256-bit binary features into a weighted bag of visual words, keeps an inverted index of up to 160 stored keyframes, and answers a query with the four most similar stored keyframes. It is one flat hardened block on IHP SG13G2 with 16 SRAM macros, clocked at 100 MHz. The ports, the register map and the behaviour seen at them are in the interface description, which this document does not repeat.
+Rowan-VPR is the loop-closure place recognizer of the warehouse-robot SoC. It turns each keyframe's 256-bit binary features into a weighted bag of visual words, keeps an inverted index of up to 182 stored keyframes (at the default sizing), and answers a query with the four most similar stored keyframes. It is one flat hardened block on IHP SG13G2 with 16 SRAM macros, clocked at 100 MHz. The ports, the register map and the behaviour seen at them are in the interface description, which this document does not repeat.
 
 Function
 --------
@@ -42,7 +42,7 @@ For a query with weights q(w) and a stored keyframe K with posting weights d(K, 
 Database
 ~~~~~~~~
 
-The database holds at most CAPACITY = min(256, floor(10240/P)) keyframes, 160 at P = 64. An insert takes keyframe number KEYFRAMES, stores one posting for each weighted word, and adds 1 to KEYFRAMES. An insert into a full database stores nothing.
+The database holds at most CAPACITY = min(256, floor(10240/P)) keyframes, 182 at the default P = 56. An insert takes keyframe number KEYFRAMES, stores one posting for each weighted word, and adds 1 to KEYFRAMES. An insert into a full database stores nothing.
 
 Each word has an index entry with a list head row [11:0], a tail row [23:12] and its IDF [31:24]. A posting row holds three postings {keyframe[7:0], weight[7:0]} in bits [15:0], [31:16] and [47:32], the next row in [59:48] and the number of postings used (1 to 3) in [61:60]. Bits [63:62] are 0. Row 0 is the null row, so a head of 0 is an empty list. Rows are taken in order from a free-row counter that starts at 1 and are released only by a clear or a core reset. A list is appended at its tail, so a list holds its keyframes in insertion order.
 
@@ -52,6 +52,11 @@ Sizing
 ~~~~~~
 
 ``POSTINGS_PER_KEYFRAME`` is a parameter of ``vpr``, legal from 32 to 96, and sizes the sorter. Its value, chosen at the first synthesis to bring the block nearest the planned 31,000 cells, and both cell counts are recorded under Implementation.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The flow's synthesis (``make synth``) counts cells with buffers, inverter pairs and ties set aside. On the RTL of commit dc8e747 it gives 32,646 cells at P = 64 and 30,949 at P = 56, about 210 cells an entry of the sorter. P = 56 comes nearest the planned 31,000 (P = 57 gives about 31,160), so ``POSTINGS_PER_KEYFRAME`` defaults to 56. CAPACITY is then floor(10240/56) = 182 keyframes, and a full database holds 10,192 postings. The block has 5,876 flops at P = 56, 85 of them on ``rclk``.
 
 Architecture
 ------------
@@ -155,7 +160,7 @@ The best-four scan starts after the last write has landed. It reads score(K) for
 Throughput
 ~~~~~~~~~~
 
-.. list-table:: 512-feature query against 160 keyframes of 64 postings
+.. list-table:: 512-feature query against a full database (182 keyframes of 56 postings)
    :header-rows: 1
 
    * - Step
@@ -464,7 +469,7 @@ Clocks
 clk
 ~~~
 
-``clk`` has one tree, rooted at its pin. The trunk runs north along the west side of the right region and branches west into the three channels at their mouths and east into the right region. A leaf net drives at most 8 sinks, because the kit's Liberty limits every net to a fanout of 8, clock nets included. With up to 4,800 ``clk`` flops (planned) that is up to 600 leaf nets and about five buffer levels under the trunk.
+``clk`` has one tree, rooted at its pin. The trunk runs north along the west side of the right region and branches west into the three channels at their mouths and east into the right region. A leaf net drives at most 8 sinks, because the kit's Liberty limits every net to a fanout of 8, clock nets included. With 5,791 ``clk`` flops and the 16 macros that is about 730 leaf nets and about five buffer levels under the trunk.
 
 The clock pins of the 16 macros are tapped about 0.8 ns ahead of the registers around them at the slow corner. The tap is made of buffer delay, which roughly halves at the fast corner, so it is about 0.4 ns there. It serves two ends:
 
@@ -513,7 +518,7 @@ In shift mode both clocks run at 40 ns from their own pins.
 Test
 ----
 
-Every flop is replaced by ``sg13g2_sdfrbpq_1`` for full scan. The scan flop is 63.5 um² against 49.0 um² for ``sg13g2_dfrbpq_1``, so scan adds 14.5 um² a flop, about 0.07 mm² over 4,950 flops, and the planned cell area includes it.
+Every flop is replaced by ``sg13g2_sdfrbpq_1`` for full scan. The scan flop is 63.5 um² against 49.0 um² for ``sg13g2_dfrbpq_1``, so scan adds 14.5 um² a flop, about 0.085 mm² over the 5,876 flops of the synthesized block, and the cell area under Implementation includes it.
 
 .. list-table::
    :header-rows: 1
@@ -523,18 +528,18 @@ Every flop is replaced by ``sg13g2_sdfrbpq_1`` for full scan. The scan flop is 6
      - Length
    * - 0 to 7
      - ``clk``
-     - at most 600 flops each (planned)
+     - at most 730 flops each
    * - 8
      - ``rclk``
-     - about 150 flops (planned)
+     - 85 flops
 
 - No chain mixes the two clocks, so no chain needs a lockup latch.
-- Eight chains of 600 hold at most 4,800 ``clk`` flops. The first synthesis gives the real count, which is checked against this ceiling together with P, since a sorter built from registers holds P entries of 27 bits.
+- The synthesized block has 5,791 ``clk`` flops at P = 56, so eight chains need up to 724 flops each. The planned ceiling of 600 a chain (4,800 flops) was set before the sorter's 1,500 flops were counted. We keep the nine scan ports and take 730 as the chain limit, which costs 5 us more per full load at 25 MHz and nothing in function or area.
 - Chains are stitched by placement after global placement and start and end near their pins on the south edge.
 - No chain ends on the first stage of a synchronizer. That flop would then drive a scan output directly, and the crossing would lose its two-flop structure.
 - The memory wrappers hold every macro enable low while ``scan_en`` is high, so shifting never reads or writes a macro and the vocabulary and IDF survive a scan load.
 - With ``scan_mode`` high, every reset synchronizer output (``core_stop_n``, ``core_rst_n``, ``port_rst_n``, ``rport_rst_n``) follows its reset pin, so the resets are controllable from the pins in test. ``rst_n`` and ``rrst_n`` must therefore be held high while shifting, or the flops' asynchronous resets clear the chains.
-- Shift mode has ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. A full load of 600 flops takes 24 us. The scan ports are timed in this mode against the specification's 10-ns budgets.
+- Shift mode has ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. A full load of 730 flops takes 29.2 us. The scan ports are timed in this mode against the specification's 10-ns budgets.
 - A shift simulation of the final netlist flushes a pattern through all nine chains.
 
 Power

@@ -8,7 +8,6 @@ foreach master $macro_masters {
 read_libraries
 read_verilog $build_dir/synth.v
 link_design vpr
-set_parasitics
 set_flow_dont_use
 read_constraints constraints/vpr_func.sdc
 
@@ -125,13 +124,6 @@ initialize_floorplan -site CoreSite \
   -core_area [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
                    [expr {double($margin_x + $core_width) / $dbu}] [expr {double($margin_y + $core_height) / $dbu}]]
 
-puts [format "standard cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-  $cell_area $macro_area [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] \
-  [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
-puts [format "utilization %.1f%% (macro stack needs a core %.1f um high)" \
-  [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / $core_width / $core_height}] \
-  [expr {double($stack_height) / $dbu}]]
-
 # TRACKS
 # The kit's standard cells put their pins on a 0.48 um grid across and
 # 0.42 um up, from the cell origin, on every layer up to Metal5. The core
@@ -232,10 +224,10 @@ foreach inst [concat $node_macros $leaf_macros $post_macros $count_macro $list_m
 
 # The west corridor is kept at low density, so that the repeaters of the
 # feature stream's west pins in revision B find room there. The global placer
-# fills a partial blockage to 100 minus its maximum density before its own 60%
-# target applies: at 40 it left the corridor empty, and 70 leaves room for
-# about 30% of cells.
-set corridor_density 70
+# behaves as if a partial blockage were filled to 100 minus its maximum density
+# before its own 70% target applies. A maximum of 40 left the corridor empty,
+# and 60 leaves room for about 30% of cells.
+set corridor_density 60
 block_area 0 0 $corridor $core_height $corridor_density
 
 # PINS

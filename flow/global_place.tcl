@@ -4,7 +4,10 @@ open_stage pdn
 read_constraints constraints/vpr_func.sdc
 
 # GLOBAL PLACEMENT
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+# A 70% target keeps each distance slice's XOR and popcount close under its
+# macro's pin edge. At 60% the slices spread along the channel and the long
+# wires cost about 1.5 ns on the node slices.
+global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven
 
 require_constrained $report_dir/global_place_setup.rpt
 

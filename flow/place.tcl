@@ -6,8 +6,8 @@ read_constraints constraints/vpr_func.sdc
 # TIE CELLS
 # Synthesis left one tie cell for each value, and repair_tie_fanout would give
 # every load its own copy. Instead the loads are taken in serpentine order over
-# 20 um bands and given one tie for every eight, placed at their centre. The
-# legalizer then moves each tie to the nearest free site.
+# 20 um bands and given one tie for at most eight of them within 20 um, placed
+# at their centre. The legalizer then moves each tie to the nearest free site.
 proc group_tie_loads {master_name fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -28,8 +28,21 @@ proc group_tie_loads {master_name fanout} {
       lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
     }
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+    set groups {}
+    set group {}
+    foreach load $loads {
+      lassign [lindex $group 0] first_row first_order first_x first_y
+      if {[llength $group] == $fanout
+          || ([llength $group] && abs([lindex $load 2] - $first_x) + abs([lindex $load 3] - $first_y) > $band)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    foreach group $groups {
       set copy [odb::dbInst_create $block $master tie_${master_name}_$index]
       set copy_net [odb::dbNet_create $block tie_${master_name}_net_$index]
       incr index
@@ -59,8 +72,14 @@ group_tie_loads sg13g2_tiehi 8
 global_connect
 
 # ELECTRICAL REPAIR
+# Case analysis holds scan_en and scan_mode constant, and repair_design leaves
+# constant nets alone. Both drive every clock gate and reset bypass, so they
+# are released for the repair and held again for the reports. The margins
+# cover the macros' tight enable slew limit (0.6 ns).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # LEGALIZATION
 # The corridor's partial blockage steers only the global placer. The detailed

@@ -1,6 +1,6 @@
 // Rowan-VPR place recognizer, top level with its reset synchronizers and memories.
 module vpr #(
-  parameter int POSTINGS_PER_KEYFRAME = 64
+  parameter int POSTINGS_PER_KEYFRAME = 56
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Bag-of-words unit: word counts, normalization and the weighted-word stream.
 module vpr_bow #(
-  parameter int POSTINGS_PER_KEYFRAME = 64
+  parameter int POSTINGS_PER_KEYFRAME = 56
 ) (
   input  logic        clk,
   input  logic        core_rst_n,

@@ -1,6 +1,6 @@
 // Inverted index: list heads, tails and IDF, posting rows and their appends.
 module vpr_index #(
-  parameter int POSTINGS_PER_KEYFRAME = 64
+  parameter int POSTINGS_PER_KEYFRAME = 56
 ) (
   input  logic        clk,
   input  logic        core_rst_n,

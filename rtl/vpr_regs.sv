@@ -1,6 +1,6 @@
 // Register file, event counters and memory-access sequencing on the core clock.
 module vpr_regs #(
-  parameter int POSTINGS_PER_KEYFRAME = 64
+  parameter int POSTINGS_PER_KEYFRAME = 56
 ) (
   input  logic        clk,
   input  logic        port_rst_n,

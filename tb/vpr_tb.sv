@@ -52,6 +52,7 @@ module vpr_tb;
   );
 
   // SETTINGS
+  localparam int POSTINGS = 56;         // the design's default POSTINGS_PER_KEYFRAME
   string test_name = "smoke";
   real clk_period = 10.0;
   real rclk_phase = 13.217;
@@ -238,6 +239,11 @@ module vpr_tb;
   int unsigned clear_quiet_until = 0;
   int core_resets = 0;
   int port_resets = 0;
+  int reads_checked = 0;
+  int reads_partly_checked = 0;
+  int beats_checked = 0;
+  int results_with_choices = 0;
+  int writes_performed_first = 0;
 
   // REGISTER HOST STATE
   bit host_active = 1'b0;
@@ -274,8 +280,10 @@ module vpr_tb;
     keyframe_state = OPEN;
     keyframe_first_cycle = cycle;
     last_busy_event = cycle;
-    if (memory_pending && memory_goes_first)
+    if (memory_pending && memory_goes_first && !memory_applied) begin
       apply_memory_write();
+      writes_performed_first++;
+    end
     threshold_choices.delete();
     threshold_choices.push_back(model.threshold);
     if (host_write_pending && host_pending_address == ADDR_THRESHOLD)
@@ -337,6 +345,8 @@ module vpr_tb;
     result_position = 0;
     result_beats.delete();
     expectation_built = 1'b1;
+    if (expected_count > 1)
+      results_with_choices++;
   endfunction
 
   function automatic void on_result_beat(bit [31:0] beat);
@@ -354,6 +364,7 @@ module vpr_tb;
           expected_alive[j] = 1'b0;
       end
     result_beats.push_back(beat);
+    beats_checked++;
     if (!matched) begin
       string options;
       options = "";
@@ -600,6 +611,10 @@ module vpr_tb;
           care = '0;
       default: ;
     endcase
+    if (care == '1)
+      reads_checked++;
+    else
+      reads_partly_checked++;
     if (((seen ^ expected) & care) != 0)
       fail($sformatf("read of register %03h returned %h, expected %h (bits %h checked)", address, seen,
                      expected, care));
@@ -985,23 +1000,23 @@ module vpr_tb;
     for (int word = 99; word >= 20; word--)
       words.push_back(word);
     run_words(words, 1'b1);
-    if (last_result[0][23:8] != 64)
-      fail("an insert of 80 distinct words does not store 64 postings");
+    if (last_result[0][23:8] != POSTINGS)
+      fail("an insert of 80 distinct words does not store P postings");
     check_database_registers();
     run_words('{20, 83, 84}, 1'b0);
     run_words('{84}, 1'b0);
 
     // a word whose weight rounds to 0 is left out
     idf_plan[9] = 8'd1;
-    for (int word = 30; word < 93; word++)
+    for (int word = 30; word < 29 + POSTINGS; word++)
       idf_plan[word] = 8'd255;
     load_idf(0, 100);
     words.delete();
     words.push_back(9);
-    for (int word = 30; word < 93; word++)
+    for (int word = 30; word < 29 + POSTINGS; word++)
       words.push_back(word);
     run_words(words, 1'b1);
-    if (last_result[0][23:8] != 63)
+    if (last_result[0][23:8] != POSTINGS - 1)
       fail("the word of weight 0 was stored");
     check_database_registers();
 
@@ -1693,8 +1708,8 @@ module vpr_tb;
     words.shuffle();
     words_to_features(words, features);
     run(features, 1'b1);
-    if (last_result[0][23:8] != 64)
-      fail("the 400-word insert does not store 64 postings");
+    if (last_result[0][23:8] != POSTINGS)
+      fail("the 400-word insert does not store P postings");
     run(features, 1'b0);
     expect_kind("the 400-word query", KIND_CANDIDATE);
     if (last_result[0][7:0] != 8'(model.keyframes - 1))
@@ -1785,21 +1800,21 @@ module vpr_tb;
 
     // a query is never cut to its heaviest words
     words.delete();
-    for (int word = 500; word < 564; word++)
+    for (int word = 500; word < 500 + POSTINGS; word++)
       words.push_back(word);
     run_words(words, 1'b1);
     words.delete();
     for (int copy = 0; copy < 4; copy++) begin
-      for (int word = 0; word < 64; word++)
+      for (int word = 0; word < POSTINGS; word++)
         words.push_back(word);
-      for (int word = 500; word < 564; word++)
+      for (int word = 500; word < 500 + POSTINGS; word++)
         words.push_back(word);
     end
     reg_write(ADDR_THRESHOLD, 32'd100);
     run_words(words, 1'b0);
     if (last_result.size() == 0 || last_result[0][30:28] != KIND_CANDIDATE
         || last_result[0][23:8] < 120 || last_result[0][7:0] != 8'(model.keyframes - 1))
-      fail("the query of words 0-63 and 500-563 does not return the stored keyframe with a score near 128");
+      fail("the query of words 0 to P-1 and 500 to 499+P does not return the stored keyframe with a score near 128");
     reg_write(ADDR_THRESHOLD, 32'd0);
     check_database_registers();
   endtask
@@ -1828,8 +1843,8 @@ module vpr_tb;
         words.push_back(pool[n]);
       words_to_features(words, features);
       run(features, 1'b1);
-      if (last_result.size() != 1 || last_result[0][23:8] != 64)
-        fail($sformatf("workload insert %0d does not store 64 postings", k));
+      if (last_result.size() != 1 || last_result[0][23:8] != POSTINGS)
+        fail($sformatf("workload insert %0d does not store P postings", k));
     end
     check_database_registers();
     reg_expect(ADDR_STATUS, 32'h4);
@@ -1855,7 +1870,7 @@ module vpr_tb;
     for (int i = 0; i < test_name.len(); i++)
       random_state = (random_state ^ longint'(test_name[i])) * 64'h0000_0100_0000_01B3;
     rclk_phase = 3.0 + real'(random_range(0, 3600)) / 100.0 + 0.217;
-    model = new(64);
+    model = new(POSTINGS);
     build_tree();
     $display("test %s seed %0d clk %0.2f ns rclk phase %0.3f ns", test_name, seed, clk_period, rclk_phase);
 
@@ -1905,6 +1920,8 @@ module vpr_tb;
       fail("beats left unsent");
     $display("%0d keyframes, %0d results, %0d core resets, %0d port resets, %0d cycles", keyframes_closed,
              results_done, core_resets, port_resets, cycle);
+    $display("%0d result beats checked (%0d results with two thresholds possible), %0d reads checked in full, %0d in part, %0d writes performed ahead of a keyframe",
+             beats_checked, results_with_choices, reads_checked, reads_partly_checked, writes_performed_first);
     finish_run();
   end
 
