@@ -4,7 +4,6 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TOP_PARAMETERS ?=
 
 export BUILD_DIR FLOW_THREADS RTL_FILES TOP_PARAMETERS
-export QT_QPA_PLATFORM = offscreen
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -76,6 +75,7 @@ check-floorplan:
 
 # The damaged copy must fail, and on each rule that it breaks.
 check-floorplan-bad:
+	@mkdir -p $(LOGS)
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(LOGS)/floorplan_bad.log 2>&1
 	@if CHECK_DB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \

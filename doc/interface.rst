@@ -179,7 +179,7 @@ The score of a stored keyframe is the sum, over the query's weighted words, of t
 Register port
 -------------
 
-The host runs a four-phase handshake on ``rclk``. It raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. ``reg_rdata`` is valid while ``reg_ack`` is high and reads 0 while it is low. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host must wait for ``reg_ack`` low before it raises the next request. An access to a plain register takes about seven ``rclk`` cycles from request to acknowledge low. A memory access (VOCAB_DATA, IDF_DATA, CONTROL.CLEAR) also waits until no keyframe is in progress and no sweep is running.
+The host runs a four-phase handshake on ``rclk``. It raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. ``reg_rdata`` is valid while ``reg_ack`` is high and reads 0 while it is low. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host must wait for ``reg_ack`` low before it raises the next request. The host may withdraw a request by lowering ``reg_req`` before ``reg_ack`` rises. An access that has not been performed by then is dropped, and one that is being performed completes. Neither is acknowledged. An access to a plain register takes about seven ``rclk`` cycles from request to acknowledge low. A memory access (VOCAB_DATA, IDF_DATA, CONTROL.CLEAR) also waits until no keyframe is in progress and no sweep is running.
 
 All registers are 32 bits wide. Unused bits read 0. A read of an unmapped address returns 0, and a write to an unmapped or read-only address is acknowledged and ignored, except where the table says that a write clears a counter.
 

@@ -57,8 +57,8 @@ proc set_parasitics {} {
 # gates come only from the RTL, and no tri-state or latch is used.
 proc set_flow_dont_use {} {
   set_dont_use {
-    sg13g2_sdfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfbbp_* sg13g2_dfrbp* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1
-    sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_sdfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfbbp_* sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1
+    sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
   }
 }
 

@@ -6,7 +6,7 @@ read_constraints constraints/vpr_func.sdc
 # TIE CELLS
 # Synthesis left one tie cell for each value, and repair_tie_fanout would give
 # every load its own copy. Instead the loads are taken in serpentine order over
-# 20 um bands and given one tie for at most eight of them within 20 um, placed
+# 20 um bands and given one tie for at most eight of them within 40 um, placed
 # at their centre. The legalizer then moves each tie to the nearest free site.
 proc group_tie_loads {master_name fanout} {
   set block [ord::get_db_block]
@@ -33,7 +33,7 @@ proc group_tie_loads {master_name fanout} {
     foreach load $loads {
       lassign [lindex $group 0] first_row first_order first_x first_y
       if {[llength $group] == $fanout
-          || ([llength $group] && abs([lindex $load 2] - $first_x) + abs([lindex $load 3] - $first_y) > $band)} {
+          || ([llength $group] && abs([lindex $load 2] - $first_x) + abs([lindex $load 3] - $first_y) > 2 * $band)} {
         lappend groups $group
         set group {}
       }

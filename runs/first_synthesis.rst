@@ -45,10 +45,10 @@ We then swept ``POSTINGS_PER_KEYFRAME`` through ``TOP_PARAMETERS``. The RTL chan
      - 32,303
      - 5,843
 
-On the second RTL, P = 58 comes nearest the planned 31,000 cells (31,086), which gives a capacity of floor(10240/58) = 176 keyframes. The figure must be taken again on the RTL that is frozen.
+On the second RTL, P = 58 came nearest the planned 31,000 cells (31,086). The RTL changed again after the sweep, and on it P = 56 gives 30,949 cells and 5,876 flops (run 9), which is the default that the specification now records.
 
 Points that the counts raise:
 
-- The timer finds 129 flops on ``rclk``, so about 5,700 flops are on ``clk`` at P = 64 and about 5,550 at P = 58. Eight chains of at most 600 hold 4,800, so the planned chain length or chain count does not fit.
-- At every P the macro stack, not the 56% target, sets the core height, because the cells stay under the 0.70 mm² at which the target takes over. Utilization is 55.2% at 0.620 mm² and 54.9% at 0.603 mm².
+- On the second RTL the timer found 129 flops on ``rclk``, so about 5,700 flops were on ``clk`` at P = 64. Eight chains of at most 600 hold 4,800, so the planned chain length did not fit. The specification has since raised it to 730.
+- At every P the macro stack, not the 56% target, sets the core height, because the cells stay under the 0.70 mm² at which the target takes over. Utilization is 55.2% at 0.620 mm² (run 1) and 54.7% at 0.593 mm² (run 9).
 - Synthesis takes about 20 s and the whole flow to placement under 3 minutes.

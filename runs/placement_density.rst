@@ -34,6 +34,13 @@ With plenty of free area (the cells fill about a fifth of the room between macro
 
 The flow now places at 70%, and run 8 (on a newer RTL) meets setup at the slow corner with +0.275 ns, still on a node slice. The trial global route of run 8 has no overflow, so the denser slices do not crowd the channels.
 
-The margin is small. Two RTL changes would make the node slices independent of the placer. The selected feature slice could be registered inside each slice on the same edge as the read data, since the slot is known when the read is issued, which takes the 256-way select out of the path. The popcount could also be split into two 32-bit halves, one under each half of the macro's pin edge, if the fold's two-cycle limit allows it.
+The RTL has since registered each node slice's copy of the feature on the row's edge, which takes the slot select out of the path. In run 9 (P = 56) the worst path starts at the slice's own read register::
 
-The hold misses at the macro inputs (−0.675 ns at slow, −0.282 ns at fast in run 8, from registers such as ``leaf_write_data[9]`` into ``u_leaf_mem3`` data pins) are the expected ones before the clock tree. The macros' clock tap and the delay cells that the specification plans are meant to close them.
+    Startpoint: u_quantizer.g_node_slice[1].u_node_slice.row_data[62]
+    Endpoint: u_quantizer.g_node_slice[1].u_node_slice.partial[6]
+    ...
+       0.36   slack (MET)
+
+Setup is met at the slow corner with +0.360 ns and no failing endpoint, but the XOR and popcount alone still take about 8.5 ns of the 9.0 ns between registers. The popcount could be split into two 32-bit halves, one under each half of the macro's pin edge, if the fold's two-cycle limit allows it, which would make the slices independent of how the placer spreads them.
+
+The hold misses at the macro inputs (−0.670 ns at slow, −0.281 ns at fast in run 9, from registers such as ``leaf_write_data[23]`` into ``u_leaf_mem3`` data pins) are the expected ones before the clock tree. The macros' clock tap and the delay cells that the specification plans are meant to close them.

@@ -186,6 +186,22 @@ module vpr_tb;
     return value;
   endfunction
 
+  // The same tie, with the flipped half of the differing bits chosen at random.
+  function automatic feature_t split_between(int low_word, int high_word);
+    feature_t differ;
+    feature_t value;
+    int positions[$];
+    differ = tree_leaf[low_word] ^ tree_leaf[high_word];
+    for (int bit_index = 0; bit_index < 256; bit_index++)
+      if (differ[bit_index])
+        positions.push_back(bit_index);
+    positions.shuffle();
+    value = tree_leaf[low_word];
+    for (int k = 0; k < positions.size() / 2; k++)
+      value[positions[k]] = ~value[positions[k]];
+    return value;
+  endfunction
+
   // KEYFRAME STATE
   typedef enum int {IDLE, OPEN, AWAIT} keyframe_state_t;
   keyframe_state_t keyframe_state = IDLE;
@@ -1334,6 +1350,35 @@ module vpr_tb;
     reg_write(ADDR_THRESHOLD, 32'd250);
     wait_idle();
     reg_write(ADDR_THRESHOLD, 32'd0);
+
+    // a vocabulary write withdrawn while it waits for the keyframe is dropped
+    reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'd8);
+    words.delete();
+    for (int n = 0; n < 30; n++)
+      words.push_back(random_range(0, 9));
+    words_to_features(words, features);
+    send(features, 1'b0);
+    wait (keyframe_state == OPEN);
+    @(posedge rclk);
+    reg_we <= 1'b1;
+    reg_addr <= ADDR_VOCAB_DATA;
+    reg_wdata <= ~tree_leaf[1][31:0];
+    reg_req <= 1'b1;
+    repeat (10) begin
+      @(posedge rclk);
+      if (reg_ack !== 1'b0)
+        fail("a vocabulary write was acknowledged during a keyframe");
+    end
+    reg_req <= 1'b0;
+    repeat (40) begin
+      @(posedge rclk);
+      if (reg_ack !== 1'b0)
+        fail("a withdrawn vocabulary write was acknowledged");
+    end
+    wait_idle();
+    reg_expect(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'd8);
+    reg_expect(ADDR_VOCAB_DATA, tree_leaf[1][31:0]);
+    run_words('{1, 2}, 1'b0);
     check_database_registers();
     check_counters();
   endtask
@@ -1816,6 +1861,32 @@ module vpr_tb;
         || last_result[0][23:8] < 120 || last_result[0][7:0] != 8'(model.keyframes - 1))
       fail("the query of words 0 to P-1 and 500 to 499+P does not return the stored keyframe with a score near 128");
     reg_write(ADDR_THRESHOLD, 32'd0);
+
+    // ties between sibling leaves, split at random bits, against keyframes of either side
+    begin
+      int low_words[$];
+      int high_words[$];
+      for (int k = 0; k < 40; k++) begin
+        int group;
+        int low;
+        group = (k % 2 == 0) ? random_range(0, 6) : random_range(50, 56);
+        low = random_range(0, 8);
+        low_words.push_back(10 * group + low);
+        high_words.push_back(10 * group + random_range(low + 1, 9));
+      end
+      run_words(low_words, 1'b1);
+      run_words(high_words, 1'b1);
+      for (int round = 0; round < 3; round++) begin
+        features.delete();
+        foreach (low_words[k])
+          features.push_back(split_between(low_words[k], high_words[k]));
+        run(features, 1'b0);
+      end
+    end
+
+    // a keyframe right behind a vocabulary write, with no other access between
+    load_leaf_rows(0, 1);
+    run_words('{0, 1, 2}, 1'b0);
     check_database_registers();
   endtask
 
