@@ -89,3 +89,19 @@ check-floorplan-bad:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# PROJECT SIMULATIONS
+.PHONY: sim-capacity sim-four-state sim-four-state-bad
+
+sim-capacity:
+	scripts/sim_capacity.sh
+
+sim-four-state:
+	scripts/sim_four_state.sh
+
+# Without the resets every control output stays unknown, and the check must say so.
+sim-four-state-bad:
+	@if scripts/sim_four_state.sh +skip_reset; then \
+	  echo "the four-state check passed a run with no reset"; exit 1; \
+	fi
+	@echo "the four-state check rejects a run with no reset"

@@ -202,6 +202,24 @@ module vpr_tb;
     return value;
   endfunction
 
+  // A feature whose distances from two leaves differ by about offset (within one, by the
+  // parity of their distance), with the differing bits drawn at random.
+  function automatic feature_t near_tie(feature_t low, feature_t high, int offset);
+    feature_t differ;
+    feature_t value;
+    int toward;
+    int position;
+    differ = low ^ high;
+    toward = ($countones(differ) - offset) / 2;
+    value = low;
+    while ($countones(value ^ low) < toward) begin
+      position = random_range(0, 255);
+      if (differ[position])
+        value[position] = high[position];
+    end
+    return value;
+  endfunction
+
   // KEYFRAME STATE
   typedef enum int {IDLE, OPEN, AWAIT} keyframe_state_t;
   keyframe_state_t keyframe_state = IDLE;
@@ -985,6 +1003,25 @@ module vpr_tb;
     features.push_back(near_word(104));
     send(features, 1'b0);
     wait_idle();
+
+    // Near-ties between leaves and between level-2 nodes. Every word of groups 0 and 1 has
+    // a keyframe of its own, so a one-feature query names the word it quantized to.
+    for (int word = 0; word < 20; word++)
+      run_words('{word}, 1'b1);
+    for (int k = 0; k < 60; k++) begin
+      int low;
+      int high;
+      features.delete();
+      if (k % 4 == 3) begin
+        low = random_range(0, 1);
+        features.push_back(near_tie(tree_node[10 + low], tree_node[11 - low], random_range(-2, 2)));
+      end else begin
+        low = random_range(0, 19);
+        high = 10 * (low / 10) + random_range(0, 9);
+        features.push_back(near_tie(tree_leaf[low], tree_leaf[high], random_range(-2, 2)));
+      end
+      run(features, 1'b0);
+    end
     check_database_registers();
     check_counters();
   endtask
@@ -1248,6 +1285,38 @@ module vpr_tb;
     for (int k = 0; k < 3; k++)
       reg_read(ADDR_IDF_DATA, data);
     reg_expect(ADDR_IDF_INDEX, 32'd1);
+
+    // node and leaf accesses interleaved, and a leaf access right after a keyframe
+    for (int k = 0; k < 8; k++) begin
+      reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'(random_range(0, 79)));
+      reg_read(ADDR_VOCAB_DATA, data);
+      reg_write(ADDR_VOCAB_INDEX, 32'(random_range(0, 159)));
+      reg_read(ADDR_VOCAB_DATA, data);
+      reg_read(ADDR_VOCAB_DATA, data);
+    end
+    reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'(1005 * 8 + 3));
+    reg_write(ADDR_VOCAB_DATA, pattern[0]);
+    reg_write(ADDR_VOCAB_INDEX, 32'(200 * 8 + 3));
+    reg_write(ADDR_VOCAB_DATA, pattern[1]);
+    reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'(1005 * 8 + 4));
+    reg_write(ADDR_VOCAB_DATA, pattern[2]);
+    reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'(1005 * 8 + 3));
+    reg_read(ADDR_VOCAB_DATA, data);
+    reg_read(ADDR_VOCAB_DATA, data);
+    reg_write(ADDR_VOCAB_INDEX, 32'(200 * 8 + 3));
+    reg_read(ADDR_VOCAB_DATA, data);
+    reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'(2 * 8 + 5));
+    run_words('{6, 7}, 1'b0);
+    reg_read(ADDR_VOCAB_DATA, data);
+    reg_read(ADDR_VOCAB_DATA, data);
+    reg_write(ADDR_VOCAB_DATA, pattern[3]);
+    reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'(2 * 8 + 7));
+    reg_read(ADDR_VOCAB_DATA, data);
+    reg_write(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'(2 * 8 + 7));
+    reg_write(ADDR_VOCAB_DATA, tree_leaf[2][32*7 +: 32]);
+    reg_write(ADDR_VOCAB_INDEX, 32'(4 * 8 + 1));
+    run_words('{8}, 1'b0);
+    reg_read(ADDR_VOCAB_DATA, data);
 
     // counters and their write-clear
     run_words('{1, 2, 3}, 1'b1);
@@ -1842,6 +1911,38 @@ module vpr_tb;
     features.push_back(near_word(4));
     send(features, 1'b0);
     wait_idle();
+
+    // Two-word queries whose first weight lies within 1/16384 of a rounding boundary, so that
+    // any error in C*R moves it. Words 60 to 69 have keyframes of their own.
+    for (int word = 60; word < 70; word++)
+      run_words('{word}, 1'b1);
+    for (int k = 0; k < 16; k++) begin
+      int first;
+      int counts[2];
+      int idf_pair[2];
+      longint unsigned sum;
+      longint unsigned reciprocal;
+      longint unsigned fraction;
+      first = 60 + 2 * (k % 5);
+      do begin
+        for (int i = 0; i < 2; i++) begin
+          counts[i] = random_range(1, 3);
+          idf_pair[i] = random_range(1, 255);
+        end
+        sum = longint'(counts[0] * idf_pair[0] + counts[1] * idf_pair[1]);
+        reciprocal = (longint'(255) << 24) / sum;
+        fraction = (longint'(counts[0] * idf_pair[0]) * reciprocal) % (longint'(1) << 24);
+      end while (k % 2 == 0 ? !(fraction >= 24'h80_0000 && fraction < 24'h80_0400)
+                             : !(fraction < 24'h80_0000 && fraction >= 24'h7f_fc00));
+      idf_plan[first] = 8'(idf_pair[0]);
+      idf_plan[first + 1] = 8'(idf_pair[1]);
+      load_idf(first, 2);
+      words.delete();
+      for (int i = 0; i < 2; i++)
+        for (int n = 0; n < counts[i]; n++)
+          words.push_back(first + i);
+      run_words(words, 1'b0);
+    end
 
     // a query is never cut to its heaviest words
     words.delete();

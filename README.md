@@ -14,7 +14,8 @@ The design is **not signed off**. The RTL, the reference model and the bench are
 |---|---|---|
 | bench on RTL, twelve runs | all pass in 17 s of simulation | `signoff run --only design,bench`, commit c8c3622 |
 | mutants (85% of 30, 70% of 20 in control) | 26 of 30 and 17 of 20 caught; seven survivors listed below | `signoff run --only mutants`, commit c8c3622 |
-| database full at P = 32 (256 keyframes, 9-bit count) | passes, 261 results checked | `scripts/sim_capacity.sh`, commit c8c3622 |
+| database full at P = 32 (256 keyframes, 9-bit count) | passes, 261 results checked | `make sim-capacity`, commit c8c3622 |
+| no control output unknown after reset (four-state) | passes on RTL; fails as it should with no reset | `make sim-four-state` |
 | 512-feature query within 28,000 cycles | 20,912 cycles (`FIGURE query_cycles`) | bench run `+test=workload` on RTL, commit 08d3a7e |
 | about 31,000 standard cells | 30,949 (buffers, inverter pairs and ties aside), 5,876 flops, P = 56 | `make synth`, commit 08d3a7e |
 | 100 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.3 ns uncertainty | +0.360 ns setup WNS after placement (ideal clocks, estimated wires) | run 9, commit 08d3a7e |
@@ -51,11 +52,12 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: locked limits, design, bench and mutants; the flow through placement; early sign-off on the placed database; the floorplan and scan check and its failure on a bad input |
+| `bash .ci/run` | the test command of CI: locked limits, design, bench and mutants; the flow through placement; early sign-off on the placed database; the floorplan and scan check and its failure on a bad input; the four-state and capacity simulations |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement into build/vpr; a stage reruns only when the content of its inputs changes |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `signoff run signoff/vpr.toml --only design,bench` | the twelve bench runs on RTL |
-| `scripts/sim_capacity.sh` | the P = 32 capacity simulation (256 keyframes, a 9-bit count) |
+| `make sim-capacity` | the P = 32 capacity simulation (256 keyframes, a 9-bit count) |
+| `make sim-four-state` | Icarus four-state run from unknown state through both resets: no control output is unknown afterwards (`make sim-four-state-bad` shows it failing with no reset) |
 
 build/ is not part of the repository. Every result in it is rebuilt from the committed files.
 
@@ -64,7 +66,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - Clock tree (with the macros' clock pins tapped about 0.8 ns early), scan stitching, routing, fill, GDS, the hand-off views and a full `signoff run` are not done. Hold misses at the macro inputs (−0.67 ns slow, −0.28 ns fast before the tree) wait for that stage.
 - Revision B (the west feature pins and the tighter stream budgets) is not started.
 - Coverage is not measured yet. It joins CI at RTL freeze, which has not been declared.
-- The scan shift simulation and the four-state reset simulation are not written yet (rows `scan_shift` and `four_state_reset` in signoff/pending).
+- The scan shift simulation is not written yet, since the chains are not stitched (row `scan_shift` in signoff/pending).
 - Seven drawn mutants survive the bench: a partial product bit of the weight multiplier (rtl/vpr_bow.sv:649), one popcount carry of leaf slice 3 (rtl/vpr_distance_slice.sv:40), the leaf address load on a vocabulary access (rtl/vpr_quantizer.sv:418), two slot-bookkeeping terms of the node engine (rtl/vpr_quantizer.sv:220 and 221), the pass timer of the bag-of-words unit (rtl/vpr_bow.sv:230) and the empty-query term of the scan start (rtl/vpr_scorer.sv:163). Each needs a sharper test.
 - The setup margin after placement is small (+0.36 ns), and the node slices' XOR and popcount take about 8.5 ns of it.
 
