@@ -211,6 +211,11 @@ module vpr_tb;
     int position;
     differ = low ^ high;
     toward = ($countones(differ) - offset) / 2;
+    // two equal features, or an offset past their distance, leave nothing to flip beyond it
+    if (toward > $countones(differ))
+      toward = $countones(differ);
+    if (toward < 0)
+      toward = 0;
     value = low;
     while ($countones(value ^ low) < toward) begin
       position = random_range(0, 255);
@@ -1017,7 +1022,7 @@ module vpr_tb;
         features.push_back(near_tie(tree_node[10 + low], tree_node[11 - low], random_range(-2, 2)));
       end else begin
         low = random_range(0, 19);
-        high = 10 * (low / 10) + random_range(0, 9);
+        high = 10 * (low / 10) + (low % 10 + random_range(1, 9)) % 10;
         features.push_back(near_tie(tree_leaf[low], tree_leaf[high], random_range(-2, 2)));
       end
       run(features, 1'b0);
