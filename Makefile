@@ -27,6 +27,30 @@ global_place_output := $(BUILD_DIR)/global_place.odb
 place_inputs := $(global_place_output) flow/common.tcl flow/place.tcl flow/picture.py constraints/vpr_func.sdc
 place_output := $(BUILD_DIR)/place.odb
 
+scan_inputs := $(place_output) flow/common.tcl flow/scan.tcl constraints/vpr_func.sdc
+scan_output := $(BUILD_DIR)/scan.odb
+
+cts_inputs := $(scan_output) flow/common.tcl flow/cts.tcl constraints/vpr_func.sdc
+cts_output := $(BUILD_DIR)/cts.odb
+
+global_route_inputs := $(cts_output) flow/common.tcl flow/routing.tcl flow/global_route.tcl constraints/vpr_func.sdc
+global_route_output := $(BUILD_DIR)/global_route.odb
+
+route_inputs := $(global_route_output) flow/common.tcl flow/routing.tcl flow/route.tcl constraints/vpr_func.sdc
+route_output := $(BUILD_DIR)/route.odb
+
+route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/route_repair.tcl constraints/vpr_func.sdc
+route_repair_output := $(BUILD_DIR)/route_repair.odb
+
+final_inputs := $(route_repair_output) flow/common.tcl flow/final.tcl constraints/vpr_func.sdc
+final_output := $(BUILD_DIR)/final.odb
+
+gds_inputs := $(BUILD_DIR)/final.def flow/stream_gds.py
+gds_output := $(BUILD_DIR)/final.gds
+
+views_inputs := $(final_output) flow/common.tcl flow/abstract.tcl flow/views.tcl constraints/vpr_func.sdc
+views_output := $(BUILD_DIR)/views/vpr_fast.lib
+
 # $(call stage,NAME,COMMAND)
 define stage
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -45,7 +69,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place ci-place check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan pdn global_place place scan cts global_route route route_repair ci-place check-floorplan check-floorplan-bad clean-flow
 
 synth:
 	$(call stage,synth,yosys -c flow/synth.tcl && $(OPENROAD) flow/synth_report.tcl)
@@ -65,13 +89,45 @@ place: global_place
 	$(call stage,place,$(OPENROAD) flow/place.tcl && klayout -zz -r flow/picture.py)
 	@cat $(BUILD_DIR)/reports/place_summary.rpt
 
+scan: place
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+cts: scan
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD_DIR)/reports/cts_summary.rpt $(BUILD_DIR)/reports/cts_clock.rpt
+
+global_route: cts
+	$(call stage,global_route,$(OPENROAD) flow/global_route.tcl)
+	@cat $(BUILD_DIR)/reports/global_route_summary.rpt
+
+route: global_route
+	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+route_repair: route
+	$(call stage,route_repair,$(OPENROAD) flow/route_repair.tcl)
+	@cat $(BUILD_DIR)/reports/route_repair_summary.rpt
+
+# HAND-OFF
+# Each view corner has an openroad session of its own.
+.PHONY: final gds views
+PYTHON_EXE ?= python3
+
+final: route_repair
+	$(call stage,final,$(OPENROAD) flow/final.tcl)
+
+gds: final
+	$(call stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/final.def $(gds_output))
+
+views: final
+	$(call stage,views,$(OPENROAD) flow/abstract.tcl && for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+
 # CI
 # Every stage stops on its own checks: a constraint that names nothing, an
 # unconstrained endpoint, a supply pin off the grid, an illegal placement.
-ci-place: place
+ci-place: scan
 
 check-floorplan:
-	CHECK_DB=$(place_output) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(scan_output) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The damaged copy must fail, and on each rule that it breaks.
 check-floorplan-bad:
@@ -81,11 +137,42 @@ check-floorplan-bad:
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
 	@for rule in "u_node_mem2.g_size.u_macro outside the west corridor" "node group: lower row mirrored" \
-	             "feature pins not over a macro" "every flop is sg13g2_sdfrbpq_1"; do \
+	             "feature pins not over a macro" "every flop is sg13g2_sdfrbpq_1" \
+	             "synchronizer first stages feed only their second stage"; do \
 	  grep -q "^FAIL  $$rule" $(LOGS)/check_floorplan_bad.log || { echo "not caught: $$rule"; exit 1; }; \
 	done
 	@grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan rejects the bad floorplan"
+
+# The damaged GDS must fail on each rule that it breaks.
+.PHONY: check-gds-bad check-supply-bad
+check-gds-bad:
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) tests/cases/gds_bad.py $(gds_output) $(BUILD_DIR)/gds_bad.gds > $(LOGS)/gds_bad.log 2>&1
+	@if $(PYTHON_EXE) flow/stream_gds.py --check-only $(BUILD_DIR)/final.def $(BUILD_DIR)/gds_bad.gds > $(LOGS)/check_gds_bad.log 2>&1; then \
+	  echo "the GDS check passed a bad GDS"; exit 1; \
+	fi
+	@for rule in "top cells are" "RM_IHPSG13_1P_512x16_c2_bm_bist: no GDS cell with content" "sg13g2_inv_1: instances differ" \
+	             "Metal2: pins without a label" "Via2: used by the DEF, no shapes" "Metal3: no pin shapes"; do \
+	  grep -q "^FAIL  $$rule" $(LOGS)/check_gds_bad.log || { echo "not caught: $$rule"; exit 1; }; \
+	done
+	@grep "^FAIL" $(LOGS)/check_gds_bad.log
+	@echo "the GDS check rejects the bad GDS"
+
+# A cell off its supply must stop the final stage, and a supply without its
+# straps the abstract.
+check-supply-bad:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) tests/cases/supply_bad.tcl > $(LOGS)/supply_bad.log 2>&1
+	@if BUILD_DIR=$(BUILD_DIR)/supply_bad $(OPENROAD) flow/final.tcl > $(LOGS)/final_bad.log 2>&1; then \
+	  echo "the final stage passed a cell off its supply"; exit 1; \
+	fi
+	@grep "supply pins are off a net of their kind" $(LOGS)/final_bad.log
+	@if BUILD_DIR=$(BUILD_DIR)/supply_bad $(OPENROAD) flow/abstract.tcl > $(LOGS)/abstract_bad.log 2>&1; then \
+	  echo "the abstract passed a supply without straps"; exit 1; \
+	fi
+	@grep "VSS has no" $(LOGS)/abstract_bad.log
+	@echo "the final stage and the abstract reject the bad supplies"
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -105,3 +192,24 @@ sim-four-state-bad:
 	  echo "the four-state check passed a run with no reset"; exit 1; \
 	fi
 	@echo "the four-state check rejects a run with no reset"
+
+.PHONY: sim-scan-shift sim-scan-shift-bad
+SCAN_DB ?= $(BUILD_DIR)/scan.odb
+
+sim-scan-shift:
+	scripts/sim_scan_shift.sh $(SCAN_DB)
+
+# Chains 0 and 1 crossed at one flop keep their lengths at the outputs, and
+# the check must still fail on both of them and on no other.
+sim-scan-shift-bad:
+	@mkdir -p build/scan_shift_bad
+	$(OPENROAD) tests/cases/scan_shift_bad.tcl > build/scan_shift_bad/edit.log 2>&1
+	@if SIM_OUT=build/scan_shift_bad/sim scripts/sim_scan_shift.sh build/scan_shift_bad/scan.odb > build/scan_shift_bad/sim.log 2>&1; then \
+	  echo "the scan shift check passed crossed chains"; exit 1; \
+	fi
+	@for chain in 0 1; do \
+	  grep -q "^chain $$chain .*FAIL$$" build/scan_shift_bad/sim.log || { echo "not caught: chain $$chain"; exit 1; }; \
+	done
+	@if grep "^chain [2-8] .*FAIL$$" build/scan_shift_bad/sim.log; then echo "other chains fail too"; exit 1; fi
+	@grep "^chain [01] \|^SCAN SHIFT" build/scan_shift_bad/sim.log
+	@echo "the scan shift check rejects crossed chains"

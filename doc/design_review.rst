@@ -83,7 +83,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
      - serious
      - VOCAB_INDEX and IDF_INDEX in the register-port reset domain, updated on the same edge as the write and its done flag.
      - ``+test=core_reset``
-   * - The first synthesis has 5,791 ``clk`` flops at P = 56, of which the sorter holds about 1,500. Eight chains of at most 600 hold only 4,800.
+   * - The first synthesis has 5,747 ``clk`` flops at P = 56, of which the sorter holds about 1,500. Eight chains of at most 600 hold only 4,800.
      - minor
      - The chain limit becomes 730, which adds 5 us to a full load at 25 MHz. The sorter's size follows from P, which is set by the cell count, so we keep it.
      - the floorplan and scan check in CI (``scripts/check_floorplan``), and the scan shift simulation once chains are stitched

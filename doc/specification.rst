@@ -56,7 +56,7 @@ Sizing
 Implementation
 ~~~~~~~~~~~~~~
 
-The flow's synthesis (``make synth``) counts cells with buffers, inverter pairs and ties set aside. On the RTL of commit dc8e747 it gives 32,646 cells at P = 64 and 30,949 at P = 56, about 210 cells an entry of the sorter. P = 56 comes nearest the planned 31,000 (P = 57 gives about 31,160), so ``POSTINGS_PER_KEYFRAME`` defaults to 56. CAPACITY is then floor(10240/56) = 182 keyframes, and a full database holds 10,192 postings. The block has 5,876 flops at P = 56, 85 of them on ``rclk``.
+The flow's synthesis (``make synth``) counts cells with buffers, inverter pairs and ties set aside. On the RTL of commit dc8e747 it gives 32,646 cells at P = 64 and 30,949 at P = 56, about 210 cells an entry of the sorter. P = 56 comes nearest the planned 31,000 (P = 57 gives about 31,160), so ``POSTINGS_PER_KEYFRAME`` defaults to 56. CAPACITY is then floor(10240/56) = 182 keyframes, and a full database holds 10,192 postings. The block has 5,876 flops at P = 56, 129 of them on ``rclk`` (the scan stage's trace from each flop's clock pin to its port).
 
 Architecture
 ------------
@@ -469,9 +469,9 @@ Clocks
 clk
 ~~~
 
-``clk`` has one tree, rooted at its pin. The trunk runs north along the west side of the right region and branches west into the three channels at their mouths and east into the right region. A leaf net drives at most 8 sinks, because the kit's Liberty limits every net to a fanout of 8, clock nets included. With 5,791 ``clk`` flops and the 16 macros that is about 730 leaf nets and about five buffer levels under the trunk.
+``clk`` has one tree, rooted at its pin on the south edge and built by the flow's clock-tree stage as an H-tree over the clock gates and the ungated registers, with a subtree under each clock gate. A leaf net drives at most 8 sinks, because the kit's Liberty limits every net to a fanout of 8, clock nets included. The tree is routed on Metal4 and above only, which have about a quarter of the lower layers' resistance. The 5,747 ``clk`` flops see the clock 3.62 ns after the pin on average at the slow corner (2.98 to 4.13 ns) and 1.37 ns at the fast corner, as estimated after the clock-tree stage from placement.
 
-The clock pins of the 16 macros are tapped about 0.8 ns ahead of the registers around them at the slow corner. The tap is made of buffer delay, which roughly halves at the fast corner, so it is about 0.4 ns there. It serves two ends:
+The clock pins of the 16 macros are tapped about 0.8 ns ahead of the registers around them at the slow corner. The macros are taken off the clock net while the tree is built, and each then gets a buffer beside its clock pin, fed from the tree net whose arrival comes nearest 0.8 ns ahead of the mean register arrival. The tap is made of buffer delay, which roughly halves at the fast corner, so it is about 0.4 ns there. After the clock-tree stage the leads are 0.56 to 0.89 ns at slow and 0.19 to 0.35 ns at fast. It serves two ends:
 
 - The 1024-deep macros' read is the longest path in the block, and the tap adds about 0.76 ns to its margin (see Timing budgets).
 - The macros' inputs need a long hold time, which no register next to a macro meets without it.
@@ -511,7 +511,7 @@ Every enabled register bank of 8 bits or more is clocked through ``vpr_clock_gat
 rclk
 ~~~~
 
-``rclk`` clocks only the ``rclk`` side of the register port, about 150 flops (planned), through a small tree of its own from its south pin. It has no phase relation to ``clk``, so the two trees are not balanced against each other. The paths between them are bounded (see Timing budgets).
+``rclk`` clocks only the ``rclk`` side of the register port and its reset synchronizer, 129 flops, through a small tree of its own from its south pin. It has no phase relation to ``clk``, so the two trees are not balanced against each other. The paths between them are bounded (see Timing budgets).
 
 In shift mode both clocks run at 40 ns from their own pins.
 
@@ -528,13 +528,13 @@ Every flop is replaced by ``sg13g2_sdfrbpq_1`` for full scan. The scan flop is 6
      - Length
    * - 0 to 7
      - ``clk``
-     - at most 730 flops each
+     - at most 730 flops each (718 or 719 as stitched)
    * - 8
      - ``rclk``
-     - 85 flops
+     - 129 flops
 
 - No chain mixes the two clocks, so no chain needs a lockup latch.
-- The synthesized block has 5,791 ``clk`` flops at P = 56, so eight chains need up to 724 flops each. The planned ceiling of 600 a chain (4,800 flops) was set before the sorter's 1,500 flops were counted. We keep the nine scan ports and take 730 as the chain limit, which costs 5 us more per full load at 25 MHz and nothing in function or area.
+- The synthesized block has 5,747 ``clk`` flops at P = 56, so eight chains need up to 719 flops each. The planned ceiling of 600 a chain (4,800 flops) was set before the sorter's 1,500 flops were counted. We keep the nine scan ports and take 730 as the chain limit, which costs 5 us more per full load at 25 MHz and nothing in function or area.
 - Chains are stitched by placement after global placement and start and end near their pins on the south edge.
 - No chain ends on the first stage of a synchronizer. That flop would then drive a scan output directly, and the crossing would lose its two-flop structure.
 - The memory wrappers hold every macro enable low while ``scan_en`` is high, so shifting never reads or writes a macro and the vocabulary and IDF survive a scan load.

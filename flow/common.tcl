@@ -94,6 +94,21 @@ proc require_constrained {report} {
   }
 }
 
+# TIMING SUMMARY
+proc report_timing_summary {report} {
+  set channel [open $report w]
+  foreach {label scene side} {
+    "setup WNS, slow" slow max
+    "hold WNS, slow" slow min
+    "hold WNS, fast" fast min
+  } {
+    puts $channel [format "%-18s %8.3f ns" $label [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+  }
+  puts $channel [format "%-18s %8.3f ns" "setup TNS, slow" [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
+  close $channel
+  puts [read [open $report]]
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

@@ -71,6 +71,12 @@ group_tie_loads sg13g2_tielo 8
 group_tie_loads sg13g2_tiehi 8
 global_connect
 
+# PORT BUFFERS
+# Each switching port gets a buffer of its own beside the pin, so the outside
+# drive and load meet one known cell. The scan ports get theirs when the
+# chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # ELECTRICAL REPAIR
 # Case analysis holds scan_en and scan_mode constant, and repair_design leaves
 # constant nets alone. Both drive every clock gate and reset bypass, so they
@@ -99,17 +105,7 @@ estimate_parasitics -placement
 report_cell_classes $report_dir/place_cells.rpt
 report_design_area
 
-set channel [open $report_dir/place_summary.rpt w]
-foreach {label scene side} {
-  "setup WNS, slow" slow max
-  "hold WNS, slow" slow min
-  "hold WNS, fast" fast min
-} {
-  puts $channel [format "%-18s %8.3f ns" $label [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
-}
-puts $channel [format "%-18s %8.3f ns" "setup TNS, slow" [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
-close $channel
-puts [read [open $report_dir/place_summary.rpt]]
+report_timing_summary $report_dir/place_summary.rpt
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $report_dir/place_setup_end.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report_dir/place_setup.rpt

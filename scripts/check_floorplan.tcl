@@ -281,6 +281,122 @@ rule "every clock gate is sg13g2_slgcp_1" [expr {![llength $other_gates]}] [expr
 set scan_ports [llength [lmap bterm [$block getBTerms] {expr {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]] ? 1 : [continue]}}]]
 rule "nine scan inputs and nine scan outputs" [expr {$scan_ports == 18}] "$scan_ports scan ports"
 
+# SCAN CHAINS
+# Each chain is traced from its scan input through buffers to the scan data pin
+# of one flop, and on from that flop's output, until it reaches a scan output.
+proc scan_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads $inst
+      }
+    }
+  }
+  return $loads
+}
+
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+set scan_flops [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+set stitched 0
+for {set index 0} {$index < 9} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]]} {
+    set stitched 1
+  }
+}
+if {!$stitched} {
+  puts "note  scan chains not stitched"
+} else {
+  set chain_limit 730
+  set open_chains {}
+  set lengths {}
+  set mixed {}
+  for {set index 0} {$index < 9} {incr index} {
+    set chain {}
+    set next [scan_loads [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    while {[llength $next] == 1 && ![string match scan_out* [lindex $next 0]] && ![info exists on_chain([lindex $next 0])]} {
+      set inst [lindex $next 0]
+      set on_chain($inst) $index
+      lappend chain $inst
+      set next [scan_loads [[$inst findITerm Q] getNet]]
+    }
+    if {[llength $next] == 1 && [string match scan_out* [lindex $next 0]]} {
+      if {[lindex $next 0] ne "scan_out\[$index\]"} {
+        lappend open_chains "scan_in\[$index\] ends at [lindex $next 0]"
+      }
+    } elseif {[llength $next] == 1} {
+      lappend open_chains "scan_in\[$index\] loops back after [llength $chain] flops"
+    } else {
+      lappend open_chains "scan_in\[$index\] has [llength $next] loads after [llength $chain] flops"
+    }
+    lappend lengths [llength $chain]
+    set clocks [lsort -unique [lmap inst $chain {source_port [$inst findITerm CLK]}]]
+    if {$clocks ne [expr {$index < 8 ? "clk" : "rclk"}]} {
+      lappend mixed "chain $index on [join $clocks {, }]"
+    }
+  }
+  rule "every scan input reaches its scan output" [expr {![llength $open_chains]}] \
+    [expr {[llength $open_chains] ? [join [lrange $open_chains 0 2] ", "] : "nine chains"}]
+  rule "every scan flop on a chain" [expr {[array size on_chain] == [llength $scan_flops]}] \
+    "[array size on_chain] of [llength $scan_flops]"
+  rule "chains at most $chain_limit flops" [expr {[tcl::mathfunc::max {*}$lengths] <= $chain_limit}] "lengths [join $lengths {, }]"
+  rule "one clock per chain, chains 0 to 7 on clk and 8 on rclk" [expr {![llength $mixed]}] \
+    [expr {[llength $mixed] ? [join [lrange $mixed 0 2] ", "] : "as stated"}]
+
+  # A synchronizer's first stage may drive its second stage and nothing else,
+  # so the next flop in its chain must be that same stage.
+  set synchronizers 0
+  set shared {}
+  foreach inst $scan_flops {
+    if {![string match *.first_stage [$inst getName]]} continue
+    incr synchronizers
+    set loads [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pins [lsort [lmap iterm $loads {[$iterm getMTerm] getName}]]
+    set cells [lsort -unique [lmap iterm $loads {$iterm getInst}]]
+    if {$pins ne {D SCD} || [llength $cells] != 1 || [llength [[[$inst findITerm Q] getNet] getBTerms]]} {
+      lappend shared [$inst getName]
+    }
+  }
+  rule "synchronizer first stages feed only their second stage" [expr {$synchronizers && ![llength $shared]}] \
+    [expr {[llength $shared] ? [join [lrange $shared 0 2] ", "] : "$synchronizers first stages"}]
+
+  set unenabled [lmap inst $scan_flops {expr {[source_port [$inst findITerm SCE]] eq "scan_en" ? [continue] : [$inst getName]}}]
+  rule "every scan enable from scan_en" [expr {![llength $unenabled]}] \
+    [expr {[llength $unenabled] ? "[llength $unenabled] others, first [lindex $unenabled 0]" : "[llength $scan_flops] flops"}]
+}
+
 puts "floorplan check of $database: $failures failed"
 if {$failures} {
   exit 1

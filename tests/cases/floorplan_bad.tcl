@@ -1,5 +1,5 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/vpr"}]
-read_db $build_dir/place.odb
+read_db $build_dir/scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -33,6 +33,21 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
     break
   }
+}
+
+# A synchronizer's first stage moved one place up its chain, ahead of the
+# flop before it, so its output also feeds that flop's scan data
+set first [$block findInst u_regs.u_request_sync.first_stage]
+set second [$block findInst u_regs.request_sync]
+set net [[$first findITerm SCD] getNet]
+while {[set driver [$net getFirstOutput]] ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set previous [$driver getInst]
+set incoming [[$previous findITerm SCD] getNet]
+foreach {inst net} [list $first $incoming $previous [[$first findITerm Q] getNet] $second [[$previous findITerm Q] getNet]] {
+  [$inst findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $net
 }
 
 write_db $build_dir/floorplan_bad.odb

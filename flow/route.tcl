@@ -1,0 +1,33 @@
+source flow/common.tcl
+source flow/routing.tcl
+
+open_stage global_route
+set ::clock_tree_built 1
+read_constraints constraints/vpr_func.sdc
+
+# FILL
+# Plain fill cells only: the decap cells break Metal1 spacing (M1.b) next to
+# some standard cells. They go in ahead of detailed routing so the router sees
+# their pins and obstructions.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+# The guides of the global route stage are kept in the database.
+set_routing_resources
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -or_seed 1 \
+  -verbose 1
+check_antennas -report_file $report_dir/route_antenna.rpt
+
+# REPORTS
+set markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set channel [open $report_dir/route_drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts "detailed route: $markers markers"
+save_stage route

@@ -1,0 +1,115 @@
+source flow/common.tcl
+source flow/routing.tcl
+
+open_stage route
+set ::clock_tree_built 1
+read_constraints constraints/vpr_func.sdc
+set block [ord::get_db_block]
+
+# PARASITICS
+# The kit's extraction rules are nominal. The slow and fast corners take them
+# 12% high and low, as sign-off does.
+proc extract_corners {name} {
+  global build_dir
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $build_dir/${name}_slow.spef
+  set down [expr {0.88 / 1.12}]
+  adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
+  write_spef $build_dir/${name}_fast.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
+}
+extract_corners route
+report_timing_summary $report_dir/route_repair_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/route_repair_before_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_repair_before_electrical.rpt
+
+# START STATE
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+remove_fillers
+set start_instances [dict create]
+foreach inst [$block getInsts] {
+  dict set start_instances [$inst getName] [instance_state $inst]
+}
+global_route -start_incremental
+
+# REPAIR
+# The clock network stays as built. Margins cover the gap between this
+# extraction and sign-off's.
+set clock_network {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_network $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_network [$iterm getInst]
+    }
+  }
+}
+foreach object $clock_network {
+  $object setDoNotTouch 1
+}
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -max_passes 5
+repair_timing -hold -hold_margin 0.03
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+foreach object $clock_network {
+  $object setDoNotTouch 0
+}
+
+# LEGALIZATION
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_instances $name]
+      && [dict get $start_instances $name] eq [instance_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a new, resized or moved cell loses its wires and gets new
+# guides. The rest keep their wiring.
+set changed 0
+set rerouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_instances $name] && [dict get $start_instances $name] eq [instance_state $inst]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "$changed cells added, resized or moved, wires removed from $rerouted nets"
+global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $report_dir/route_repair_drc.rpt -or_seed 1 -verbose 1
+check_antennas -report_file $report_dir/route_repair_antenna.rpt
+
+# REPORTS
+extract_corners route_repair
+report_cell_classes $report_dir/route_repair_cells.rpt
+report_timing_summary $report_dir/route_repair_summary.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report_dir/route_repair_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/route_repair_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_repair_electrical.rpt
+
+save_stage route_repair
