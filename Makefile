@@ -174,6 +174,23 @@ check-supply-bad:
 	@grep "VSS has no" $(LOGS)/abstract_bad.log
 	@echo "the final stage and the abstract reject the bad supplies"
 
+# SIGN-OFF
+# The whole build from a clean checkout to both revisions' GDS, then the
+# sign-off command on each and the project's own checks. It takes hours.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds views revb
+	@failed=0; \
+	for config in vpr vpr_revb; do \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config || failed=1; \
+	done; \
+	for check in check-floorplan check-floorplan-bad check-gds-bad check-supply-bad check-disturbance-bad sim-scan-shift-bad \
+	             sim-four-state sim-four-state-bad sim-capacity; do \
+	  $(MAKE) $$check || failed=1; \
+	done; \
+	$(MAKE) sim-scan-shift SCAN_DB=$(final_output) || failed=1; \
+	exit $$failed
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
@@ -213,3 +230,44 @@ sim-scan-shift-bad:
 	@if grep "^chain [2-8] .*FAIL$$" build/scan_shift_bad/sim.log; then echo "other chains fail too"; exit 1; fi
 	@grep "^chain [01] \|^SCAN SHIFT" build/scan_shift_bad/sim.log
 	@echo "the scan shift check rejects crossed chains"
+
+# REVISION B
+# The ECO runs on the routed base database and builds its own folder. The
+# frozen synthesis is copied beside it for the equivalence check.
+REVB_DIR ?= build/vpr_revb
+REVB_START ?= $(BUILD_DIR)/final.odb
+
+revb_inputs := $(REVB_START) $(synth_output) flow/common.tcl flow/routing.tcl flow/stream_gds.py eco/revb.tcl \
+  eco/report_disturbance.tcl constraints/vpr_func.sdc constraints/vpr_revb_func.sdc
+revb_settings := $(REVB_START) $(REVB_DIR)
+revb_output := $(REVB_DIR)/final.gds
+revb_command = mkdir -p $(REVB_DIR) && cp $(synth_output) $(REVB_DIR)/synth.v \
+  && REVB_START=$(REVB_START) BUILD_DIR=$(REVB_DIR) $(OPENROAD) eco/revb.tcl \
+  && BASE_DB=$(REVB_START) REVB_DB=$(REVB_DIR)/final.odb $(OPENROAD) eco/report_disturbance.tcl
+
+.PHONY: revb check-disturbance-bad
+
+revb: private STAMPS := $(REVB_DIR)/stamps
+revb: private LOGS := $(REVB_DIR)/logs
+revb: final
+	$(call stage,revb,$(revb_command))
+	@cat $(REVB_DIR)/reports/revb_summary.rpt
+	@sed -n '1,/^clock-tree differences/p' $(REVB_DIR)/reports/disturbance.rpt
+
+# A copy of the revision with a clock gate moved, a flop on another leaf and
+# 4% of the cells shifted must fail on all three.
+check-disturbance-bad:
+	@mkdir -p $(REVB_DIR)/disturbance_bad
+	REVB_DB=$(REVB_DIR)/final.odb BAD_DB=$(REVB_DIR)/disturbance_bad/final.odb \
+	  $(OPENROAD) tests/cases/disturbance_bad.tcl > $(REVB_DIR)/disturbance_bad/edit.log 2>&1
+	@if BASE_DB=$(REVB_START) REVB_DB=$(REVB_DIR)/disturbance_bad/final.odb \
+	  $(OPENROAD) eco/report_disturbance.tcl > $(REVB_DIR)/disturbance_bad/report.log 2>&1; then \
+	  echo "report_disturbance passed a damaged revision"; exit 1; \
+	fi
+	@for text in "^FAIL  .* of instances disturbed" "^FAIL  the clock tree differs" \
+	             "^  clock cell .* changed" "^  sink .* moved from leaf"; do \
+	  grep -q "$$text" $(REVB_DIR)/disturbance_bad/report.log $(REVB_DIR)/disturbance_bad/reports/disturbance.rpt \
+	    || { echo "not caught: $$text"; exit 1; }; \
+	done
+	@grep "^FAIL" $(REVB_DIR)/disturbance_bad/report.log
+	@echo "report_disturbance rejects the damaged revision"

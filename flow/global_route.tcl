@@ -6,18 +6,18 @@ set ::clock_tree_built 1
 read_constraints constraints/vpr_func.sdc
 
 set_routing_resources
+block_metal4_over_macros
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
 
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_antennas -report_file $report_dir/global_route_antenna.rpt
-
 # REPAIR
 # The routed lengths show slews that the placement estimate missed, up to
 # 3.9 ns on a clock gate's enable, so the electrical repair runs again first.
+# The incremental route follows every change from here on and gives the
+# changed nets new guides at its end.
 estimate_parasitics -global_routing
+global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -max_passes 5
@@ -25,8 +25,12 @@ repair_timing -hold -hold_margin 0.03
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_final.rpt
+
+# ANTENNAS
+# Diodes go in after the repairs, whose buffers change the nets' lengths.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/global_route_antenna.rpt
 estimate_parasitics -global_routing
 
 # REPORTS

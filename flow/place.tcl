@@ -100,6 +100,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The port and repair buffers need their supply pins on the grid too.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 report_cell_classes $report_dir/place_cells.rpt

@@ -59,6 +59,45 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 5
 repair_timing -hold -hold_margin 0.03
+
+# repair_timing can leave a few hold endpoints (RSZ-0064). Each one that has
+# setup slack to spare gets a delay cell in front of its pin.
+proc hold_endpoints {} {
+  set pins {}
+  foreach scene {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+      set pin [$path_end pin]
+      if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] in {D SCD}} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+# insert_buffer crashes here in the detailed placer's set-up, so the cell is
+# put in by hand beside its load and legalized with the rest.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_cells 0
+foreach round {1 2 3} {
+  set endpoints [hold_endpoints]
+  if {![llength $endpoints]} break
+  foreach pin_name $endpoints {
+    if {[get_property [get_pins $pin_name] slack_max] < 1.0} continue
+    set load [sta::sta_to_db_pin [get_pins $pin_name]]
+    set driven [$load getNet]
+    set delay_net [odb::dbNet_create $block hold_delay_net_$delay_cells]
+    set delay_cell [odb::dbInst_create $block $delay_master hold_delay_$delay_cells]
+    $load disconnect
+    $load connect $delay_net
+    [$delay_cell findITerm A] connect $driven
+    [$delay_cell findITerm X] connect $delay_net
+    $delay_cell setLocation {*}[[$load getInst] getLocation]
+    $delay_cell setPlacementStatus PLACED
+    incr delay_cells
+  }
+  estimate_parasitics -placement
+}
+puts "$delay_cells delay cells put in front of hold endpoints"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 foreach object $clock_network {
   $object setDoNotTouch 0

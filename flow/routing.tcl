@@ -30,3 +30,21 @@ proc node_channel {} {
   return [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
     [expr {[$upper xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]]
 }
+
+# METAL4 OVER THE MACROS
+# The SRAMs' Metal4 obstructions leave gaps over their upright supply pins,
+# and the global router took those gaps for free tracks. The detailed router
+# then found about 2,100 shorts to VDD and VSS on Metal4 over the node and leaf
+# rows. A routing obstruction over each macro closes Metal4 there.
+proc block_metal4_over_macros {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal4]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr count
+  }
+  puts "Metal4 closed over $count macros"
+}

@@ -1,0 +1,183 @@
+set base_path [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "build/vpr/final.odb"}]
+set revision_path [expr {[info exists ::env(REVB_DB)] ? $::env(REVB_DB) : "build/vpr_revb/final.odb"}]
+set report_path [file dirname $revision_path]/reports/disturbance.rpt
+set limit_pct 3.0
+set clock_ports {clk rclk}
+
+proc open_block {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  return [[$db getChip] getBlock]
+}
+set base [open_block $base_path]
+set revision [open_block $revision_path]
+
+# INSTANCES
+# Fill and decap cells (class CORE SPACER) are laid anew by every route, and
+# antenna diodes carry no logic. Neither is counted, and the diodes that the
+# revision adds are listed apart.
+proc instances {block} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $found
+}
+proc diodes {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+set base_instances [instances $base]
+set revision_instances [instances $revision]
+set base_diodes [diodes $base]
+set added_diodes [lmap name [diodes $revision] {expr {$name in $base_diodes ? [continue] : $name}}]
+
+foreach kind {added removed resized moved} {
+  set changes($kind) {}
+}
+dict for {name state} $base_instances {
+  if {![dict exists $revision_instances $name]} {
+    lappend changes(removed) $name
+  } elseif {[lindex $state 0] ne [lindex [dict get $revision_instances $name] 0]} {
+    lappend changes(resized) $name
+  } elseif {$state ne [dict get $revision_instances $name]} {
+    lappend changes(moved) $name
+  }
+}
+dict for {name state} $revision_instances {
+  if {![dict exists $base_instances $name]} {
+    lappend changes(added) $name
+  }
+}
+
+# CLOCK TREE
+# The tree is traced from the clock ports through buffers, inverters and the
+# clock pins of clock gates. Every other pin that it reaches is a sink, and
+# its net is the sink's leaf. Antenna diodes on clock nets are counted apart.
+proc clock_tree {block} {
+  global clock_ports
+  set cells [dict create]
+  set sinks [dict create]
+  set flops 0
+  set diodes 0
+  set queue {}
+  foreach port $clock_ports {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master] || ([string match sg13g2_*lgcp_* $master] && $pin eq "CLK")} {
+        dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        dict set sinks "[$inst getName]/$pin" [$net getName]
+        if {[regexp {^sg13g2_s?df} $master]} {
+          incr flops
+        }
+      }
+    }
+  }
+  return [list $cells $sinks $flops $diodes]
+}
+lassign [clock_tree $base] base_cells base_sinks base_flops base_clock_diodes
+lassign [clock_tree $revision] revision_cells revision_sinks revision_flops revision_clock_diodes
+
+set clock_differences {}
+dict for {name state} $base_cells {
+  if {![dict exists $revision_cells $name]} {
+    lappend clock_differences "clock cell $name removed"
+  } elseif {[dict get $revision_cells $name] ne $state} {
+    lappend clock_differences "clock cell $name changed from {$state} to {[dict get $revision_cells $name]}"
+  }
+}
+dict for {name state} $revision_cells {
+  if {![dict exists $base_cells $name]} {
+    lappend clock_differences "clock cell $name added"
+  }
+}
+dict for {sink leaf} $base_sinks {
+  if {![dict exists $revision_sinks $sink]} {
+    lappend clock_differences "sink $sink left the tree"
+  } elseif {[dict get $revision_sinks $sink] ne $leaf} {
+    lappend clock_differences "sink $sink moved from leaf $leaf to [dict get $revision_sinks $sink]"
+  }
+}
+dict for {sink leaf} $revision_sinks {
+  if {![dict exists $base_sinks $sink]} {
+    lappend clock_differences "sink $sink joined leaf $leaf"
+  }
+}
+
+# REPORT
+set total [dict size $base_instances]
+set disturbed [expr {[llength $changes(added)] + [llength $changes(removed)] + [llength $changes(resized)]
+                     + [llength $changes(moved)]}]
+set disturbed_pct [expr {100.0 * $disturbed / $total}]
+file mkdir [file dirname $report_path]
+set channel [open $report_path w]
+puts $channel "base     $base_path"
+puts $channel "revision $revision_path"
+puts $channel ""
+puts $channel [format "%-34s %8d" "instances in the base" $total]
+foreach kind {added removed resized moved} {
+  puts $channel [format "%-34s %8d" $kind [llength $changes($kind)]]
+}
+puts $channel [format "%-34s %8d  %.2f%% (limit %.1f%%)" disturbed $disturbed $disturbed_pct $limit_pct]
+puts $channel [format "%-34s %8d" "antenna diodes added, not counted" [llength $added_diodes]]
+puts $channel ""
+puts $channel [format "%-34s %8d base, %d revision" "clock buffers, inverters and gates" \
+  [dict size $base_cells] [dict size $revision_cells]]
+puts $channel [format "%-34s %8d base (%d flops), %d revision (%d flops)" "clock sinks" \
+  [dict size $base_sinks] $base_flops [dict size $revision_sinks] $revision_flops]
+puts $channel [format "%-34s %8d base, %d revision" "antenna diodes on clock nets" \
+  $base_clock_diodes $revision_clock_diodes]
+puts $channel [format "%-34s %8d" "clock-tree differences" [llength $clock_differences]]
+foreach line [lrange $clock_differences 0 49] {
+  puts $channel "  $line"
+}
+puts $channel ""
+foreach kind {added removed resized moved} {
+  foreach name [lsort $changes($kind)] {
+    puts $channel "$kind $name"
+  }
+}
+close $channel
+
+set failures {}
+if {$disturbed_pct > $limit_pct} {
+  lappend failures [format "%.2f%% of instances disturbed, above %.1f%%" $disturbed_pct $limit_pct]
+}
+if {[llength $clock_differences]} {
+  lappend failures "the clock tree differs in [llength $clock_differences] places"
+}
+if {![dict size $base_cells] && ![dict size $base_sinks]} {
+  lappend failures "no clock tree found from $clock_ports"
+}
+puts [format "disturbance %d of %d instances (%.2f%%), clock-tree differences %d, report in %s" \
+  $disturbed $total $disturbed_pct [llength $clock_differences] $report_path]
+foreach failure $failures {
+  puts "FAIL  $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
