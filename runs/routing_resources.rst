@@ -65,6 +65,19 @@ The node channel carries the four node slices' row data and feature copies along
      - 0.15
      - 0
 
+Metal4 over the macros (run 16)
+-------------------------------
+
+The first detailed route of run 15 went down from 20,895 markers to 2,702 in nine passes and then slowed, with about 1,600 Metal4 shorts left. A trial of two passes on the same database wrote its markers: 2,124 of the 2,177 Metal4 shorts were between a signal and VDD or VSS, over the upper leaf row and the lower node row. The SRAMs' Metal4 obstructions leave gaps over their upright supply pins, and the global router took the gaps for free tracks. Run 16 closes Metal4 over every macro with a routing obstruction, starts the incremental global route ahead of the timing repairs (the repaired nets had kept their old guides), and repairs antennas after them.
+
+::
+
+   run 15, pass 1   Short   Metal4 2030   Metal5  635   (6,394 markers)
+   run 16, pass 1   Short   Metal4  419   Metal5 1877   (4,614 markers)
+   run 16, pass 3   Short   Metal4  700   Metal5  288   (1,300 markers)
+
+A reserve of 0.3 on Metal5 over the macros was also tried (run 17) to move the remaining Metal5 traffic into the channels. The global route had no overflow, but setup at the slow corner fell to −1.11 ns (TNS −3.88 ns) from +0.03 ns, because the detours lengthened the node and leaf buses, so it was dropped.
+
 Not checked here
 ----------------
 

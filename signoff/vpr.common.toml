@@ -46,3 +46,30 @@ scheme = "qualified"
 from = ["read_data"]
 gated_by = ["u_regport.acknowledge_sync"]
 reason = "held by the core while its acknowledge is high, and loaded into reg_rdata only under the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cand_data[25]"]
+reason = "reserved bit of the result beat, always 0 (interface description, Candidate stream)"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "vpr_bow"
+text = ["default: phase_next = SWEEP;"]
+reason = "phase_t names seven of the eight codes of phase, which resets to SWEEP and is loaded only from phase_next, always one of the seven, so no code reaches the default arm"
+
+[[coverage.exclude]]
+module = "vpr_index"
+text = ["default: state_next = IDLE;"]
+reason = "state_t names eleven of the sixteen codes of state, which resets to IDLE and is loaded only from state_next, always a named state, so no code reaches the default arm"
+
+[[coverage.exclude]]
+module = "vpr_quantizer"
+text = ["assign pick_level2 = &wait_level2"]
+reason = "the two feature slots never wait for level 2 at once: a slot waits only when its level-1 fold lands while the other slot is issuing reads, and the other slot has already left its own wait, because the end of every pass starts a waiting level 2 first"
+
+[[coverage.exclude]]
+module = "vpr_quantizer"
+text = ["assign pick_level1 = &wait_level1"]
+reason = "a slot waits for level 1 only while the other slot is loaded and issuing or blocking it, and that slot is released only after its level-2 reads, by which time the waiting slot has started, so neither both slots nor one slot and a feature being taken into the other wait for level 1 together"

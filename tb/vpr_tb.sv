@@ -24,6 +24,7 @@ module vpr_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
+  logic scan_mode = 1'b0;
   logic [8:0] scan_out;
 
   vpr dut (
@@ -46,7 +47,7 @@ module vpr_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(9'b0),
     .scan_out(scan_out)
   );
@@ -110,15 +111,33 @@ module vpr_tb;
     return value;
   endfunction
 
-  function automatic feature_t random_mask(int bits);
+  // At most count of the set bits of allowed, drawn without repeats. The draw is a bounded
+  // partial shuffle, so it ends even when allowed has fewer bits than asked for.
+  function automatic feature_t draw_bits(feature_t allowed, int count);
+    int positions[256];
+    int total;
+    int pick;
+    int chosen;
     feature_t mask;
-    int position;
+    total = 0;
+    for (int bit_index = 0; bit_index < 256; bit_index++)
+      if (allowed[bit_index]) begin
+        positions[total] = bit_index;
+        total++;
+      end
     mask = '0;
-    while ($countones(mask) < bits) begin
-      position = random_range(0, 255);
-      mask[position] = 1'b1;
+    for (int k = 0; k < count && k < total; k++) begin
+      pick = random_range(k, total - 1);
+      chosen = positions[pick];
+      positions[pick] = positions[k];
+      positions[k] = chosen;
+      mask[chosen] = 1'b1;
     end
     return mask;
+  endfunction
+
+  function automatic feature_t random_mask(int bits);
+    return draw_bits('1, bits);
   endfunction
 
   // VOCABULARY TREE
@@ -189,40 +208,16 @@ module vpr_tb;
   // The same tie, with the flipped half of the differing bits chosen at random.
   function automatic feature_t split_between(int low_word, int high_word);
     feature_t differ;
-    feature_t value;
-    int positions[$];
     differ = tree_leaf[low_word] ^ tree_leaf[high_word];
-    for (int bit_index = 0; bit_index < 256; bit_index++)
-      if (differ[bit_index])
-        positions.push_back(bit_index);
-    positions.shuffle();
-    value = tree_leaf[low_word];
-    for (int k = 0; k < positions.size() / 2; k++)
-      value[positions[k]] = ~value[positions[k]];
-    return value;
+    return tree_leaf[low_word] ^ draw_bits(differ, $countones(differ) / 2);
   endfunction
 
   // A feature whose distances from two leaves differ by about offset (within one, by the
   // parity of their distance), with the differing bits drawn at random.
   function automatic feature_t near_tie(feature_t low, feature_t high, int offset);
     feature_t differ;
-    feature_t value;
-    int toward;
-    int position;
     differ = low ^ high;
-    toward = ($countones(differ) - offset) / 2;
-    // two equal features, or an offset past their distance, leave nothing to flip beyond it
-    if (toward > $countones(differ))
-      toward = $countones(differ);
-    if (toward < 0)
-      toward = 0;
-    value = low;
-    while ($countones(value ^ low) < toward) begin
-      position = random_range(0, 255);
-      if (differ[position])
-        value[position] = high[position];
-    end
-    return value;
+    return low ^ draw_bits(differ, ($countones(differ) - offset) / 2);
   endfunction
 
   // KEYFRAME STATE
@@ -278,6 +273,7 @@ module vpr_tb;
   int unsigned clear_quiet_until = 0;
   int core_resets = 0;
   int port_resets = 0;
+  bit test_mode_reset = 1'b0;          // scan_mode bypass, so the reset acts from its fall
   int reads_checked = 0;
   int reads_partly_checked = 0;
   int beats_checked = 0;
@@ -469,7 +465,7 @@ module vpr_tb;
     cycle++;
 
     // reset progress, from the levels before this edge
-    in_core_reset = checking && (core_low_edges >= 3 || cycle <= core_quiet_until);
+    in_core_reset = checking && (core_low_edges >= 3 || cycle <= core_quiet_until || test_mode_reset);
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -938,6 +934,54 @@ module vpr_tb;
     check_database_registers();
   endtask
 
+  // Two one-feature queries at a near-tie between sibling rows kept and moved. Row moved is
+  // rewritten for the round to differ from kept in byte position of every 64-bit slice and in
+  // 31 scattered bits. The first feature lies on the byte side and the second on the scattered
+  // side, each one bit nearer to the other row, so an error of one in any carry of the distance
+  // count changes the word. Each timed task has one call site here, because the simulator
+  // copies a task into every place that calls it.
+  task automatic dense_tie(bit leaf_level, int kept, int moved, int position);
+    feature_t dense;
+    feature_t scattered;
+    feature_t kept_row;
+    feature_t rows[2];
+    feature_t features[2];
+    feature_t single[$];
+    int target[2];
+    int word;
+    bit [31:0] index;
+    dense = '0;
+    for (int slice = 0; slice < 4; slice++)
+      dense[64*slice + 8*position +: 8] = 8'hff;
+    scattered = draw_bits(~dense, 31);
+    kept_row = leaf_level ? tree_leaf[kept] : tree_node[kept];
+    rows[0] = kept_row ^ dense ^ scattered;
+    rows[1] = leaf_level ? tree_leaf[moved] : tree_node[moved];
+    features = '{kept_row ^ dense, kept_row ^ scattered};
+    target = '{moved, kept};
+    index = leaf_level ? 32'(LEAF_BASE) + 32'(moved * 8) : 32'(moved * 8);
+
+    // rewrite, two queries, restore
+    for (int step = 0; step < 4; step++) begin
+      if (step == 0 || step == 3) begin
+        if (leaf_level)
+          tree_leaf[moved] = rows[step / 3];
+        else
+          tree_node[moved] = rows[step / 3];
+        for (int k = 0; k < 9; k++)
+          reg_write(k == 0 ? ADDR_VOCAB_INDEX : ADDR_VOCAB_DATA, k == 0 ? index : rows[step / 3][32*(k-1) +: 32]);
+      end else begin
+        word = model.quantize(features[step - 1]);
+        if (leaf_level ? word != target[step - 1] : word / 10 != target[step - 1] - 10)
+          fail($sformatf("bench: dense tie feature %0d does not descend through row %0d", step - 1,
+                         target[step - 1]));
+        single.delete();
+        single.push_back(features[step - 1]);
+        run(single, 1'b0);
+      end
+    end
+  endtask
+
   task automatic test_query();
     int words[$];
     feature_t features[$];
@@ -1026,6 +1070,20 @@ module vpr_tb;
         features.push_back(near_tie(tree_leaf[low], tree_leaf[high], random_range(-2, 2)));
       end
       run(features, 1'b0);
+    end
+
+    // dense near-ties, each byte of the slices at the leaf level and at level 2
+    for (int round = 0; round < 16; round++) begin
+      int kept;
+      int moved;
+      if (round % 2 == 0) begin
+        kept = random_range(0, 19);
+        moved = 10 * (kept / 10) + (kept % 10 + random_range(1, 9)) % 10;
+      end else begin
+        kept = 10 + round / 2 % 2;
+        moved = 21 - kept;
+      end
+      dense_tie(round % 2 == 0, kept, moved, round / 2);
     end
     check_database_registers();
     check_counters();
@@ -1739,6 +1797,50 @@ module vpr_tb;
     check_counters();
   endtask
 
+  // With scan_mode high the reset synchronizers follow their pins, so both resets clear the
+  // ports at once, here a held result beat and a read whose acknowledge is held. scan_mode
+  // falls again while the resets are still low, so their release is synchronized as usual.
+  task automatic test_mode_resets();
+    feature_t features[$];
+    bit [31:0] data;
+    words_to_features('{1, 2, 3}, features);
+    send(features, 1'b0);
+    wait (keyframe_state == AWAIT);
+    cand_pause = 5000;
+    wait (cand_valid === 1'b1);
+    host_hold = 1000;
+    fork
+      reg_read(ADDR_ID, data);
+      begin
+        wait (reg_ack === 1'b1);
+        @(posedge clk);
+        #(clk_period * 0.3);
+        scan_mode = 1'b1;
+        #(clk_period * 0.2);
+        test_mode_reset = 1'b1;
+        rst_n = 1'b0;
+        port_reset_fall();
+        #(1.0);
+        if (feat_ready !== 1'b0 || cand_valid !== 1'b0 || cand_data !== 32'b0)
+          fail("core reset in test mode did not clear the candidate port at once");
+        if (reg_ack !== 1'b0 || reg_rdata !== 32'b0)
+          fail("register-port reset in test mode did not clear reg_ack at once");
+        repeat (5) @(posedge rclk);
+        scan_mode = 1'b0;
+        @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        rrst_n = 1'b1;
+        test_mode_reset = 1'b0;
+      end
+    join
+    host_hold = 0;
+    wait_sweep();
+    cand_pause = 0;
+    @(posedge rclk);
+    reg_expect(ADDR_THRESHOLD, 32'h0);
+  endtask
+
   task automatic test_both_resets();
     int words[$];
     feature_t features[$];
@@ -1772,6 +1874,7 @@ module vpr_tb;
     end
     for (int step = 0; step < 34; step++)
       interrupted_idf_write(step, 1'b1, 1'b1);
+    test_mode_resets();
     check_vocabulary_sample(groups);
     run_words('{1, 2, 3}, 1'b1);
     run_words('{1, 2, 3}, 1'b0);
@@ -1865,6 +1968,75 @@ module vpr_tb;
     check_counters();
   endtask
 
+  typedef struct {
+    int count[2];
+    int idf[2];
+  } pair_case_t;
+
+  // Sorts a two-word query by where C*R + 2^23 of its first word falls against 2^24.
+  function automatic void classify_pair(int counts[2], int idf_pair[2], ref pair_case_t above[$],
+                                        ref pair_case_t below[$]);
+    longint unsigned first;
+    longint unsigned sum;
+    longint unsigned reciprocal;
+    longint unsigned fraction;
+    pair_case_t entry;
+    first = longint'(counts[0] * idf_pair[0]);
+    sum = first + longint'(counts[1] * idf_pair[1]);
+    reciprocal = (longint'(255) << 24) / sum;
+    fraction = (first * reciprocal + (longint'(1) << 23)) % (longint'(1) << 24);
+    entry.count = counts;
+    entry.idf = idf_pair;
+    if (fraction < 2048)
+      above.push_back(entry);
+    else if (fraction >= (longint'(1) << 24) - 2048)
+      below.push_back(entry);
+  endfunction
+
+  // Queries drawn from the four lists in turn, on the word pairs 60 and 61 to 68 and 69.
+  task automatic rounding_queries(ref pair_case_t small_above[$], ref pair_case_t small_below[$],
+                                  ref pair_case_t large_above[$], ref pair_case_t large_below[$]);
+    int limits[4];
+    pair_case_t entry;
+    int first;
+    int words[$];
+    limits = '{4, 4, 10, 4};
+    if (small_above.size() < limits[0] || small_below.size() < limits[1] || large_above.size() < limits[2]
+        || large_below.size() < limits[3])
+      fail("bench: too few rounding cases");
+    for (int list = 0; list < 4; list++)
+      for (int k = 0; k < limits[list]; k++) begin
+        case (list)
+          0: entry = take_case(small_above);
+          1: entry = take_case(small_below);
+          2: entry = take_case(large_above);
+          default: entry = take_case(large_below);
+        endcase
+        first = 60 + 2 * random_range(0, 4);
+        idf_plan[first] = 8'(entry.idf[0]);
+        idf_plan[first + 1] = 8'(entry.idf[1]);
+        load_idf(first, 2);
+        words.delete();
+        for (int i = 0; i < 2; i++)
+          for (int n = 0; n < entry.count[i]; n++)
+            words.push_back(first + i);
+        run_words(words, 1'b0);
+      end
+  endtask
+
+  function automatic pair_case_t take_case(ref pair_case_t cases[$]);
+    pair_case_t entry;
+    int index;
+    entry.count = '{1, 1};
+    entry.idf = '{1, 1};
+    if (cases.size() == 0)
+      return entry;
+    index = random_range(0, cases.size() - 1);
+    entry = cases[index];
+    cases.delete(index);
+    return entry;
+  endfunction
+
   task automatic test_scoring();
     feature_t features[$];
     int groups[$];
@@ -1917,36 +2089,24 @@ module vpr_tb;
     send(features, 1'b0);
     wait_idle();
 
-    // Two-word queries whose first weight lies within 1/16384 of a rounding boundary, so that
-    // any error in C*R moves it. Words 60 to 69 have keyframes of their own.
+    // Two-word queries whose first weight lies within 2^11 of a rounding boundary of C*R, on
+    // either side, so that an error in any bit of the product moves it. Small values come from
+    // one to three features a word. Large odd first values (805 to 3,825, sums to about 7,900)
+    // fill the low bits of C as well. Words 60 to 69 have keyframes of their own.
     for (int word = 60; word < 70; word++)
       run_words('{word}, 1'b1);
-    for (int k = 0; k < 16; k++) begin
-      int first;
-      int counts[2];
-      int idf_pair[2];
-      longint unsigned sum;
-      longint unsigned reciprocal;
-      longint unsigned fraction;
-      first = 60 + 2 * (k % 5);
-      do begin
-        for (int i = 0; i < 2; i++) begin
-          counts[i] = random_range(1, 3);
-          idf_pair[i] = random_range(1, 255);
-        end
-        sum = longint'(counts[0] * idf_pair[0] + counts[1] * idf_pair[1]);
-        reciprocal = (longint'(255) << 24) / sum;
-        fraction = (longint'(counts[0] * idf_pair[0]) * reciprocal) % (longint'(1) << 24);
-      end while (k % 2 == 0 ? !(fraction >= 24'h80_0000 && fraction < 24'h80_0400)
-                             : !(fraction < 24'h80_0000 && fraction >= 24'h7f_fc00));
-      idf_plan[first] = 8'(idf_pair[0]);
-      idf_plan[first + 1] = 8'(idf_pair[1]);
-      load_idf(first, 2);
-      words.delete();
-      for (int i = 0; i < 2; i++)
-        for (int n = 0; n < counts[i]; n++)
-          words.push_back(first + i);
-      run_words(words, 1'b0);
+    begin
+      pair_case_t small_above[$];
+      pair_case_t small_below[$];
+      pair_case_t large_above[$];
+      pair_case_t large_below[$];
+      // One flat loop per family, because the simulator unrolls short nested loops.
+      for (int n = 0; n < 3 * 3 * 255 * 255; n++)
+        classify_pair('{1 + n % 3, 1 + n / 3 % 3}, '{1 + n / 9 % 255, 1 + n / 2295}, small_above, small_below);
+      for (int n = 0; n < 6 * 13 * 48 * 128; n++)
+        classify_pair('{5 + 2 * (n % 6), 4 + n / 6 % 13}, '{161 + 2 * (n / 78 % 48), 128 + n / 3744},
+                      large_above, large_below);
+      rounding_queries(small_above, small_below, large_above, large_below);
     end
 
     // a query is never cut to its heaviest words
