@@ -39,10 +39,10 @@ global_route_output := $(BUILD_DIR)/global_route.odb
 route_inputs := $(global_route_output) flow/common.tcl flow/routing.tcl flow/route.tcl constraints/vpr_func.sdc
 route_output := $(BUILD_DIR)/route.odb
 
-route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/route_repair.tcl constraints/vpr_func.sdc
+route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/extract.tcl flow/route_repair.tcl constraints/vpr_func.sdc
 route_repair_output := $(BUILD_DIR)/route_repair.odb
 
-final_inputs := $(route_repair_output) flow/common.tcl flow/final.tcl constraints/vpr_func.sdc
+final_inputs := $(route_repair_output) flow/common.tcl flow/final.tcl flow/route_picture.py constraints/vpr_func.sdc
 final_output := $(BUILD_DIR)/final.odb
 
 gds_inputs := $(BUILD_DIR)/final.def flow/stream_gds.py
@@ -113,7 +113,7 @@ route_repair: route
 PYTHON_EXE ?= python3
 
 final: route_repair
-	$(call stage,final,$(OPENROAD) flow/final.tcl)
+	$(call stage,final,$(OPENROAD) flow/final.tcl && klayout -zz -r flow/route_picture.py)
 
 gds: final
 	$(call stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/final.def $(gds_output))

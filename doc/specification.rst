@@ -408,6 +408,11 @@ The die adds 32 sites (15.36 um) at each side and 3 rows (11.34 um) at the top a
 
 The planned cell area is 0.60 mm² (about 31,000 cells with scan flops). At 56% that needs a core of 6.08 mm², only 2,014 um high, so the macro column sets the outline. The core is then 3,053.76 x 2,033.64 um (6.21 mm²) and the die 3,084.48 x 2,056.32 um. Utilization comes out at 54.9%, and the 56% figure takes over only above about 0.70 mm² of cells. The outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 08d3a7e, the last change under rtl/, with 30,949 cells (buffers, inverter pairs and ties aside), 5,876 flops and P = 56. The outline is frozen with it: die 3,084.48 x 2,056.32 um, core 3,053.76 x 2,033.64 um at (15.36, 11.34), as written in the floorplan script. The macro column sets the height, so the core is a 3:2 rectangle at 54.7% rather than 56% (the flow's count of the synthesized cell area, 0.593 mm²). A later RTL change needs a reason from a report, a review finding or a failing test, and reopens this section.
+
 Because 2.8 of the 3.4 mm² counted are macros, the standard cells fill only about a fifth of the area left between the macros. The channels and the right region are sized for the macros' pin wiring and the wide read buses, not for cell area.
 
 Macro groups

@@ -390,7 +390,7 @@ if {$routed} {
     global fill_cells report_dir
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $report_dir/revb_route_drc.rpt -or_seed 1 -verbose 1
+    detailed_route -output_drc $report_dir/revb_route_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 4
   }
   fill_and_route
 

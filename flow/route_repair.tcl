@@ -7,22 +7,15 @@ read_constraints constraints/vpr_func.sdc
 set block [ord::get_db_block]
 
 # PARASITICS
-# The kit's extraction rules are nominal. The slow and fast corners take them
-# 12% high and low, as sign-off does.
-proc extract_corners {name} {
+proc read_extracted {stage} {
   global build_dir
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $build_dir/${name}_slow.spef
-  set down [expr {0.88 / 1.12}]
-  adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
-  write_spef $build_dir/${name}_fast.spef
+  set ::env(EXTRACT_STAGE) $stage
+  exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${name}_$corner.spef
+    read_spef -corner $corner $build_dir/${stage}_$corner.spef
   }
 }
-extract_corners route
+read_extracted route
 report_timing_summary $report_dir/route_repair_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/route_repair_before_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_repair_before_electrical.rpt
@@ -40,15 +33,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # REPAIR
-# The clock network stays as built. Margins cover the gap between this
-# extraction and sign-off's.
+# The clock buffers and clock nets stay as built. The clock gates are left
+# free, because repair_design stops (RSZ-3006) when it cannot buffer a gate's
+# enable, and they have no other size to take. Margins cover the gap between
+# this extraction and sign-off's.
 set clock_network {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   lappend clock_network $net
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend clock_network [$iterm getInst]
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+      lappend clock_network $driver
     }
   }
 }
@@ -57,7 +53,7 @@ foreach object $clock_network {
 }
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 5
+repair_timing -setup -setup_margin 0.05 -max_passes 10
 repair_timing -hold -hold_margin 0.03
 
 # repair_timing can leave a few hold endpoints (RSZ-0064). Each one that has
@@ -140,15 +136,16 @@ puts "$changed cells added, resized or moved, wires removed from $rerouted nets"
 global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $report_dir/route_repair_drc.rpt -or_seed 1 -verbose 1
+# The markers left over the macro rows clear by about a tenth a pass at over
+# ten minutes a pass, so the repair round stops after a few passes.
+detailed_route -output_drc $report_dir/route_repair_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 4
 check_antennas -report_file $report_dir/route_repair_antenna.rpt
 
 # REPORTS
-extract_corners route_repair
+save_stage route_repair
+read_extracted route_repair
 report_cell_classes $report_dir/route_repair_cells.rpt
 report_timing_summary $report_dir/route_repair_summary.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report_dir/route_repair_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/route_repair_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_repair_electrical.rpt
-
-save_stage route_repair
