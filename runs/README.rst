@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is the full block, flat, from ``make place`` at 6 threads. Timing is from the placement estimate (no clock tree, ideal clocks) with the functional constraints, setup at the slow corner and hold at the slow and fast corners. A run is made on the working tree over the last commit at the time, and the RTL in the working tree moved between runs, which the records note where it matters. The global-routing overflow comes from a trial ``global_route`` on the placed database with a flat 0.3 layer adjustment, which is not a flow stage yet. Nothing has been detail-routed, so no run has a DRC count.
+Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at 6 threads, with timing from the placement estimate (no clock tree, ideal clocks) and a global-routing overflow from a trial ``global_route`` with a flat 0.3 layer adjustment. Runs 10 on come from the later stages at 8 threads: timing after the clock tree is from the placement estimate with propagated clocks, after global route from the global routes, and after detailed route from extraction with the kit's rules scaled 12% for each corner. Setup is at the slow corner and hold at the slow and fast corners. A run is made on the working tree over the last commit at the time, which the records note where it matters. The DRC count is the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +96,78 @@ Every run below is the full block, flat, from ``make place`` at 6 threads. Timin
      - 0
      - not routed
      - 649,103, 55.7%
+   * - 10
+     - 2b127f5 + working tree
+     - clock tree (before scan)
+     - +0.123
+     - 0.000
+     - +0.051 / +0.042
+     - not run
+     - not routed
+     - not recorded
+   * - 11
+     - a9d05a7
+     - clock tree
+     - +0.335
+     - 0.000
+     - +0.053 / +0.040
+     - not run
+     - not routed
+     - 755,861, 57.4%
+   * - 12
+     - a9d05a7
+     - global route, signals to Metal5 (3 passes)
+     - 
+     - 
+     - 
+     - 17,292
+     - not routed
+     - 
+   * - 13
+     - a9d05a7
+     - global route, TopMetal1 at 0.15 (stopped)
+     - 
+     - 
+     - 
+     - 499 after 3 passes
+     - not routed
+     - 
+   * - 14
+     - a9d05a7
+     - global route, no reserve on Metal5 and TopMetal1 (stopped)
+     - 
+     - 
+     - 
+     - 26 after 3 passes
+     - not routed
+     - 
+   * - 15
+     - a9d05a7
+     - global route, detailed route stopped after 9 passes
+     - +0.057
+     - 0.000
+     - +0.066 / −0.071
+     - 0
+     - 2,702 (pass 9)
+     - not recorded
+   * - 16
+     - c5be9f9 + working tree
+     - detailed route, 6 passes, then the repair round and sign-off
+     - −0.388 (sign-off; −0.786 own extraction)
+     - −0.504 (sign-off)
+     - −0.171 / −0.196 (sign-off)
+     - 0
+     - 810
+     - see first_signoff.rst
+   * - 17
+     - c5be9f9 + working tree
+     - global route, Metal5 reserve 0.3 over the macros (dropped)
+     - −1.108
+     - −3.881
+     - −0.054 / −0.155
+     - 0
+     - not routed
+     - 
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -106,5 +178,8 @@ Records
 - `corridor_density.rst`: the west corridor's partial blockage emptied the corridor and then stopped legalization (runs 1 to 3).
 - `global_route_grid.rst`: Metal1 rails across the macros and tracks that started at the core edge (runs 5 to 7).
 - `placement_density.rst`: the global placer's target density and the node slices' setup (runs 7 to 9).
+- `clock_tree.rst`: the clock wire layers and the macro tap (runs 10 and 11).
+- `routing_resources.rst`: TopMetal1 for the macro-row crossings, the reserves on Metal5, TopMetal1 and the node channel, and Metal4 closed over the macros (runs 12 to 17).
+- `first_signoff.rst`: the first routed database, the repair round and the first full sign-off run (run 16).
 
-The picture `place.png` shows run 9: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red.
+The picture `place.png` shows run 9: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows run 16 after the repair round, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` is the record of the full sign-off run on run 16.
