@@ -159,6 +159,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 810
      - see first_signoff.rst
+   * - 18
+     - 2a9c8c3
+     - revision B on run 16, sign-off
+     - −0.433 (sign-off)
+     - −0.604 (sign-off)
+     - +0.0xx / −0.030 (sign-off)
+     - not reported
+     - 2,374
+     - 1.93% of instances changed, see revision_b.rst
    * - 17
      - c5be9f9 + working tree
      - global route, Metal5 reserve 0.3 over the macros (dropped)
@@ -181,5 +190,6 @@ Records
 - `clock_tree.rst`: the clock wire layers and the macro tap (runs 10 and 11).
 - `routing_resources.rst`: TopMetal1 for the macro-row crossings, the reserves on Metal5, TopMetal1 and the node channel, and Metal4 closed over the macros (runs 12 to 17).
 - `first_signoff.rst`: the first routed database, the repair round and the first full sign-off run (run 16).
+- `revision_b.rst`: the pin-move ECO on the routed base, its disturbance and its sign-off run (run 18).
 
 The picture `place.png` shows run 9: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows run 16 after the repair round, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` is the record of the full sign-off run on run 16.

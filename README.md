@@ -8,7 +8,7 @@ The picture is the routed base of run 16 in the run table (runs/README.rst), aft
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit 08d3a7e, 30,949 cells), and the whole flow runs from RTL to a routed, filled database, GDS and hand-off views. The first full `signoff run signoff/vpr.toml` on it (figures below, from the working tree of commit 27839f5) passes the function, logic, crossing, placement, grid, macro and constraint checks, and fails on setup and hold, clock slew, slew and capacitance, antennas, the router's markers, DRC and LVS shorts. Power and IR did not run because the sign-off extraction's SPEF names do not read back (a `tool:` row). Revision B is scripted (eco/revb.tcl); its first run on the routed base had not finished when these figures were taken. Every miss is listed in signoff/pending.
+The design is **not signed off**. The RTL is frozen (commit 08d3a7e, 30,949 cells), and the whole flow runs from RTL to a routed, filled database, GDS and hand-off views. The first full `signoff run signoff/vpr.toml` on it (figures below, from the working tree of commit 27839f5) passes the function, logic, crossing, placement, grid, macro and constraint checks, and fails on setup and hold, clock slew, slew and capacitance, antennas, the router's markers, DRC and LVS shorts. Power and IR did not run because the sign-off extraction's SPEF names do not read back (a `tool:` row). Revision B (eco/revb.tcl) ran on that routed base: 802 of 41,632 instances changed (1.93%) with the clock tree unchanged, and its own sign-off run passes frozen, equiv, rtl, gatesim, antenna and the constraint checks, with setup and the layout misses of the base still open. Every miss is listed in signoff/pending.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -32,7 +32,7 @@ The design is **not signed off**. The RTL is frozen (commit 08d3a7e, 30,949 cell
 | full scan, clock gating throughout | 5,876 `sg13g2_sdfrbpq_1` in nine chains (eight of 718 or 719 on `clk`, 129 on `rclk`), 155 `sg13g2_slgcp_1`; a pattern shifts through every chain of the final netlist | `make sim-scan-shift SCAN_DB=build/vpr/final.odb` |
 | no control output unknown after reset (four-state) | passes; fails as it should with no reset | `make sim-four-state` |
 | database full at P = 32 | passes, 261 results checked | `make sim-capacity` |
-| revision B: feature pins west, 5.0 and 5.5 ns budgets, at most 3% of instances changed, clock tree frozen | not measured yet: the first run on the routed base had not finished | `make revb`, `signoff run signoff/vpr_revb.toml` |
+| revision B: feature pins west, 5.0 and 5.5 ns budgets, at most 3% of instances changed, clock tree frozen | pins west at 850 to 1,015 um in the integration order; 802 of 41,632 instances changed (1.93%), clock-tree differences 0; frozen, equiv, rtl, gatesim, antenna pass; setup **−0.43 ns** (the base's node slice paths), hold **−0.03 ns**, the stream budgets met; LVS **13 shorts**, routing markers as the base | `eco/revb.tcl` and `eco/report_disturbance.tcl` (run 18), `signoff run signoff/vpr_revb.toml` | `make revb`, `signoff run signoff/vpr_revb.toml` |
 
 ## Layout of the repository
 
@@ -61,7 +61,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `bash .ci/run` | the test command of CI: locked limits, design, bench, coverage and mutants; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan check; the scan shift, four-state and capacity simulations; each project check also on its bad input |
 | `make route_repair` | the flow into build/vpr: synthesis, floorplan, power grid, placement, scan stitching, clock tree, global and detailed routing, and the repair round on the routed database; a stage reruns only when the content of its inputs changes |
 | `make gds views` | the final database, the GDS and the hand-off views (LEF abstract, Liberty and SPEF per corner, netlist, SDC) |
-| `make revb` | revision B from the routed base into build/vpr_revb, with its disturbance report |
+| `make revb` | revision B from the routed base into build/vpr_revb, with its disturbance report (use the same `FLOW_THREADS` as the base, since the thread count is part of every stage's hash) |
 | `make signoff` | both revisions from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours) |
 | `make check-floorplan` | holds the stitched database to the floorplan and scan targets |
 | `make sim-scan-shift` | shifts a pattern through all nine chains of a netlist written from a database (`SCAN_DB=`) |
