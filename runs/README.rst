@@ -164,7 +164,7 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - revision B on run 16, sign-off
      - −0.433 (sign-off)
      - −0.604 (sign-off)
-     - +0.0xx / −0.030 (sign-off)
+     - met / −0.030 (sign-off)
      - not reported
      - 2,374
      - 1.93% of instances changed, see revision_b.rst

@@ -52,7 +52,9 @@ Sign-off
    * - parasitics, power, ir
      - stopped on the same SPEF names as the base
    * - drc
-     - REVBDRC
+     - 3 of 10 items pass; 135 markers: TM1.b 102, M5.b 19, TV1.a 5, TM1.a 4, M4.b 3, TV1.b 1, V4.b 1
+   * - record
+     - not recorded: the run was made without ``--record``
 
 The feature inputs' hold misses of the base are gone, because the ECO's repair saw them through the new repeater chains, and the stream budgets are met.
 

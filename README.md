@@ -32,7 +32,7 @@ The design is **not signed off**. The RTL is frozen (commit 08d3a7e, 30,949 cell
 | full scan, clock gating throughout | 5,876 `sg13g2_sdfrbpq_1` in nine chains (eight of 718 or 719 on `clk`, 129 on `rclk`), 155 `sg13g2_slgcp_1`; a pattern shifts through every chain of the final netlist | `make sim-scan-shift SCAN_DB=build/vpr/final.odb` |
 | no control output unknown after reset (four-state) | passes; fails as it should with no reset | `make sim-four-state` |
 | database full at P = 32 | passes, 261 results checked | `make sim-capacity` |
-| revision B: feature pins west, 5.0 and 5.5 ns budgets, at most 3% of instances changed, clock tree frozen | pins west at 850 to 1,015 um in the integration order; 802 of 41,632 instances changed (1.93%), clock-tree differences 0; frozen, equiv, rtl, gatesim, antenna pass; setup **−0.43 ns** (the base's node slice paths), hold **−0.03 ns**, the stream budgets met; LVS **13 shorts**, routing markers as the base | `eco/revb.tcl` and `eco/report_disturbance.tcl` (run 18), `signoff run signoff/vpr_revb.toml` | `make revb`, `signoff run signoff/vpr_revb.toml` |
+| revision B: feature pins west, 5.0 and 5.5 ns budgets, at most 3% of instances changed, clock tree frozen | pins west at 850 to 1,015 um in the integration order; 802 of 41,632 instances changed (1.93%), clock-tree differences 0; frozen, equiv, rtl, gatesim, antenna pass; setup **−0.43 ns** (the base's node slice paths), hold **−0.03 ns**, the stream budgets met; LVS **13 shorts**, DRC **135** markers, routing markers as the base | `eco/revb.tcl` and `eco/report_disturbance.tcl` (run 18), `signoff run signoff/vpr_revb.toml` | `make revb`, `signoff run signoff/vpr_revb.toml` |
 
 ## Layout of the repository
 
