@@ -43,10 +43,13 @@ global_route_output := $(BUILD_DIR)/global_route.odb
 route_inputs := $(global_route_output) flow/common.tcl flow/routing.tcl flow/route.tcl constraints/vpr_func.sdc
 route_output := $(BUILD_DIR)/route.odb
 
-route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/extract.tcl flow/route_repair.tcl constraints/vpr_func.sdc
+route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/route_repair.tcl constraints/vpr_func.sdc
 route_repair_output := $(BUILD_DIR)/route_repair.odb
 
-final_inputs := $(route_repair_output) flow/common.tcl flow/final.tcl flow/picture.py constraints/vpr_func.sdc
+eco_inputs := $(route_repair_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl constraints/vpr_func.sdc
+eco_output := $(BUILD_DIR)/eco.odb
+
+final_inputs := $(eco_output) flow/common.tcl flow/final.tcl flow/picture.py constraints/vpr_func.sdc
 final_output := $(BUILD_DIR)/final.odb
 
 gds_inputs := $(BUILD_DIR)/final.def flow/stream_gds.py
@@ -114,10 +117,16 @@ route_repair: route
 
 # HAND-OFF
 # Each view corner has an openroad session of its own.
-.PHONY: final gds views
+.PHONY: eco final gds views
 PYTHON_EXE ?= python3
 
-final: route_repair
+# The ECO stage mends the pins that the repair round left near their slew
+# and capacitance limits.
+eco: route_repair
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/reports/eco_summary.rpt
+
+final: eco
 	$(call stage,final,$(OPENROAD) flow/final.tcl && klayout -zz -rd stage=final -r flow/picture.py)
 
 gds: final
@@ -185,19 +194,27 @@ check-supply-bad:
 
 # SIGN-OFF
 # The whole build from a clean checkout to both revisions' GDS, then the
-# sign-off command on each and the project's own checks. It takes hours.
+# sign-off command on both at once, each with its log beside its folder,
+# while the project's own checks run. It fails unless both give SIGNOFF PASS. It takes
+# hours.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views revb-views
 	@failed=0; \
+	mkdir -p build/signoff; \
 	for config in vpr vpr_revb; do \
-	  signoff run signoff/$$config.toml --out build/signoff/$$config || failed=1; \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config > build/signoff/$$config.log 2>&1 & \
 	done; \
 	for check in check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad check-disturbance-bad sim-scan-shift-bad \
 	             sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
 	$(MAKE) sim-scan-shift SCAN_DB=$(final_output) || failed=1; \
+	wait; \
+	for config in vpr vpr_revb; do \
+	  tail -n 1 build/signoff/$$config.log; \
+	  tail -n 1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || failed=1; \
+	done; \
 	exit $$failed
 
 clean-flow:
@@ -263,12 +280,15 @@ sim-scan-shift-bad:
 REVB_DIR ?= build/vpr_revb
 REVB_START ?= $(BUILD_DIR)/final.odb
 
-revb_inputs := $(REVB_START) $(synth_output) flow/common.tcl flow/routing.tcl flow/extract.tcl flow/stream_gds.py \
-  eco/revb.tcl eco/report_disturbance.tcl constraints/vpr_func.sdc constraints/vpr_revb_func.sdc
+revb_inputs := $(REVB_START) $(synth_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl \
+  flow/stream_gds.py eco/revb.tcl eco/revb_final.tcl eco/report_disturbance.tcl constraints/vpr_func.sdc constraints/vpr_revb_func.sdc
 revb_settings := $(REVB_START) $(REVB_DIR)
 revb_output := $(REVB_DIR)/final.gds
 revb_command = mkdir -p $(REVB_DIR) && cp $(synth_output) $(REVB_DIR)/synth.v \
   && REVB_START=$(REVB_START) BUILD_DIR=$(REVB_DIR) $(OPENROAD) eco/revb.tcl \
+  && BUILD_DIR=$(REVB_DIR) ECO_START=$(REVB_DIR)/revb_repair.odb ECO_SDC=constraints/vpr_revb_func.sdc ECO_PREFIX=revb_eco_ \
+     $(OPENROAD) flow/eco.tcl \
+  && BUILD_DIR=$(REVB_DIR) $(OPENROAD) eco/revb_final.tcl \
   && BASE_DB=$(REVB_START) REVB_DB=$(REVB_DIR)/final.odb $(OPENROAD) eco/report_disturbance.tcl
 
 # The views are the base's, built from the revision's database. views.tcl

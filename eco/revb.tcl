@@ -487,74 +487,22 @@ if {$routed} {
   filler_placement $fill_cells
 }
 
-# SUPPLY AND CHECKS
-global_connect
-check_placement -verbose
-foreach net {VDD VSS} {
-  if {![check_power_grid -net $net -error_file $report_dir/revb_$net.rpt]} {
-    error "supply net $net is not fully connected, see $report_dir/revb_$net.rpt"
-  }
-}
-
-# DATABASE, LAYOUT AND NETLISTS
-save_stage final
-write_def $build_dir/final.def
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_pg.v
-write_sdc -no_timestamp $build_dir/final.sdc
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec $python flow/stream_gds.py $build_dir/final.def $build_dir/final.gds >@ stdout 2>@ stderr
-
-# TIMING AFTER THE ECO
-if {$routed} {
-  read_extracted final
-  set parasitics "extracted, propagated clocks"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimates, ideal clocks"
-}
-report_checks -path_delay max -from $feature_inputs -scenes slow -digits 3 -fields {slew capacitance fanout} \
-  > $report_dir/revb_ports.rpt
-report_checks -path_delay min -from $feature_inputs -scenes fast -digits 3 >> $report_dir/revb_ports.rpt
-report_checks -path_delay max -to $candidate_outputs -scenes slow -digits 3 >> $report_dir/revb_ports.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/revb_hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/revb_electrical.rpt
-
-set channel [open $report_dir/revb_summary.rpt w]
-puts $channel "$parasitics"
-puts $channel "feature pins: $feature_window"
-foreach {label scene side} {
-  "setup WNS, slow" slow max
-  "hold WNS, slow" slow min
-  "hold WNS, fast" fast min
-} {
-  puts $channel [format "%-34s %8.3f ns" $label [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
-}
-puts $channel [format "%-34s %8.3f ns" "setup TNS, slow" [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
-foreach {label paths side scene budget} [list \
-    "feature inputs, setup, slow" [list -from $feature_inputs] max slow "5.0 ns outside" \
-    "feature inputs, hold, fast" [list -from $feature_inputs] min fast "0 ns outside" \
-    "candidate outputs, setup, slow" [list -to $candidate_outputs] max slow "5.5 ns outside"] {
-  set path [lindex [find_timing_paths {*}$paths -path_delay $side -scenes $scene] 0]
-  if {$path eq ""} {
-    error "no timed path for $label"
-  }
-  puts $channel [format "%-34s %8.3f ns slack (%s), %s" $label [expr {[$path slack] * 1e9}] $budget \
-    [get_full_name [$path pin]]]
-}
-puts $channel [format "%-34s %8d slew, %d capacitance, %d fanout" "electrical violations" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-if {$routed} {
-  set channel_drc [open $report_dir/revb_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel_drc]]
-  close $channel_drc
-  puts $channel [format "%-34s %8d after %d repair rounds" "antenna nets" $antenna_nets $antenna_rounds]
-  puts $channel [format "%-34s %8d" "router markers" $markers]
-  puts $channel [format "%-34s %8d" "delay cells put in by hand" $delay_cells]
-}
-close $channel
-puts [read [open $report_dir/revb_summary.rpt]]
-
+# HAND-OVER TO THE ECO STAGE
+# The base's ECO stage (flow/eco.tcl) then mends the pins that the reroute
+# left near their slew and capacitance limits, and eco/revb_final.tcl writes
+# the revision's database, layout, netlists and reports. The figures of this
+# part go to them in a file.
 if {$routed && $antenna_nets > 0} {
   error "$antenna_nets nets still break the antenna rule after $antenna_rounds rounds, see $report_dir/revb_antenna.rpt"
 }
+global_connect
+save_stage revb_repair
+set channel [open $report_dir/revb_figures.tcl w]
+puts $channel "# Written by eco/revb.tcl for eco/revb_final.tcl."
+puts $channel [list set feature_window $feature_window]
+puts $channel [list set routed $routed]
+if {$routed} {
+  puts $channel [list set antenna_rounds $antenna_rounds]
+  puts $channel [list set revb_delay_cells $delay_cells]
+}
+close $channel

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage route_repair
+open_stage eco
 set ::clock_tree_built 1
 read_constraints constraints/vpr_func.sdc
 
