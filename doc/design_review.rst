@@ -127,3 +127,15 @@ The architecture was reviewed twice by working concrete cases through it: area a
      - serious
      - The specification defines the latency and its no-contention case. A checker bound into the RTL times every such feature in eleven of the testbench's runs.
      - ``make sim-word-latency`` (and its failing case ``make sim-word-latency-bad``)
+   * - The flow's repair round read hold as met on the ``feat_data`` ingest registers where sign-off found −0.17 to −0.20 ns: its extraction left the output port nets partly annotated, its SDC was read before the parasitics (port budget reference 0.56 ns off the mean arrival), and it scaled resistance with the corner.
+     - serious
+     - Port nets renamed apart from the output registers, constraints read after the SPEF, capacitance alone scaled per corner, and any SPEF warning on reading back stops the round. With sign-off's Liberty the flow's slack is within 11 ps of sign-off's on every endpoint; with the kit's, it is lower everywhere, by up to 117 ps on hold.
+     - the slack correlation on run 23 (``scripts/slack_correlation.tcl`` and ``.py``, runs/repair_round.rst), and sign-off's ``slack``
+   * - The ``tool:`` rows for parasitics, power and IR showed no fault of the command: 60 output port nets were not read back from sign-off's SPEF, and the cause had not been found.
+     - serious
+     - The cause was the netlist: each output register bore its port's name, and the SPEF reader took the port net's internal node ``cand_data[13]:8`` for a pin of that register. The flow renames the port nets; the rows were removed.
+     - sign-off's ``parasitics``, ``power`` and ``ir`` on runs 23 and 24 (runs/repair_round.rst)
+   * - Two pins stayed at their limits after the repair round (a macro write enable 400 um from its ``buf_8``, a ``buf_1`` driving 700 um), because ``repair_design`` sizes its buffers by Steiner estimates, not the routed wire.
+     - minor
+     - An ECO stage on the routed database buffers every pin over 95% of its slew or capacitance limit, at its driver or beside a far load, and revision B ends with the same stage.
+     - ``reports/eco_summary.rpt`` (runs/repair_round.rst) and sign-off's ``electrical`` on both revisions

@@ -222,6 +222,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0 (DRC and LVS pass, both revisions)
      - 756,050; revision B 763,360 (sign-off)
+   * - 24
+     - 8257560
+     - ECO stage on run 23's repair round (16 buffers, 2 diodes), final, GDS, views, sign-off of the base; revision B on it and its sign-off
+     - SETUP24
+     - 0.000
+     - HOLD24
+     - 0
+     - 0 (ECO stage)
+     - AREA24
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -238,5 +247,6 @@ Records
 - `revision_b.rst`: the pin-move ECO on the routed base, its disturbance and its sign-off run (run 18).
 - `floorplan_rework.rst`: node and leaf slices paired in two channels, the global-route overflow at the macro edges, and the macro-row crossing count before and after (runs 19 to 22).
 - `clock_tree_rework.rst`: the feature banks' clock gates split per channel, and the insertion delay and spread by region before and after (runs 16 and 22).
+- `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
 
-The picture `place.png` shows run 9: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows run 16 after the repair round, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` is the record of the full sign-off run on run 16.
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 24, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 24).
