@@ -55,7 +55,7 @@ final_output := $(BUILD_DIR)/final.odb
 gds_inputs := $(BUILD_DIR)/final.def flow/stream_gds.py
 gds_output := $(BUILD_DIR)/final.gds
 
-views_inputs := $(final_output) flow/common.tcl flow/abstract.tcl flow/views.tcl constraints/vpr_func.sdc
+views_inputs := $(final_output) $(gds_output) flow/common.tcl flow/abstract.tcl flow/views.tcl constraints/vpr_func.sdc constraints/vpr_shift.sdc
 views_output := $(BUILD_DIR)/views/vpr_fast.lib
 
 # $(call stage,NAME,COMMAND)
@@ -132,8 +132,21 @@ final: eco
 gds: final
 	$(call stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/final.def $(gds_output))
 
-views: final
-	$(call stage,views,$(OPENROAD) flow/abstract.tcl && for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+# The hand-off views land in $(BUILD_DIR)/views: the LEF abstract (vpr.lef),
+# Liberty and SPEF for each corner (vpr_CORNER.lib, vpr_CORNER.spef), the GDS
+# (vpr.gds), the netlists without and with supply pins (vpr.v, vpr_pg.v) and
+# the constraints of each mode (vpr_func.sdc, vpr_shift.sdc).
+views_command = $(OPENROAD) flow/abstract.tcl \
+  && for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
+  && rm $(BUILD_DIR)/views/vpr_func_no_drive.sdc \
+  && cp constraints/vpr_func.sdc constraints/vpr_shift.sdc $(BUILD_DIR)/views/ \
+  && ln -f $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/vpr.gds \
+  && ln -f $(BUILD_DIR)/final.v $(BUILD_DIR)/views/vpr.v \
+  && ln -f $(BUILD_DIR)/final_pg.v $(BUILD_DIR)/views/vpr_pg.v
+
+views: final gds
+	$(call stage,views,$(views_command))
+	@ls $(BUILD_DIR)/views
 
 # CI
 # Every stage stops on its own checks: a constraint that names nothing, an
