@@ -1,18 +1,18 @@
 name,figure,value
 vpr,bench_query_cycles,20887
-vpr,cell_area_um2,756050
+vpr,cell_area_um2,756383
 vpr,core_area_um2,6.09451e+06
 vpr,die_area_um2,6.22662e+06
 vpr,excepted_endpoints,330
 vpr,exceptions,15
-vpr,hold_slack_ns,0.01037
+vpr,hold_slack_ns,0.015094
 vpr,max_delays_ns,10
 vpr,period_ns,10
-vpr,power_mw,32.318
-vpr,setup_slack_ns,0.610575
+vpr,power_mw,32.3139
+vpr,setup_slack_ns,0.618305
 vpr,synth_cells,30859
 vpr,timed_endpoints,26563
-vpr,wire_length_um,3.14429e+06
+vpr,wire_length_um,3.14019e+06
 vpr_revb,bench_query_cycles,20887
 vpr_revb,cell_area_um2,763356
 vpr_revb,core_area_um2,6.09451e+06
