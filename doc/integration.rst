@@ -3,7 +3,7 @@ Rowan-VPR integration notes
 
 Rowan-VPR is the loop-closure place recognizer of the SoC, delivered as one flat hard block with its 16 SRAM macros inside, one supply (``VDD``, ``VSS``) and two clocks. It comes in two revisions with the same outline, supply straps and logic. They differ only in where the feature stream enters. The base revision takes it on the north edge, and revision B on the lower half of the west edge, which suits a top floorplan with the feature extractor west of the block. The top level can therefore drop in either one. The ports and the behaviour seen at them are in the interface description.
 
-Each revision is handed over as its GDS, a LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins, SPEF for each corner and its SDC. ``make gds views`` builds them for the base revision and ``make revb revb-views`` for revision B. Revision B is an ECO on the routed base database. It moves the feature pins and buffers their nets, and leaves the logic, the clock tree and the outline as they are. Neither revision is signed off yet (see the Status section of the README).
+Each revision is handed over as its GDS, a LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins, SPEF for each corner and its SDC. ``make gds views`` builds them for the base revision and ``make revb revb-views`` for revision B. Revision B is an ECO on the routed base database. It moves the feature pins and buffers their nets, and leaves the logic, the clock tree and the outline as they are. The status of each revision's sign-off is in the README.
 
 Outline and layers
 ------------------
@@ -124,12 +124,12 @@ The chip's 3% limit per rail is shared between the levels, because their drops a
      - Measured drop
    * - ``VDD``
      - 3% of 1.2 V, 36 mV
-     - not measured yet
+     - 1.51 mV (0.126%), base, run 24
    * - ``VSS``
      - 3% of 1.2 V, 36 mV
-     - not measured yet
+     - 1.10 mV (0.092%), base, run 24
 
-The drop has not been measured on either revision. It will come from the ``ir`` check of ``signoff run signoff/vpr.toml --only power,ir`` (and ``signoff/vpr_revb.toml`` for revision B), at the power of the testbench's sustained workload. In the sign-off run on run 22 the ``power`` check, which gives ``ir`` its currents, stopped because the extracted SPEF names internal nodes of some port nets in a form that its reader does not find, so neither check produced a figure. The specification (Power) estimates the block's own drop at a few millivolts. That figure is an estimate only, and the top level should not count on it until the check has run.
+The drop is the ``ir`` check of the base's sign-off run on run 24: static, at the 32.3 mW of the testbench's sustained workload at the typical corner, with every TopMetal1 supply pin held at its ideal voltage (49 ``VDD`` and 44 ``VSS`` pin shapes). The worst ``VDD`` point is near the north edge above the west leaf row, the worst ``VSS`` point in the right region. Revision B has the same grid and logic, and its sign-off run on run 24 gives 1.61 mV (0.134%) on ``VDD`` and 1.10 mV (0.092%) on ``VSS`` at 32.8 mW. The top level's TopMetal2 grid and bumps add their own drop within the rest of the 3%.
 
 Clocks
 ------
@@ -155,22 +155,22 @@ Clocks
      - not estimated
      - 1.01 (0.99 to 1.05)
    * - ``clk``, mean arrival
-     - run 22, sign-off, routed and extracted
-     - 3.06
-     - 1.97
-     - 1.37
+     - run 24, sign-off, routed and extracted
+     - 3.04
+     - 1.96
+     - 1.36
    * - ``clk`` port registers, furthest from the mean
-     - run 22, sign-off, routed and extracted
-     - 0.31
-     - 0.24
-     - 0.19
+     - run 24, sign-off, routed and extracted
+     - 0.30
+     - 0.23
+     - 0.18
    * - ``rclk``, mean arrival
-     - run 22, sign-off, routed and extracted
+     - run 24, sign-off, routed and extracted
      - 0.81
      - 0.52
      - 0.35
    * - ``rclk`` port registers, furthest from the mean
-     - run 22, sign-off, routed and extracted
+     - run 24, sign-off, routed and extracted
      - 0.04
      - 0.03
      - 0.02
@@ -228,7 +228,7 @@ A budget is the time outside the block. For an input it is the latest arrival at
 
 The functional period of ``clk`` is 10 ns, and the shift period of both clocks is 40 ns. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed. ``rst_n`` and ``rrst_n`` are asynchronous (see Resets).
 
-In the sign-off run on run 22 every port path of the base revision met its budget at the slow, typical and fast corners in both modes. Revision B has not been built on this outline yet, so its port timing is not measured.
+In the sign-off run on run 24 every port path of the base revision met its budget at the slow, typical and fast corners in both modes (worst output hold +0.015 ns at fast on ``cand_valid``). For revision B on run 24 the flow's extraction gives the feature inputs +0.99 ns of setup at slow against the 5.0 ns budget and +0.29 ns of hold at fast, and the candidate outputs +3.51 ns against 5.5 ns; its sign-off run on run 24 met every port budget at every corner in both modes, with the thinnest margin +0.007 ns of output hold on ``cand_valid`` at fast (runs/revision_b.rst).
 
 Resets
 ------
@@ -289,10 +289,10 @@ Every flop of the block is a scan flop, stitched into nine chains.
 Sources of the figures
 ----------------------
 
-Run 22 in the run table is the rebuilt base of this floorplan, and the measured figures above come from it. Later runs will replace them.
+Run 24 in the run table is the final base of this floorplan and its revision B; the measured figures above come from it, except where a row names run 22.
 
-- Outline, supply straps, the base revision's pin table and the scan chain lengths come from run 22's final database.
-- The placement estimates of clock arrival come from run 22's clock-tree stage (Clock tree: split feature gates). The routed arrivals and the port timing come from the full sign-off run on run 22's final database.
+- Outline, supply straps and the scan chain lengths come from run 22's final database, which run 24 keeps (the ECO stages move no pin, strap or flop). Both pin tables come from run 24's final databases.
+- The placement estimates of clock arrival come from run 22's clock-tree stage (Clock tree: split feature gates). The routed arrivals and the port timing come from the full sign-off run on run 24's final database.
 - The port budgets come from the constraints of each mode and the revision B sign-off configuration, the reset figures from the interface description (Resets), and the shift figures from the specification (Test).
-- The IR drop has not been measured.
-- Revision B's pin table waits for a revision B database on this outline. The window and pin order above are what the ECO script places, not a measurement.
+- The IR drop comes from the ``ir`` check of the same sign-off run.
+- Revision B's pin table is read from its run 24 database.

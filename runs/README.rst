@@ -225,12 +225,12 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
    * - 24
      - 8257560
      - ECO stage on run 23's repair round (16 buffers, 2 diodes), final, GDS, views, sign-off of the base; revision B on it and its sign-off
-     - SETUP24
+     - +0.618 (sign-off); revision B +0.616
      - 0.000
-     - HOLD24
+     - +0.015 fast (sign-off); revision B +0.007
      - 0
-     - 0 (ECO stage)
-     - AREA24
+     - 0 (DRC and LVS pass, both revisions); SIGNOFF PASS on both
+     - 756,383; revision B 763,694 (sign-off)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

@@ -112,5 +112,12 @@ Before and after
      - 
      - 507 of 40,546 (1.25%)
    * - sign-off
-     - SIGNOFF_BASE
-     - SIGNOFF_REVB
+     - SIGNOFF PASS: setup +0.618 ns, hold +0.015 ns, 32.3 mW, IR 0.126%
+     - SIGNOFF PASS: setup +0.616 ns, hold +0.007 ns, 32.8 mW, IR 0.134%
+
+Sign-off
+--------
+
+``signoff run signoff/vpr_revb.toml --record`` on the revision gives ``SIGNOFF PASS vpr_revb: 30 passed; not applicable: rebuilt, levels, faults, record``, with the same locked limits as the base, its ``[frozen]`` table and the 5.0 and 5.5 ns port budgets. ``frozen`` reports 0 changes to the ports, the clock tree, the logic (equivalence to the frozen RTL) and the outline. The worst slacks: setup +0.616 ns at slow, hold +0.007 ns at fast on the ``cand_valid`` output (+0.015 ns in the base), which is the thinnest margin of the revision. Port skew 0.315 ns against 0.5. Static IR drop 0.134% on ``VDD`` and 0.092% on ``VSS`` at 32.8 mW. The figures are in runs/signoff.csv.
+
+The run was made on commit 15d3149's working tree, in which only documents differed from the commit.

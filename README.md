@@ -8,13 +8,13 @@ The picture is the routed base of run 24 in the run table (runs/README.rst): sta
 
 ## Status
 
-The base (`vpr`) is signed off: `signoff run signoff/vpr.toml --record` gives `SIGNOFF PASS` on run 24. Revision B (`vpr_revb`): its sign-off run is in progress at this commit; the next commit states its verdict. signoff/pending is empty.
+Both revisions are signed off: `signoff run signoff/vpr.toml --record` gives `SIGNOFF PASS` on the base (`vpr`) and `signoff run signoff/vpr_revb.toml --record` gives `SIGNOFF PASS` on revision B (`vpr_revb`), both on run 24, with the locked limits and an empty signoff/pending. Release 1.0 is not made yet (see Open items).
 
 Both sign-off runs were made with `--record` (runs/signoff.csv) on run 24: the base rebuilt from synthesis at 8 threads (commit ddf87b1's flow through the repair round, then the ECO stage of commit 8257560), and revision B built on it by `make revb` (commit 15d3149). The figures below come from those runs unless the row says otherwise.
 
 | Target (specification) | Base (run 24, sign-off) | Revision B (run 24, sign-off) |
 |---|---|---|
-| 100 MHz at slow with OCV, hold at all corners | setup +0.618 ns, hold +0.015 ns (fast, `cand_valid` output hold) | REVB_SLACK |
+| 100 MHz at slow with OCV, hold at all corners | setup +0.618 ns, hold +0.015 ns (fast, `cand_valid` output hold) | setup +0.616 ns, hold +0.007 ns (fast, `cand_valid` output hold) |
 | feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met (flow, slow: +0.99 ns feature setup, +3.51 ns candidate setup; fast: +0.29 ns feature hold) |
 | 512-feature query within 28,000 cycles | 20,887 cycles | same RTL |
 | word within 48 cycles of the last beat, no contention | 42 cycles for all 587 such features in eleven runs (`make sim-word-latency`) | same RTL |
@@ -22,7 +22,7 @@ Both sign-off runs were made with `--record` (runs/signoff.csv) on run 24: the b
 | clock-pin slew, port registers near the mean | pass | pass |
 | slew, capacitance, fanout | pass | pass |
 | routing, antennas, DRC, LVS | pass (0 router markers, 0 antenna nets) | pass |
-| static IR drop 3% per rail | 0.126% VDD (1.51 mV), 0.092% VSS (1.10 mV), 32.3 mW on the workload | REVB_IR |
+| static IR drop 3% per rail | 0.126% VDD (1.51 mV), 0.092% VSS (1.10 mV), 32.3 mW on the workload | 0.134% VDD (1.61 mV), 0.092% VSS (1.10 mV), 32.8 mW on the workload |
 | bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes |
 | at most 3% of instances changed, clock tree frozen | | 507 of 40,546 (1.25%: 460 added, 45 diodes, 2 moved), clock-tree differences 0 |
 
