@@ -8,14 +8,14 @@ The picture is the routed base of run 24 in the run table (runs/README.rst): sta
 
 ## Status
 
-Both revisions are signed off: `signoff run signoff/vpr.toml --record` gives `SIGNOFF PASS` on the base (`vpr`) and `signoff run signoff/vpr_revb.toml --record` gives `SIGNOFF PASS` on revision B (`vpr_revb`), both on run 24, with the locked limits and an empty signoff/pending. Release 1.0 is not made yet (see Open items).
+Both revisions are signed off: `signoff run signoff/vpr.toml --record` gives `SIGNOFF PASS` on the base (`vpr`) and `signoff run signoff/vpr_revb.toml --record` gives `SIGNOFF PASS` on revision B (`vpr_revb`), both on run 24, with the locked limits and an empty signoff/pending. Release 1.0 is not made yet (see Open items). `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 6bdb209 with an empty HOME and build/.
 
 Both sign-off runs were made with `--record` (runs/signoff.csv) on run 24: the base rebuilt from synthesis at 8 threads (commit ddf87b1's flow through the repair round, then the ECO stage of commit 8257560), and revision B built on it by `make revb` (commit 15d3149). The figures below come from those runs unless the row says otherwise.
 
 | Target (specification) | Base (run 24, sign-off) | Revision B (run 24, sign-off) |
 |---|---|---|
 | 100 MHz at slow with OCV, hold at all corners | setup +0.618 ns, hold +0.015 ns (fast, `cand_valid` output hold) | setup +0.616 ns, hold +0.007 ns (fast, `cand_valid` output hold) |
-| feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met (flow, slow: +0.99 ns feature setup, +3.51 ns candidate setup; fast: +0.29 ns feature hold) |
+| feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met at every corner in both modes (flow, slow: +0.99 ns feature setup, +3.51 ns candidate setup; fast: +0.29 ns feature hold) |
 | 512-feature query within 28,000 cycles | 20,887 cycles | same RTL |
 | word within 48 cycles of the last beat, no contention | 42 cycles for all 587 such features in eleven runs (`make sim-word-latency`) | same RTL |
 | utilization 56%, 3:2 outline, die at most 6.23 mm² | 55.8% at synthesis, die 3,056.13 x 2,037.42 um (6,226,620 um²), goals pass | same outline |
@@ -71,6 +71,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 - Release 1.0 was not made: no `make signoff` run from a fresh clone with an empty build/ has been done, so neither `signoff run ... --release` nor runs/release_1.0.rst exists. The recorded runs come from a build folder in which the stages ran one after another from committed scripts, with stage hashes on content.
 - The clock spread over the `clk` flops is 0.40 ns at slow (placement estimate), above the 0.3 ns the tree should reach. The tree is still the builder's with split feature gates; no hand-built trunk was tried (runs/clock_tree_rework.rst). Sign-off's `clocks` and `slack` pass.
+- The thinnest sign-off margin is the `cand_valid` output hold at fast: +0.015 ns in the base and +0.007 ns in revision B, against an outside hold budget of 0 ns. A top level that adds clock skew at the candidate consumer eats it first.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
 - Four drawn mutants survive, which no bench test can catch: rtl/vpr_quantizer.sv's leaf address load, a phantom descent during the reset sweep, and two terms that add 1 and 8 cycles within the specified bounds.
