@@ -56,7 +56,7 @@ proc register_clock_pins {clock_name} {
       lappend pins [get_full_name $pin]
     }
   }
-  return $pins
+  return [lsort $pins]
 }
 
 proc mean_arrival {pins min_max} {
@@ -124,7 +124,8 @@ proc choose_tap {pin_x pin_y target} {
 }
 
 set macro_taps {}
-foreach inst [lsort -unique [lmap entry $macro_clock_pins {lindex $entry 0}]] {
+foreach macro_name [lsort -unique [lmap entry $macro_clock_pins {[lindex $entry 0] getName}]] {
+  set inst [$block findInst $macro_name]
   set pins [lsearch -inline -index 0 -all $macro_clock_pins $inst]
   lassign [[lindex $pins 0 1] getAvgXY] found pin_x pin_y
   set bbox [$inst getBBox]

@@ -250,7 +250,10 @@ buffer_input scan_en sg13g2_buf_4 scan_en
 
 # UNLOADED TIES
 set removed 0
-foreach net [lsort -unique $old_nets] {
+# Sorted by name, because object handles sort by address, which changes from
+# run to run.
+foreach net_name [lsort -unique [lmap net $old_nets {$net getName}]] {
+  set net [$block findNet $net_name]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] || [llength [$net getBTerms]]} continue
   foreach iterm [$net getITerms] {
