@@ -159,6 +159,8 @@ A counted feature meets no contention when every earlier counted feature of its 
 - A feature that meets contention waits behind the features ahead of it, and only its order is specified.
 - Short and dropped features have no word, and neither has a feature that a core reset cuts off.
 
+With no keyframe stored, a query that is not empty and has n distinct words (n from 1 to 7), whose features each have beat 3 taken at least 23 edges after the beat 3 of the feature before and whose ``feat_last`` is on beat 3 of the last feature, has its result beat set with ``cand_valid`` exactly 104 + 2n edges after the edge that accepts that beat (each feature then starts level 1 just after the node engine has issued the last level-2 read of the one before, 25 edges after that one's beat 3, and takes 42 edges to its word, and the rest is 5 until the bag-of-words unit takes the end item, n + 9 for pass 1, 32 for the reciprocal, n + 12 for pass 2 up to its end item, and 4 in the scorer).
+
 The word does not reach the block's ports, so the testbench, which also runs on netlists, cannot time it. ``make sim-word-latency`` runs eleven of the testbench's runs on the RTL with a checker bound into ``vpr``. The checker frames the feature stream by the rules of the interface description, drops its waiting features while ``core_rst_n`` is low, times every feature that meets no contention, and fails a run in which one of them has no word within 48 edges or in which there is none. The quantizer also holds the bound by an assertion on each feature that finds its engines idle. Gate-level simulations contain neither check.
 
 Scorer pipeline
