@@ -229,6 +229,7 @@ module vpr_tb;
   int unsigned keyframe_first_cycle = 0;
   int unsigned keyframe_close_cycle = 0;
   int unsigned keyframe_done_cycle = 0;
+  int unsigned result_valid_cycle = 0;
   bit [31:0] last_result[$];
   bit [31:0] result_beats[$];
 
@@ -336,6 +337,7 @@ module vpr_tb;
     if (model.accept_beat(beat.data, beat.last, feat_mode)) begin
       keyframe_state = AWAIT;
       keyframe_close_cycle = cycle;
+      result_valid_cycle = 0;
       keyframes_closed++;
       if (model.error != "")
         fail($sformatf("model: %s", model.error));
@@ -524,6 +526,8 @@ module vpr_tb;
       if (held_valid && core_low_edges < 3 && (cand_valid !== 1'b1 || cand_data !== held_data))
         fail($sformatf("result beat %h changed to valid %b data %h before it was accepted", held_data,
                        cand_valid, cand_data));
+      if (cand_valid === 1'b1 && keyframe_state == AWAIT && result_valid_cycle == 0)
+        result_valid_cycle = cycle;
       if (cand_valid === 1'b1) begin
         if (keyframe_state != AWAIT)
           fail($sformatf("result beat %s with no keyframe waiting for it", beat_text(cand_data)));
@@ -982,11 +986,50 @@ module vpr_tb;
     end
   endtask
 
+  // A query against an empty database whose features are taken at least 23 edges apart, each
+  // offered 15 edges after the previous one's beat 3 was taken.
+  task automatic timed_query(int words[$]);
+    feature_t features[$];
+    int distinct[$];
+    int first_beat;
+    int unsigned beat3_cycle;
+    int latency;
+    words_to_features(words, features);
+    distinct = words.unique();
+    first_beat = beats_accepted;
+    stop_at_beat = first_beat + 4;
+    send(features, 1'b0);
+    for (int k = 1; k < features.size(); k++) begin
+      wait (beats_accepted == first_beat + 4 * k);
+      if (k > 1 && cycle - beat3_cycle < 23)
+        fail($sformatf("bench: timed query feature %0d taken %0d edges after the one before", k - 1, cycle - beat3_cycle));
+      beat3_cycle = cycle;
+      repeat (15) @(posedge clk);
+      stop_at_beat = first_beat + 4 * (k + 1);
+    end
+    wait_idle();
+    stop_at_beat = -1;
+    if (features.size() > 1 && keyframe_close_cycle - beat3_cycle < 23)
+      fail($sformatf("bench: timed query last feature taken %0d edges after the one before", keyframe_close_cycle - beat3_cycle));
+    latency = result_valid_cycle - 1 - keyframe_close_cycle;
+    if (latency != 104 + 2 * distinct.size())
+      fail($sformatf("query of %0d distinct words against an empty database: result valid %0d edges after its last beat, not %0d",
+                     distinct.size(), latency, 104 + 2 * distinct.size()));
+    if (trace)
+      $display("trace cycle %0d: timed query of %0d features, result after %0d edges", cycle, features.size(),
+               latency);
+  endtask
+
   task automatic test_query();
     int words[$];
     feature_t features[$];
     bit [15:0] limits[8];
     load_vocabulary('{0, 1}, '{0, 1, 2, 3, 5, 10});
+
+    // result latency
+    timed_query('{17});
+    timed_query('{3, 26});
+    timed_query('{31, 5, 31, 102});
 
     // empty database
     run_words('{1, 2, 3}, 1'b0);
