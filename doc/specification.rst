@@ -159,8 +159,6 @@ A counted feature meets no contention when every earlier counted feature of its 
 - A feature that meets contention waits behind the features ahead of it, and only its order is specified.
 - Short and dropped features have no word, and neither has a feature that a core reset cuts off.
 
-With no keyframe stored, a query that is not empty and has n distinct words (n from 1 to 7), whose features each have beat 3 taken at least 23 edges after the beat 3 of the feature before and whose ``feat_last`` is on beat 3 of the last feature, has its result beat set with ``cand_valid`` exactly 104 + 2n edges after the edge that accepts that beat (each feature then starts level 1 just after the node engine has issued the last level-2 read of the one before, 25 edges after that one's beat 3, and takes 42 edges to its word, and the rest is 5 until the bag-of-words unit takes the end item, n + 9 for pass 1, 32 for the reciprocal, n + 12 for pass 2 up to its end item, and 4 in the scorer).
-
 The word does not reach the block's ports, so the testbench, which also runs on netlists, cannot time it. ``make sim-word-latency`` runs eleven of the testbench's runs on the RTL with a checker bound into ``vpr``. The checker frames the feature stream by the rules of the interface description, drops its waiting features while ``core_rst_n`` is low, times every feature that meets no contention, and fails a run in which one of them has no word within 48 edges or in which there is none. The quantizer also holds the bound by an assertion on each feature that finds its engines idle. Gate-level simulations contain neither check.
 
 Scorer pipeline
@@ -190,6 +188,19 @@ Throughput
      - about 23,000
 
 The testbench measures the figure from the query's first accepted beat to its last result beat and prints ``FIGURE query_cycles N``.
+
+Result latency
+~~~~~~~~~~~~~~
+
+One case of the result latency is exact. With no keyframe stored (KEYFRAMES is 0), a query of n distinct words, n from 1 to 7, sets ``cand_valid`` exactly 104 + 2n edges after the edge that accepts its last beat (``feat_last`` with beat 3 of its last feature), provided that each feature's beat 3 is accepted at least 23 edges after the previous feature's. At that spacing a feature starts level 1 once the node engine has issued the last level-2 read of the feature before it, 25 edges after that feature's beat 3. The 104 + 2n edges are:
+
+- 42 to the last feature's word,
+- 5 until the bag-of-words unit takes the end item,
+- n + 9 for pass 1 and 32 for the reciprocal,
+- n + 12 for pass 2 up to its end item,
+- 4 in the scorer.
+
+This is the only case in which the timing of features that meet contention is specified. Larger queries, and queries against a stored database, are held only to the throughput above.
 
 Unit interfaces
 ---------------
