@@ -124,12 +124,12 @@ The chip's 3% limit per rail is shared between the levels, because their drops a
      - Measured drop
    * - ``VDD``
      - 3% of 1.2 V, 36 mV
-     - 1.51 mV (0.126%), base, run 24
+     - 2.26 mV (0.188%), base, run 26
    * - ``VSS``
      - 3% of 1.2 V, 36 mV
-     - 1.10 mV (0.092%), base, run 24
+     - 1.11 mV (0.093%), base, run 26
 
-The drop is the ``ir`` check of the base's sign-off run on run 24: static, at the 32.3 mW of the testbench's sustained workload at the typical corner, with every TopMetal1 supply pin held at its ideal voltage (49 ``VDD`` and 44 ``VSS`` pin shapes). The worst ``VDD`` point is near the north edge above the west leaf row, the worst ``VSS`` point in the right region. Revision B has the same grid and logic, and its sign-off run on run 24 gives 1.61 mV (0.134%) on ``VDD`` and 1.10 mV (0.092%) on ``VSS`` at 32.8 mW. The top level's TopMetal2 grid and bumps add their own drop within the rest of the 3%.
+The drop is the ``ir`` check of the base's sign-off run on run 26: static, at the 32.3 mW of the testbench's sustained workload at the typical corner, with every TopMetal1 supply pin held at its ideal voltage (49 ``VDD`` and 44 ``VSS`` pin shapes). The worst ``VDD`` point is at the north-west corner of the core (x 129, y 2,011), the worst ``VSS`` point in the right region. Revision B has the same grid and logic, and its sign-off run on run 26 gives 2.46 mV (0.205%) on ``VDD`` and 1.10 mV (0.092%) on ``VSS`` at 32.8 mW. The top level's TopMetal2 grid and bumps add their own drop within the rest of the 3%.
 
 Clocks
 ------
@@ -155,22 +155,22 @@ Clocks
      - not estimated
      - 1.01 (0.99 to 1.05)
    * - ``clk``, mean arrival
-     - run 24, sign-off, routed and extracted
-     - 3.04
-     - 1.96
-     - 1.36
+     - run 26, sign-off, routed and extracted
+     - 3.01
+     - 1.94
+     - 1.35
    * - ``clk`` port registers, furthest from the mean
-     - run 24, sign-off, routed and extracted
-     - 0.30
+     - run 26, sign-off, routed and extracted
+     - 0.29
      - 0.23
      - 0.18
    * - ``rclk``, mean arrival
-     - run 24, sign-off, routed and extracted
+     - run 26, sign-off, routed and extracted
      - 0.81
      - 0.52
      - 0.35
    * - ``rclk`` port registers, furthest from the mean
-     - run 24, sign-off, routed and extracted
+     - run 26, sign-off, routed and extracted
      - 0.04
      - 0.03
      - 0.02
@@ -228,7 +228,7 @@ A budget is the time outside the block. For an input it is the latest arrival at
 
 The functional period of ``clk`` is 10 ns, and the shift period of both clocks is 40 ns. ``scan_en`` and ``scan_mode`` are constant in each mode and are not timed. ``rst_n`` and ``rrst_n`` are asynchronous (see Resets).
 
-In the sign-off run on run 24 every port path of the base revision met its budget at the slow, typical and fast corners in both modes (worst output hold +0.015 ns at fast on ``cand_valid``). For revision B on run 24 the flow's extraction gives the feature inputs +0.99 ns of setup at slow against the 5.0 ns budget and +0.29 ns of hold at fast, and the candidate outputs +3.51 ns against 5.5 ns; its sign-off run on run 24 met every port budget at every corner in both modes, with the thinnest margin +0.007 ns of output hold on ``cand_valid`` at fast (runs/revision_b.rst).
+In the sign-off run on run 26 every port path of the base revision met its budget at the slow, typical and fast corners in both modes (worst output hold +0.086 ns at fast on ``cand_data[7]``). For revision B on run 26 the flow's extraction gives the feature inputs +1.21 ns of setup at slow against the 5.0 ns budget and +0.26 ns of hold at fast, and the candidate outputs +3.20 ns against 5.5 ns. Its sign-off run on run 26 met every port budget at every corner in both modes, with the thinnest margin +0.086 ns of output hold on ``cand_data[7]`` at fast (runs/revision_b.rst).
 
 Resets
 ------
@@ -289,10 +289,10 @@ Every flop of the block is a scan flop, stitched into nine chains.
 Sources of the figures
 ----------------------
 
-Run 24 in the run table is the final base of this floorplan and its revision B; the measured figures above come from it, except where a row names run 22.
+Run 26 in the run table, the build of release 1.0, is the final base of this floorplan and its revision B. The measured figures above come from it, except where a row names run 22.
 
-- Outline, supply straps and the scan chain lengths come from run 22's final database, which run 24 keeps (the ECO stages move no pin, strap or flop). Both pin tables come from run 24's final databases.
-- The placement estimates of clock arrival come from run 22's clock-tree stage (Clock tree: split feature gates). The routed arrivals and the port timing come from the full sign-off run on run 24's final database.
+- Outline, supply straps and the scan chain lengths come from run 22's final database. Run 26 has the same floorplan and the same chains (its scan stage writes the same chain list), and the ECO stages move no pin, strap or flop. Both pin tables come from run 26's final databases.
+- The placement estimates of clock arrival come from run 22's clock-tree stage (Clock tree: split feature gates), whose clock report run 26's tree stage repeats line for line. The routed arrivals and the port timing come from the full sign-off run on run 26's final database.
 - The port budgets come from the constraints of each mode and the revision B sign-off configuration, the reset figures from the interface description (Resets), and the shift figures from the specification (Test).
 - The IR drop comes from the ``ir`` check of the same sign-off run.
-- Revision B's pin table is read from its run 24 database.
+- Revision B's pin table is read from its run 26 database.

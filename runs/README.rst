@@ -231,6 +231,33 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0 (DRC and LVS pass, both revisions); SIGNOFF PASS on both
      - 756,383; revision B 763,694 (sign-off)
+   * - 25
+     - d14ac78
+     - ``make signoff`` in a fresh clone (first release attempt); from the scan stage on it differs from run 24 (runs/release_1.0.rst); stopped in the repair round
+     - −1.573 (global route); −0.793 (repair round, after its second reroute)
+     - −8.113 (global route); −3.859
+     - −0.838 / −0.818 (global route); +0.145 / +0.019 (repair round)
+     - 0
+     - 0 (detailed route)
+     - 752,786 (global route)
+   * - 26
+     - fc04f18
+     - release 1.0 build: ``make signoff`` in a fresh clone, both revisions to GDS and views, sign-off of both (runs/release_1.0.rst)
+     - −0.881 (global route); +0.022 (repair round); +0.317 (sign-off); revision B +0.326
+     - −3.827 (global route); 0.000 from the repair round on
+     - +0.057 fast (sign-off); revision B +0.070
+     - 0
+     - 0 (DRC and LVS pass, both revisions)
+     - 757,773; revision B 763,572 (sign-off)
+   * - 27
+     - fc04f18 + working tree
+     - run 25's repair round again, in a folder of its own, with setup repaired in every pass that reads a miss
+     - −0.781, −0.323, −0.163 after the three reroutes
+     - −0.309 (after the third reroute)
+     - +0.146 / +0.020 (after the third reroute)
+     - 
+     - 0
+     - 
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -244,9 +271,10 @@ Records
 - `clock_tree.rst`: the clock wire layers and the macro tap (runs 10 and 11).
 - `routing_resources.rst`: TopMetal1 for the macro-row crossings, the reserves on Metal5, TopMetal1 and the node channel, and Metal4 closed over the macros (runs 12 to 17).
 - `first_signoff.rst`: the first routed database, the repair round and the first full sign-off run (run 16).
-- `revision_b.rst`: the pin-move ECO on the routed base, its disturbance and its sign-off run (run 18).
+- `revision_b.rst`: the pin-move ECO on the routed base, its disturbance and its sign-off run (run 26; runs 18, 23 and 24 were earlier revisions).
 - `floorplan_rework.rst`: node and leaf slices paired in two channels, the global-route overflow at the macro edges, and the macro-row crossing count before and after (runs 19 to 22).
 - `clock_tree_rework.rst`: the feature banks' clock gates split per channel, and the insertion delay and spread by region before and after (runs 16 and 22).
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
+- `release_1.0.rst`: the release build from a fresh clone, its verdicts and figures against the record, and the first attempt that did not repeat run 24 (runs 25 to 27).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 24, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 24).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 26, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 26).
