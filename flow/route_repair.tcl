@@ -83,9 +83,13 @@ proc buffer_far_clock_sinks {} {
 
 # ROUND
 # Each pass reads the parasitics of the routed database and repairs what it
-# finds in one edit and one reroute: antennas, slew and capacitance, hold, and
-# in the first pass setup. The round ends when a pass finds nothing, when its
-# repairs change nothing, or after four passes.
+# finds in one edit and one reroute: antennas, slew and capacitance, setup and
+# hold. The round ends when a pass finds nothing, when its repairs change
+# nothing, or after four passes.
+# Setup is repaired in every pass that reads a miss. Nets that a pass's own
+# buffers cut have no parasitics until the next extraction, so a first pass
+# that buffers a long net reports no setup miss on it, and a clean rebuild
+# left -0.78 ns after the reroute with setup repaired in the first pass only.
 set pass_limit 4
 for {set pass 1} {1} {incr pass} {
   if {$pass > 1} {
@@ -93,7 +97,7 @@ for {set pass 1} {1} {incr pass} {
   }
   set record [record_pass [expr {$pass == 1 ? "before repair" : "after reroute [expr {$pass - 1}]"}]]
   lassign $record label setup hold_slow hold_typical hold_fast tns slews caps fanouts antenna_nets
-  set open [expr {$slews + $caps + $fanouts + $antenna_nets > 0 || min($hold_slow, $hold_typical, $hold_fast) < 0}]
+  set open [expr {$slews + $caps + $fanouts + $antenna_nets > 0 || min($setup, $hold_slow, $hold_typical, $hold_fast) < 0}]
   if {$pass == 1} {
     report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $report_dir/route_repair_before_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_repair_before_electrical.rpt
@@ -111,7 +115,7 @@ for {set pass 1} {1} {incr pass} {
   free_for_repair 1
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   buffer_drivers
-  if {$pass == 1} {
+  if {$pass == 1 || $setup < 0} {
     repair_timing -setup -setup_margin 0.0 -max_passes 10
   }
   repair_timing -hold -hold_margin $hold_margin
