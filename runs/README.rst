@@ -258,6 +258,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 
      - 0
      - 
+   * - 28
+     - d9d8987 (release 1.0)
+     - release build: ``make signoff`` on the release commit from an empty build/, both revisions to GDS and views, sign-off of both, then ``--release`` on both (runs/release_1.0.rst); repeats run 26 in every recorded figure
+     - −0.881 (global route); +0.022 (repair round); +0.317 (sign-off); revision B +0.326
+     - −3.827 (global route); 0.000 from the repair round on
+     - +0.057 fast (sign-off); revision B +0.070
+     - 0
+     - 0 (DRC and LVS pass, both revisions); SIGNOFF PASS on both, also with ``--release``
+     - 757,773; revision B 763,572 (sign-off)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -275,6 +284,6 @@ Records
 - `floorplan_rework.rst`: node and leaf slices paired in two channels, the global-route overflow at the macro edges, and the macro-row crossing count before and after (runs 19 to 22).
 - `clock_tree_rework.rst`: the feature banks' clock gates split per channel, and the insertion delay and spread by region before and after (runs 16 and 22).
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
-- `release_1.0.rst`: the release build from a fresh clone, its verdicts and figures against the record, and the first attempt that did not repeat run 24 (runs 25 to 27).
+- `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, and the first attempt that did not repeat run 24 (runs 25 to 28).
 
 The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 26, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 26).

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0``. Its build is run 26: ``make signoff`` in a fresh clone of commit fc04f18, with build/ a link to an empty folder, at 8 threads. The release commit adds to fc04f18 the recorded figures of run 26, the supply check's fix, the query run's result-latency check and documents. Its flow scripts, constraints and RTL are those of fc04f18, so every stage of the build keeps its content hash.
+Release 1.0 is commit d9d8987, tagged ``v1.0``. Its build is run 26: ``make signoff`` in a fresh clone of commit fc04f18, with build/ a link to an empty folder, at 8 threads. The release commit adds to fc04f18 the recorded figures of run 26, the supply check's fix, the query run's result-latency check and documents. Its flow scripts, constraints and RTL are those of fc04f18, so every stage of the build keeps its content hash. Run 28 is ``make signoff`` on the release commit itself, from an empty build/, and it repeated run 26 in every recorded figure (below).
 
 The build
 ---------
@@ -63,14 +63,31 @@ Both passed, and wrote runs/signoff.csv anew:
 
 They took 2,435 s and 2,545 s side by side. ``lock`` passed in both, ``frozen`` in revision B (0 changes to the ports, the clock tree, the logic and the outline), and ``drc`` and ``lvs`` in both.
 
-Then, at the release commit, ``make signoff`` (every stage's inputs unchanged) and the release runs:
+The release build
+-----------------
+
+Run 28 is ``make signoff`` on the release commit d9d8987, in a checkout beside the locked limits (so that ``lock`` compares), with build/ a link to an empty folder, at 8 threads. It rebuilt both revisions from synthesis to GDS and views, and then ran both sign-off runs at once beside the project's checks. It took 7,868 s (2 h 11 min), of which the flow's stages took 5,591 s (revision B 2,287 s, the repair round 1,192 s, detailed route 716 s, the ECO stage 680 s). The flow's figures that this record and the run table give for run 26 came out the same: −0.881 ns of setup (−3.827 ns total) after global route, +0.022 ns of setup and +0.023 ns of hold at fast after the repair round with 2 pins over their slew limit, 17 pins buffered by the ECO stage, and 410 of 40,667 instances disturbed in revision B. Run 26's logs were not kept, so the stage logs themselves were not compared. A build of the same stages made beside it in another folder, from commit e7dbde0 (whose flow differs only in the repair round), gave byte-identical scan, tree, global-route and detailed-route databases.
+
+::
+
+   SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` and ``record`` passed in both. ``record`` compares every figure with runs/signoff.csv, which holds run 26, and each was equal: setup slack 0.31728 and 0.32609 ns, hold slack 0.056706 and 0.07015 ns, 32.31 and 32.78 mW, 757,773 and 763,572 um² of cells. The sign-off runs took 2,222 s in ``drc``, the longest check. The ``make signoff`` exit code was 0, and every project check passed: the floorplan checks of both revisions, the scan shift through all nine chains of the final netlist (``SCAN SHIFT PASS: 9 chains, 5908 flops, 1478 shift cycles``), the four-state run, the capacity run (261 results), the word-latency runs (eleven runs, worst 42 edges against 48), and each check's bad input (bad floorplan, bad GDS, both damaged supplies, damaged revision B, crossed scan chains, no reset, a word-latency bound of 20).
+
+Then, on the same build:
 
 ::
 
    signoff run signoff/vpr.toml --release --out build/signoff/vpr_release
    signoff run signoff/vpr_revb.toml --release --out build/signoff/vpr_revb_release
 
-The release runs on the tagged commit are recorded in the commit after it.
+::
+
+   SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 1,039 s and 1,095 s side by side. An earlier pair of release runs on run 26's build, at the same commit, was started while that build's two sign-off runs still ran. The base's gave the same verdict (30 passed, 1,219 s). Revision B's was killed by the kernel's out-of-memory handler after 530 s, four sign-off runs at once having needed more than the machine's 47 GB; it gave no verdict and is not counted. Sign-off runs are therefore made at most two at a time.
 
 Figures against the record
 --------------------------
@@ -135,5 +152,5 @@ The repair round repairs setup only in its first pass, on parasitics that the pa
 Not checked
 -----------
 
-- No second full build was made to show that run 26 repeats exactly. Only the scan, tree and global-route stages were repeated.
+- Run 28 repeated run 26 on the same kind of machine at the same thread count. No build at another thread count was made; the placer and router give other results there, which is why the Makefile fixes 8 threads.
 - ``levels``, ``faults`` and ``rebuilt`` were not applicable: the block is one flat level, the project plants no faults of its own, and no view is committed.

@@ -8,9 +8,9 @@ The picture is the routed base of run 26 in the run table, the build of release 
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. Both revisions are signed off on its build, run 26 in the run table: `make signoff` in a fresh clone of commit fc04f18 with an empty build/ rebuilt both revisions to GDS and views in 1 h 32 min at 8 threads, and its sign-off runs passed every check except `record`, because the figures had moved from run 24 (setup slack +0.317 ns against the recorded +0.618 ns). On the same build, `signoff run signoff/vpr.toml --record` and `signoff run signoff/vpr_revb.toml --record` gave `SIGNOFF PASS` on the base (`vpr`) and on revision B (`vpr_revb`), with the locked limits and an empty signoff/pending. `make signoff` and `signoff run ... --release` on the release commit, whose flow is that of fc04f18, follow on the same build. runs/release_1.0.rst has the commands, the verdicts and the figures against the record. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 419e3e9 with an empty HOME and build/, in 995 s.
+Release 1.0 is commit d9d8987, tagged `v1.0`, and both revisions are signed off on its build. Run 26 in the run table, `make signoff` in a fresh clone of commit fc04f18 (whose flow, constraints and RTL the release commit keeps), built both revisions, and `signoff run ... --record` recorded its figures in runs/signoff.csv. Run 28, `make signoff` on the release commit itself with an empty build/, rebuilt both revisions to GDS and views in 1 h 33 min at 8 threads and repeated run 26 in every recorded figure: it gave `SIGNOFF PASS` on the base (`vpr`, 30 passed) and on revision B (`vpr_revb`, 31 passed), with the locked limits, `record` passing, an empty signoff/pending and every project check passing, in 2 h 11 min in all. `signoff run signoff/vpr.toml --release` and `signoff run signoff/vpr_revb.toml --release` on that build then gave `SIGNOFF PASS` on both. runs/release_1.0.rst has the commands, the verdicts and the figures against the record. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 419e3e9 with an empty HOME and build/, in 995 s.
 
-The figures below come from the recorded sign-off runs on run 26 unless the row says otherwise.
+The figures below come from the recorded sign-off runs on run 26, which run 28 repeated, unless the row says otherwise.
 
 | Target (specification) | Base (run 26, sign-off) | Revision B (run 26, sign-off) |
 |---|---|---|
@@ -69,8 +69,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- The flow did not repeat itself before commit fc04f18. The scan stage's tie removal and the tree's macro taps were sorted by object handle, whose order follows memory addresses, so run 25 (a fresh clone of d14ac78) differed from run 24 from the scan stage on, missed setup by 0.79 ns after its repair round and was stopped. Both sorts now go by name. Two scan and tree runs from one placement, and two global routes from one tree, now give byte-identical databases; a second full rebuild to compare with run 26 has not been made.
-- The flow's closure depends on how the router lays out a few long nets. Leaf slice 3's row registers sit at the leaf macro's pins about 700 um from their XOR gates, and whether the global-route repair buffers that wire differs from run to run. Run 26 reached +0.022 ns of flow setup after the repair round, run 25 −0.79 ns. Repairing setup in every pass of the repair round (a change after the release) took run 25's routed database from −0.781 to −0.163 ns (run 27); it has not been run end to end. Buffering those wires before routing is the next step.
+- The flow's closure depends on how the router lays out a few long nets. Leaf slice 3's row registers sit at the leaf macro's pins about 700 um from their XOR gates, and whether the global-route repair buffers that wire depends on the database's object order. Runs 26 and 28 reached +0.022 ns of flow setup after the repair round; run 25, whose object order differed, −0.79 ns. Repairing setup in every pass of the repair round (a change after the release) took run 25's routed database from −0.781 to −0.163 ns (run 27); it has not been run end to end. Buffering those wires before routing is the next step.
 - The clock spread over the `clk` flops is 0.40 ns at slow (placement estimate), above the 0.3 ns the tree should reach. The tree is still the builder's with split feature gates; no hand-built trunk was tried (runs/clock_tree_rework.rst). Sign-off's `clocks` and `slack` pass.
 - The thinnest sign-off margin is hold at fast: +0.057 ns in the base (``feature_data[164]`` into a slot feature register's scan input) and +0.070 ns in revision B. The output hold, +0.015 ns on `cand_valid` in run 24, is +0.086 ns on `cand_data[7]` in run 26.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
