@@ -146,6 +146,10 @@ foreach record $pass_records {
 close $channel
 puts [read [open $report_dir/route_repair_summary.rpt]]
 
+# An antenna net that the last reroute leaves goes to the ECO stage, which
+# reads this database next, puts in diodes and stops the flow if any net still
+# breaks the ratio. A clean rebuild left one sink at 200.65 against 200 after
+# the third reroute, on a net whose other sink already had its diode.
 if {$antenna_nets} {
-  error "$antenna_nets nets still break the antenna ratio after $pass_limit passes, see $report_dir/route_repair_antenna.rpt"
+  puts "$antenna_nets nets still break the antenna ratio after $pass_limit passes, left to the ECO stage, see $report_dir/route_repair_antenna.rpt"
 }
