@@ -267,6 +267,24 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0 (DRC and LVS pass, both revisions); SIGNOFF PASS on both, also with ``--release``
      - 757,773; revision B 763,572 (sign-off)
+   * - 29
+     - e7dbde0
+     - the repair round with setup repaired in every pass, on run 28's detailed route (byte-identical databases through detailed route, built beside it); stopped at the end of the round on one antenna net (a sink at 200.65 against 200 after the third reroute). A 10% ratio margin on the round's diode repair, tried next, gave the same passes and the same net, and was not kept
+     - −0.333 (before repair); −0.001, +0.268, +0.262 after the three reroutes
+     - 0.000 from the second reroute on
+     - +0.137 / +0.023 (after the third reroute)
+     - 0
+     - 0
+     - 
+   * - 30
+     - 9ee22b1
+     - as run 29, with the antenna net left to the ECO stage: repair round, ECO stage, final, GDS and views of both revisions, sign-off of both (``record`` failed on the better setup), then ``--record`` on both
+     - +0.262 (repair round); +0.288 (ECO stage); +0.594 (sign-off); revision B +0.597
+     - 0.000 from the repair round on
+     - +0.057 fast (sign-off); revision B +0.070
+     - 0
+     - 0 (DRC and LVS pass, both revisions); SIGNOFF PASS on both with ``--record``
+     - 757,786; revision B 763,514 (sign-off)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -284,6 +302,6 @@ Records
 - `floorplan_rework.rst`: node and leaf slices paired in two channels, the global-route overflow at the macro edges, and the macro-row crossing count before and after (runs 19 to 22).
 - `clock_tree_rework.rst`: the feature banks' clock gates split per channel, and the insertion delay and spread by region before and after (runs 16 and 22).
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
-- `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, and the first attempt that did not repeat run 24 (runs 25 to 28).
+- `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 26, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 26).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 26, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 30; at the release commit, run 26).

@@ -73,7 +73,7 @@ Run 28 is ``make signoff`` on the release commit d9d8987, in a checkout beside t
    SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults
 
-``lock`` and ``record`` passed in both. ``record`` compares every figure with runs/signoff.csv, which holds run 26, and each was equal: setup slack 0.31728 and 0.32609 ns, hold slack 0.056706 and 0.07015 ns, 32.31 and 32.78 mW, 757,773 and 763,572 um² of cells. The sign-off runs took 2,222 s in ``drc``, the longest check. The ``make signoff`` exit code was 0, and every project check passed: the floorplan checks of both revisions, the scan shift through all nine chains of the final netlist (``SCAN SHIFT PASS: 9 chains, 5908 flops, 1478 shift cycles``), the four-state run, the capacity run (261 results), the word-latency runs (eleven runs, worst 42 edges against 48), and each check's bad input (bad floorplan, bad GDS, both damaged supplies, damaged revision B, crossed scan chains, no reset, a word-latency bound of 20).
+``lock`` and ``record`` passed in both. ``record`` compares every figure with runs/signoff.csv, which held run 26 at the release commit, and each was equal: setup slack 0.31728 and 0.32609 ns, hold slack 0.056706 and 0.07015 ns, 32.31 and 32.78 mW, 757,773 and 763,572 um² of cells. The sign-off runs took 2,222 s in ``drc``, the longest check. The ``make signoff`` exit code was 0, and every project check passed: the floorplan checks of both revisions, the scan shift through all nine chains of the final netlist (``SCAN SHIFT PASS: 9 chains, 5908 flops, 1478 shift cycles``), the four-state run, the capacity run (261 results), the word-latency runs (eleven runs, worst 42 edges against 48), and each check's bad input (bad floorplan, bad GDS, both damaged supplies, damaged revision B, crossed scan chains, no reset, a word-latency bound of 20).
 
 Then, on the same build:
 
@@ -147,7 +147,7 @@ Run 25 was the same command in a fresh clone of d14ac78. Its placement was byte-
 
 Commit fc04f18 sorts both by name. Two scan and tree runs from one placement then gave identical databases, and two global routes from one tree identical databases too. Run 26 is the first build of that flow. The global route of run 26 left the same row register's wire unbuffered (−0.881 ns), and the repair round closed it. The run-to-run luck is gone, but the exposure to that wire is not: see the README's open items.
 
-The repair round repairs setup only in its first pass, on parasitics that the pass's own buffers have already cut. Run 27 ran run 25's repair round again in a folder of its own with setup repaired in every pass that reads a miss: −0.781, −0.323 and −0.163 ns after the three reroutes, against −0.781 and −0.793 before. That change comes after the release and has not been run end to end.
+The repair round repairs setup only in its first pass, on parasitics that the pass's own buffers have already cut. Run 27 ran run 25's repair round again in a folder of its own with setup repaired in every pass that reads a miss: −0.781, −0.323 and −0.163 ns after the three reroutes, against −0.781 and −0.793 before. That change comes after the release. Runs 29 and 30 ran it end to end from the release's detailed route: run 29 stopped on one antenna net after the repair round's last reroute, and run 30, which leaves such a net to the ECO stage, signed off at +0.594 ns (the README, After the release).
 
 Not checked
 -----------

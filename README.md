@@ -26,6 +26,22 @@ The figures below come from the recorded sign-off runs on run 26, which run 28 r
 | bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes |
 | at most 3% of instances changed, clock tree frozen | | 410 of 40,667 (1.01%: 367 added, 41 diodes, 2 moved), clock-tree differences 0 |
 
+## After the release
+
+The flow on main after release 1.0 differs from the release's in the repair round only: setup is repaired in every pass that reads a miss (commit e7dbde0), and an antenna net that the last reroute leaves goes to the ECO stage, which repairs antennas and stops the flow on any that remain (commit 9ee22b1). Run 30 is that flow from the release's detailed route, which it shares byte for byte with run 28, through both revisions' GDS and views. Its sign-off runs passed every check but `record`, whose setup figures it had beaten by more than the allowed 0.2 ns, and `signoff run ... --record` then gave `SIGNOFF PASS` on both revisions and wrote run 30's figures into runs/signoff.csv. The release commit keeps run 26's record. Run 30 is not a release: no `make signoff` from an empty build/ and no `--release` run was made on this flow. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 4b67d2e under `env -i` with only HOME (empty) and PATH set, in 819 s.
+
+| Figure (run 30, sign-off) | Base | Revision B |
+|---|---|---|
+| setup at slow, hold at fast | +0.594 ns, +0.057 ns | +0.597 ns, +0.070 ns |
+| power on the workload | 32.31 mW | 32.77 mW |
+| static IR drop, VDD / VSS | 0.188% / 0.093% | 0.204% / 0.092% |
+| cell area | 757,786 um² | 763,514 um² |
+| clock-pin slew, port skew at slow | 113 ps, 0.286 ns | 115 ps, 0.285 ns |
+| feature setup (5.0 ns) and hold, candidate setup (5.5 ns), flow | | +1.209 ns, +0.253 ns, +3.197 ns |
+| instances changed, clock tree | | 404 of 40,669 (0.99%: 365 added, 37 diodes, 2 moved), 0 differences |
+
+The worst setup path is now a leaf row register into its XOR (`u_quantizer.g_leaf_slice[0].u_leaf_slice.row_data[53]` to `partial[0]`), and the worst hold the same slot feature register input as in run 26.
+
 ## Hand-off views
 
 `make views` writes the base's views into build/vpr/views and `make revb-views` revision B's into build/vpr_revb/views. Each folder holds the GDS (`vpr.gds`), the LEF abstract (`vpr.lef`), Liberty models at slow, typical and fast (`vpr_slow.lib`, `vpr_typical.lib`, `vpr_fast.lib`, each from an OpenROAD session of its own and from constraints without a driving cell), SPEF per corner (`vpr_CORNER.spef`), the netlist without and with supply pins (`vpr.v`, `vpr_pg.v`) and the constraints of both modes (`vpr_func.sdc`, `vpr_shift.sdc`). The databases of both revisions stay in build/vpr/final.odb and build/vpr_revb/final.odb. doc/integration.rst is what the top level needs besides.
@@ -69,9 +85,10 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- The flow's closure depends on how the router lays out a few long nets. Leaf slice 3's row registers sit at the leaf macro's pins about 700 um from their XOR gates, and whether the global-route repair buffers that wire depends on the database's object order. Runs 26 and 28 reached +0.022 ns of flow setup after the repair round; run 25, whose object order differed, −0.79 ns. Repairing setup in every pass of the repair round (a change after the release) took run 25's routed database from −0.781 to −0.163 ns (run 27); it has not been run end to end. Buffering those wires before routing is the next step.
+- The flow's closure depends on how the router lays out a few long nets. Leaf slice 3's row registers sit at the leaf macro's pins about 700 um from their XOR gates, and whether the global-route repair buffers that wire depends on the database's object order. Runs 26 and 28 reached +0.022 ns of flow setup after the repair round; run 25, whose object order differed, −0.79 ns. Repairing setup in every pass of the repair round (commit e7dbde0, after the release) took run 25's routed database from −0.781 to −0.163 ns (run 27), still a miss, and the release's detailed route to +0.594 ns at sign-off (run 30). Buffering those wires before routing is the next step.
 - The clock spread over the `clk` flops is 0.40 ns at slow (placement estimate), above the 0.3 ns the tree should reach. The tree is still the builder's with split feature gates; no hand-built trunk was tried (runs/clock_tree_rework.rst). Sign-off's `clocks` and `slack` pass.
 - The thinnest sign-off margin is hold at fast: +0.057 ns in the base (``feature_data[164]`` into a slot feature register's scan input) and +0.070 ns in revision B. The output hold, +0.015 ns on `cand_valid` in run 24, is +0.086 ns on `cand_data[7]` in run 26.
+- The flow's own fanout count takes antenna diodes as loads, and sign-off's does not. In run 30 the ECO stage's diodes left one repair buffer (`wire14618`) driving nine pins against a limit of eight, six of them diodes; sign-off's electrical check passed. The ECO stage does not act on that count.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
 - Two drawn mutants survive, and neither can be seen at the ports. Mutant 4 changes the leaf address only while the leaf macros are idle, because a vocabulary access has loaded the same row one edge before. Mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The query run's result-latency check (specification, Result latency) catches the other two, a level-1 start one edge late and a longer bag-of-words clear drain: 29 of 30 and 19 of 20 are caught in CI on commit 419e3e9.
