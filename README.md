@@ -8,7 +8,7 @@ The picture is the routed base of run 26 in the run table, the build of release 
 
 ## Status
 
-Release 1.0 is commit d9d8987, tagged `v1.0`, and both revisions are signed off on its build. Run 26 in the run table, `make signoff` in a fresh clone of commit fc04f18 (whose flow, constraints and RTL the release commit keeps), built both revisions, and `signoff run ... --record` recorded its figures in runs/signoff.csv. Run 28, `make signoff` on the release commit itself with an empty build/, rebuilt both revisions to GDS and views in 1 h 33 min at 8 threads and repeated run 26 in every recorded figure: it gave `SIGNOFF PASS` on the base (`vpr`, 30 passed) and on revision B (`vpr_revb`, 31 passed), with the locked limits, `record` passing, an empty signoff/pending and every project check passing, in 2 h 11 min in all. `signoff run signoff/vpr.toml --release` and `signoff run signoff/vpr_revb.toml --release` on that build then gave `SIGNOFF PASS` on both. runs/release_1.0.rst has the commands, the verdicts and the figures against the record. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 419e3e9 with an empty HOME and build/, in 995 s.
+Release 1.0 is commit d9d8987, tagged `v1.0`, and both revisions are signed off on its build. Run 26 in the run table, `make signoff` in a fresh clone of commit fc04f18 (whose flow, constraints and RTL the release commit keeps), built both revisions, and `signoff run ... --record` recorded its figures in the release commit's runs/signoff.csv. Run 28, `make signoff` on the release commit itself with an empty build/, rebuilt both revisions to GDS and views in 1 h 33 min at 8 threads and repeated run 26 in every recorded figure: it gave `SIGNOFF PASS` on the base (`vpr`, 30 passed) and on revision B (`vpr_revb`, 31 passed), with the locked limits, `record` passing, an empty signoff/pending and every project check passing, in 2 h 11 min in all. `signoff run signoff/vpr.toml --release` and `signoff run signoff/vpr_revb.toml --release` on that build then gave `SIGNOFF PASS` on both. runs/release_1.0.rst has the commands, the verdicts and the figures against the record. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 419e3e9 with an empty HOME and build/, in 995 s.
 
 The figures below come from the recorded sign-off runs on run 26, which run 28 repeated, unless the row says otherwise.
 
@@ -91,5 +91,5 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - The flow's own fanout count takes antenna diodes as loads, and sign-off's does not. In run 30 the ECO stage's diodes left one repair buffer (`wire14618`) driving nine pins against a limit of eight, six of them diodes; sign-off's electrical check passed. The ECO stage does not act on that count.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
-- Two drawn mutants survive, and neither can be seen at the ports. Mutant 4 changes the leaf address only while the leaf macros are idle, because a vocabulary access has loaded the same row one edge before. Mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The query run's result-latency check (specification, Result latency) catches the other two, a level-1 start one edge late and a longer bag-of-words clear drain: 29 of 30 and 19 of 20 are caught in CI on commit 419e3e9.
+- Two drawn mutants survive, and neither can be seen at the ports. Mutant 4 changes the leaf address only while the leaf macros are idle, because a vocabulary access has loaded the same row one edge before. Mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The query run's result-latency check (specification, Result latency) catches the other two, a level-1 start one edge late and a longer bag-of-words clear drain: 29 of 30 and 19 of 20 are caught in CI on commits 419e3e9 and 4b67d2e, with the same two survivors.
 - The plan's scan chain limit of 600 flops cannot hold the 5,779 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
