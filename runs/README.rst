@@ -285,6 +285,24 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0 (DRC and LVS pass, both revisions); SIGNOFF PASS on both with ``--record``
      - 757,786; revision B 763,514 (sign-off)
+   * - 31
+     - c194ec2 + working tree
+     - trial: the placement's electrical repair with a maximum wire length of 400 um (``repair_design -max_wire_length 400``), from run 30's global placement; 1,997 buffers in 1,443 nets, and the first global route overflowed (1,404 in all, 702 on Metal5, 4.21 m of wire against 3.89 m in run 28), so the stage stopped; not kept
+     - +1.154 (placement); +1.021 (clock tree)
+     - 0.000 (placement)
+     - +0.150 / +0.047 (clock tree)
+     - 1,404
+     - not routed
+     - 
+   * - 32
+     - c194ec2 + working tree
+     - trial: the global-route stage's electrical repair with a maximum wire length of 400 um, from run 30's clock tree; 2,764 buffers in 1,532 nets, and the stage had not ended 40 minutes in (run 28's whole stage took 204 s), so it was stopped; not kept
+     - 
+     - 
+     - 
+     - not finished
+     - not routed
+     - 
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
