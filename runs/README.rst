@@ -303,6 +303,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - not finished
      - not routed
      - 
+   * - 33
+     - 2802ba6 + working tree
+     - trial: the global-route stage's electrical repair with a slew margin of 50% in place of 10%, from run 30's clock tree, once as is and once with the clock nets and their buffers held (the same result); 495 buffers in 400 nets. Setup at global route rose from −0.881 to +0.518 ns, but hold fell to −0.709 ns at fast: a leaf clock buffer of the node slices (``clkbuf_leaf_10_clk_regs``, 0.05 pF of load) took 1.23 ns, so its input net's slew had grown. Not traced further and not kept
+     - +0.518 (global route)
+     - 0.000 (global route)
+     - −0.685 / −0.709 (global route)
+     - 0
+     - not routed
+     - 
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

@@ -85,7 +85,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- The flow's closure depends on how the router lays out a few long nets. Leaf slice 3's row registers sit at the leaf macro's pins about 700 um from their XOR gates, and whether the global-route repair buffers that wire depends on the database's object order. Runs 26 and 28 reached +0.022 ns of flow setup after the repair round; run 25, whose object order differed, −0.79 ns. Repairing setup in every pass of the repair round (commit e7dbde0, after the release) took run 25's routed database from −0.781 to −0.163 ns (run 27), still a miss, and the release's detailed route to +0.594 ns at sign-off (run 30). A maximum wire length of 400 um for the whole design did not serve: in the placement's repair it overflowed the first global route (run 31), and in the global-route repair it buffered 1,532 nets and the stage had not ended after 40 minutes (run 32). Buffering only the row registers' outputs before routing is the next step.
+- The flow's closure depends on how the router lays out a few long nets. Leaf slice 3's row registers sit at the leaf macro's pins about 700 um from their XOR gates, and whether the global-route repair buffers that wire depends on the database's object order. Runs 26 and 28 reached +0.022 ns of flow setup after the repair round; run 25, whose object order differed, −0.79 ns. Repairing setup in every pass of the repair round (commit e7dbde0, after the release) took run 25's routed database from −0.781 to −0.163 ns (run 27), still a miss, and the release's detailed route to +0.594 ns at sign-off (run 30). A maximum wire length of 400 um for the whole design did not serve: in the placement's repair it overflowed the first global route (run 31), and in the global-route repair it buffered 1,532 nets and the stage had not ended after 40 minutes (run 32). A slew margin of 50% in the global-route repair took setup there from −0.881 to +0.518 ns but broke hold through a slowed clock leaf (−0.709 ns, run 33). Buffering only the row registers' outputs before routing is the next step.
 - The clock spread over the `clk` flops is 0.40 ns at slow (placement estimate), above the 0.3 ns the tree should reach. The tree is still the builder's with split feature gates; no hand-built trunk was tried (runs/clock_tree_rework.rst). Sign-off's `clocks` and `slack` pass.
 - The thinnest sign-off margin is hold at fast: +0.057 ns in the base (``feature_data[164]`` into a slot feature register's scan input) and +0.070 ns in revision B. The output hold, +0.015 ns on `cand_valid` in run 24, is +0.086 ns on `cand_data[7]` in run 26.
 - The flow's own fanout count takes antenna diodes as loads, and sign-off's does not. In run 30 the ECO stage's diodes left one repair buffer (`wire14618`) driving nine pins against a limit of eight, six of them diodes; sign-off's electrical check passed. The ECO stage does not act on that count.
