@@ -52,6 +52,33 @@ proc count_markers {report} {
   return $markers
 }
 
+# The timer counts antenna diodes as loads, and sign-off does not, so each
+# fanout violator is counted again without them.
+proc fanout_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set lines [split [sta::redirect_string_end] "\n"]
+  set count 0
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+([0-9]+)\s+([0-9]+)\s+(?:-?[0-9]+\s+)?\(VIOLATED\)\s*$} $line -> pin limit fanout]} {
+      error "unparsed fanout line: $line"
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set loads 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc record_pass {label} {
   global pass_records report_dir markers
   set record [list $label]
@@ -59,11 +86,12 @@ proc record_pass {label} {
     lappend record [format %.3f [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
   }
   lappend record [format %.3f [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
-  foreach check {-max_slew -max_capacitance -max_fanout} {
+  foreach check {-max_slew -max_capacitance} {
     sta::redirect_string_begin
     report_check_types $check -violators
     lappend record [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
   }
+  lappend record [fanout_violations]
   lappend record [check_antennas -report_file $report_dir/${::edit_name}_antenna.rpt] $markers
   lappend pass_records $record
   puts "PASS $record"
