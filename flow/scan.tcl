@@ -200,16 +200,38 @@ foreach inst $flops {
   [$inst findITerm SCE] connect $scan_en
 }
 
+# A hop longer than 100 um gets a buffer beside the flop that drives it, so
+# the flop's functional output net stays short. Without it, a row register
+# whose chain turned towards the posting channel carried 900 um of scan wire
+# into its popcount cycle.
+set hop_limit [expr {100 * $dbu}]
+set hop_buffers 0
 set chain_index 0
 foreach chain $chains {
   set previous [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+  set previous_inst ""
   foreach inst $chain {
-    [$inst findITerm SCD] connect $previous
+    set scan_data $previous
+    if {$previous_inst ne ""} {
+      lassign [$previous_inst getLocation] from_x from_y
+      lassign [$inst getLocation] to_x to_y
+      if {abs($to_x - $from_x) + abs($to_y - $from_y) > $hop_limit} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_hop_buffer_$hop_buffers]
+        set scan_data [odb::dbNet_create $block scan_hop_net_$hop_buffers]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $scan_data
+        $buffer setLocation $from_x $from_y
+        $buffer setPlacementStatus PLACED
+        incr hop_buffers
+      }
+    }
+    [$inst findITerm SCD] connect $scan_data
     set output [$inst findITerm Q]
     if {[$output getNet] eq "NULL"} {
       $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
     }
     set previous [$output getNet]
+    set previous_inst $inst
   }
 
   # The constant's output buffer now drives the port from the last flop.
@@ -264,7 +286,7 @@ foreach net_name [lsort -unique [lmap net $old_nets {$net getName}]] {
   }
   odb::dbNet_destroy $net
 }
-puts "$removed tie cells removed"
+puts "$removed tie cells removed, $hop_buffers scan hops buffered"
 
 # ELECTRICAL REPAIR
 # As in placement, scan_en and scan_mode are released from case analysis for
