@@ -25,7 +25,7 @@ floorplan_output := $(BUILD_DIR)/floorplan.odb
 pdn_inputs := $(floorplan_output) flow/common.tcl flow/pdn.tcl
 pdn_output := $(BUILD_DIR)/pdn.odb
 
-global_place_inputs := $(pdn_output) flow/common.tcl flow/global_place.tcl constraints/vpr_func.sdc
+global_place_inputs := $(pdn_output) flow/common.tcl flow/global_place.tcl flow/spares.tcl constraints/vpr_func.sdc
 global_place_output := $(BUILD_DIR)/global_place.odb
 
 place_inputs := $(global_place_output) flow/common.tcl flow/place.tcl flow/picture.py constraints/vpr_func.sdc

@@ -586,6 +586,150 @@ Every flop is replaced by ``sg13g2_sdfrbpq_1`` for full scan. The scan flop is 6
 - With ``scan_mode`` high, every reset synchronizer output (``core_stop_n``, ``core_rst_n``, ``port_rst_n``, ``rport_rst_n``) follows its reset pin, so the resets are controllable from the pins in test. ``rst_n`` and ``rrst_n`` must therefore be held high while shifting, or the flops' asynchronous resets clear the chains.
 - Shift mode has ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. A full load of 730 flops takes 29.2 us. The scan ports are timed in this mode with 10 ns outside their ``clk`` or ``rclk`` edge (Timing budgets).
 - A shift simulation of the final netlist flushes a pattern through all nine chains.
+- The spare flops are on no chain (see Spare cells).
+
+Spare cells
+-----------
+
+The block carries spare gates, so that a small logic fix found after routing can be made by changing the metal and via layers only. They are grouped in 30 identical clusters, spread on a regular grid over every region where logic stands. A fix takes the gates of the nearest cluster, moves their inputs from the tie nets to the new drivers and wires their outputs. The base layers stay as they are.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held by
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` low, ``RESET_B`` high
+   * - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``sg13g2_buf_4``
+     - 1
+     - low
+   * - ``sg13g2_tielo``
+     - 3
+     -
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+
+We chose the gates for the fixes this design is likely to need:
+
+- NAND2, NOR2 and the inverters make any small function of a few signals, such as a missing term in a condition or a changed polarity.
+- The MUX2 gives a held register an enable or selects between two sources. The XOR2 serves a compare or a parity fix, and the distance slices are built from XORs.
+- ``sg13g2_buf_4`` is the buffer of the port buffers and of revision B's repeaters, so a fix can also drive a longer net again.
+- The two flops add a pipeline stage or re-time one signal. ``sg13g2_sdfrbpq_1`` is the only flop that the flow allows.
+
+Each cluster has its own four tie cells, and each tie drives at most eight pins, the kit's fanout limit. One ``sg13g2_tielo`` holds the flops' data, scan and clock pins, the ``sg13g2_tiehi`` holds the flops' resets and the NAND2 inputs, and two more ``sg13g2_tielo`` hold the other gates. Every output is left open. Instance and net names start with ``spare_`` and the cluster's name (``spare_channel_a_1_mux2``, for example).
+
+Count and area
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Per cluster
+     - Block (30 clusters)
+   * - gates
+     - 11
+     - 330
+   * - tie cells
+     - 4
+     - 120
+   * - instances
+     - 15
+     - 450
+   * - area (um²)
+     - 243.1
+     - 7,294
+
+The 330 gates are 1.1% of the 30,848 logic cells of the frozen RTL. Their area adds 1.2% to the synthesized cell area and 0.1 point to the placed utilization. The outline and the planned 56% are counted from synthesis, so they do not change.
+
+Grid
+~~~~
+
+The grid points are given in core coordinates. Along the three channels a cluster stands every 400 um on the channel's centre line, 200 um in from each end. The right region has a grid of three columns 450 um apart and four rows 600 um apart, whose lowest row serves the register port and the scan and clock pins on the south edge. The corridor has a cluster at each channel's west end and one at each group of port registers, and the east edge has one beside the candidate registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - x (um)
+     - y (um)
+   * - channel A
+     - 4
+     - 320, 720, 1,120, 1,520
+     - 1,598
+   * - channel B
+     - 4
+     - 320, 720, 1,120, 1,520
+     - 1,217
+   * - posting channel
+     - 4
+     - 320, 720, 1,120, 1,520
+     - 408
+   * - right region
+     - 12
+     - 1,900, 2,350, 2,800
+     - 60, 660, 1,260, 1,860
+   * - east edge, candidate registers
+     - 1
+     - 2,990
+     - 1,000
+   * - west corridor, channel ends and ingest
+     - 3
+     - 60
+     - 408, 1,217, 1,598
+   * - west corridor, revision B's feature pins
+     - 1
+     - 60
+     - 920
+   * - west corridor, north feature pins
+     - 1
+     - 60
+     - 1,985
+
+Two grid points of the right region's west column fall on macros: (1,900, 660) on the index memory and (1,900, 1,860) on the count memory. Those clusters stand at the nearest free place, above the index memory and east of the count memory. With this grid no point of a channel is more than about 280 um from a cluster (Manhattan distance), and no point of the right region more than about 530 um.
+
+Placement
+~~~~~~~~~
+
+A cluster is three rows high, with one flop in each of the first two rows and the other gates beside them. No row is wider than 24.5 um, so a cluster fits between two neighbouring TopMetal1 supply straps. The flow places the clusters after the macros and before global placement, at the legal place nearest each grid point:
+
+- on the row's site grid and in the row's orientation;
+- outside every hard placement blockage, which covers the 4-um macro halos and the strips between the macro rows;
+- at least 1 um clear of every TopMetal1 strap, whose via stacks fill Metal2 to Metal5 down to each rail.
+
+The clusters are FIRM, so no later placement moves them. The flow lists each cluster's place and its distance from the grid point in ``reports/spares.rpt``.
+
+Flow rules
+~~~~~~~~~~
+
+- The gates and ties are dont_touch, so no repair resizes or removes them. The flops are left free, because a dont_touch flop stops the clock-tree builder (ODB-0370), and they have no other size to take.
+- The placement stage's grouping of tie loads leaves the clusters' ties alone.
+- The spare flops are left out of the scan chains, and their clock pins stay on their ties, so the clock tree has no sink among them. The floorplan check counts them apart from the chained flops and checks that their pins stay on their own cluster's ties.
+- The timing set-up check of each stage lists the spare flops' 60 clock pins as unclocked. The flow sets those pins aside by name, and only while every unclocked pin is a spare's. Any other untimed endpoint still stops the stage.
+- Sign-off's structure, equivalence and crossing checks take the spares as they are, with no entry in the configuration. Equivalence leaves the spare flops out, since nothing reads them.
+- Revision B uses no spare. The clusters keep their places and sizes, so its disturbance count does not include them, and the disturbance report says how many spares changed.
 
 Power
 -----

@@ -63,6 +63,14 @@ dict for {name state} $revision_instances {
 }
 set added_diodes [lmap name $changes(added) {expr {[is_diode $revision $name] ? $name : [continue]}}]
 
+# SPARE CELLS
+# A spare that the revision does not use keeps its master and place, so it
+# counts only if it was changed.
+set spare_cells [llength [lmap name [dict keys $base_instances] {expr {[string match spare_* $name] ? 1 : [continue]}}]]
+set changed_spares [llength [lmap name [concat $changes(removed) $changes(resized) $changes(moved)] {
+  expr {[string match spare_* $name] ? 1 : [continue]}
+}]]
+
 # CLOCK TREE
 # The tree is traced from the clock ports through buffers, inverters and the
 # clock pins of clock gates. Every other pin that it reaches is a sink, and
@@ -152,6 +160,7 @@ foreach kind {removed resized moved} {
   puts $channel [format "%-34s %8d" $kind [llength $changes($kind)]]
 }
 puts $channel [format "%-34s %8d  %.2f%% (limit %.1f%%)" disturbed $disturbed $disturbed_pct $limit_pct]
+puts $channel [format "%-34s %8d of %d" "spare cells changed" $changed_spares $spare_cells]
 set base_left_out [left_out_counts $base]
 set revision_left_out [left_out_counts $revision]
 dict for {type label} $left_out {

@@ -84,12 +84,25 @@ proc read_constraints {sdc} {
 }
 
 # A stage fails on any endpoint that the constraints leave untimed.
+# The spare flops have their clock pins tied, so they are listed as unclocked.
+# Their pins alone are set aside, and only while every unclocked pin is theirs.
 proc require_constrained {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
   set channel [open $report]
-  set text [string trim [read $channel]]
+  set lines [split [string trim [read $channel]] "\n"]
   close $channel
-  if {$text ne ""} {
+  set spare_pins [lsort -unique [lmap line $lines {
+    expr {[regexp {^\s+(spare_\S+/CLK)$} $line -> pin] ? $pin : [continue]}
+  }]]
+  set other 0
+  foreach line $lines {
+    if {[regexp {^\s+spare_\S+/CLK$} $line] || $line eq ""} continue
+    if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line -> count]
+        && $count == [llength $spare_pins]} continue
+    incr other
+  }
+  puts "[llength $spare_pins] spare flop clock pins set aside in the timing set-up check"
+  if {$other} {
     error "timing set-up is not clean, see $report"
   }
 }

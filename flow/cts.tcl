@@ -28,6 +28,20 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clock_pins] macro clock pins taken off the tree"
 
+# SPARE FLOPS
+# The spare flops' clock pins stay on their clusters' ties, so the tree has
+# no sink among them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_tielo [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName] has its clock pin off its tie"
+  }
+  incr spare_flops
+}
+puts "$spare_flops spare flops with their clock pins tied low"
+
 # CLOCK TREES
 # Liberty's fanout limit of 8 applies to clock nets too, so leaf clusters hold
 # at most eight sinks.

@@ -3,6 +3,11 @@ source flow/common.tcl
 open_stage pdn
 read_constraints constraints/vpr_func.sdc
 
+# SPARE CELLS
+# The clusters are placed ahead of the global placer, which then works
+# around them as it does around the macros.
+source flow/spares.tcl
+
 # GLOBAL PLACEMENT
 # A 70% target keeps each distance slice's XOR and popcount close under its
 # macro's pin edge. At 60% the slices spread along the channel and the long

@@ -8,13 +8,14 @@ read_constraints constraints/vpr_func.sdc
 # every load its own copy. Instead the loads are taken in serpentine order over
 # 20 um bands and given one tie for at most eight of them within 40 um, placed
 # at their centre. The legalizer then moves each tie to the nearest free site.
+# The spare clusters keep their own ties.
 proc group_tie_loads {master_name fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set band [expr {20 * [$block getDbUnitsPerMicron]}]
   set index 0
   foreach tie [$block getInsts] {
-    if {[$tie getMaster] ne $master} continue
+    if {[$tie getMaster] ne $master || [string match spare_* [$tie getName]]} continue
     set output [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] {$iterm isOutputSignal}] 1]]
     set net [$output getNet]
     set loads {}

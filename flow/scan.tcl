@@ -29,13 +29,19 @@ proc clock_port {inst} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# The spare flops stay off the chains, with their scan pins on their ties.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    lappend flops $inst
-    dict lappend domain_flops [clock_port $inst] $inst
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
   }
+  lappend flops $inst
+  dict lappend domain_flops [clock_port $inst] $inst
 }
+puts "$spare_flops spare flops left out of the chains"
 foreach domain [dict keys $domain_flops] {
   if {$domain ni {clk rclk}} {
     error "[llength [dict get $domain_flops $domain]] scan flops clocked from port $domain"

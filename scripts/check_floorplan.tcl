@@ -363,7 +363,31 @@ proc source_port {iterm} {
   return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
 }
 
-set scan_flops [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+# The spare flops are counted apart. Their data, scan and clock pins must
+# stay on the ties of their own cluster.
+set scan_flops {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flops $inst
+  }
+}
+set loose_spares {}
+foreach inst $spare_flops {
+  regexp {^(spare_.*)_flop_[0-9]+$} [$inst getName] -> cluster
+  foreach pin {D SCD SCE CLK} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ${cluster}_tie_* [[$driver getInst] getName]]} {
+      lappend loose_spares "[$inst getName]/$pin"
+    }
+  }
+}
+rule "spare flops tied off in their clusters" [expr {![llength $loose_spares]}] \
+  [expr {[llength $loose_spares] ? "[llength $loose_spares] pins, first [lindex $loose_spares 0]" : "[llength $spare_flops] spare flops"}]
 set stitched 0
 for {set index 0} {$index < 9} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -405,7 +429,7 @@ if {!$stitched} {
   rule "every scan input reaches its scan output" [expr {![llength $open_chains]}] \
     [expr {[llength $open_chains] ? [join [lrange $open_chains 0 2] ", "] : "nine chains"}]
   rule "every scan flop on a chain" [expr {[array size on_chain] == [llength $scan_flops]}] \
-    "[array size on_chain] of [llength $scan_flops]"
+    "[array size on_chain] of [llength $scan_flops], [llength $spare_flops] spare flops not counted"
   rule "chains at most $chain_limit flops" [expr {[tcl::mathfunc::max {*}$lengths] <= $chain_limit}] "lengths [join $lengths {, }]"
   rule "one clock per chain, chains 0 to 7 on clk and 8 on rclk" [expr {![llength $mixed]}] \
     [expr {[llength $mixed] ? [join [lrange $mixed 0 2] ", "] : "as stated"}]
