@@ -363,7 +363,6 @@ legalize_changed $start_instances
 # loses its wires, and the incremental global route gives it new guides. The
 # rest keep their wiring. Fill goes in ahead of the detailed route, as in the
 # base flow, and the router takes its layer range from the database.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc fill_and_route {} {
   global fill_cells report_dir
   filler_placement $fill_cells

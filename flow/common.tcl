@@ -11,6 +11,13 @@ set macro_masters {
   RM_IHPSG13_2P_256x16_c2_bm_bist
 }
 
+# FILL
+# filler_placement takes the widest cell first, whatever the order of its list,
+# so fill_8 and fill_4 are left out: fill_8 would take each gap ahead of
+# decap_8, and fill_4 is as wide as decap_4. Every gap of four sites or more
+# then gets decap cells, and fill_2 and fill_1 take the rest.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/vpr"}]
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -139,6 +146,7 @@ proc report_cell_classes {report} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
       set class macro
     } elseif {[string match sg13g2_slgcp_* $name]} {

@@ -202,7 +202,6 @@ proc free_for_repair {free} {
 set hold_margin 0.02
 set slew_margin 10
 set cap_margin 10
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ADDED CELLS
 # insert_buffer crashes here in the detailed placer's set-up, so a cell is put

@@ -6,10 +6,9 @@ set ::clock_tree_built 1
 read_constraints constraints/vpr_func.sdc
 
 # FILL
-# Plain fill cells only: the decap cells break Metal1 spacing (M1.b) next to
-# some standard cells. They go in ahead of detailed routing so the router sees
+# Decap and fill cells go in ahead of detailed routing, so the router sees
 # their pins and obstructions.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement -verbose $fill_cells
 global_connect
 check_placement -verbose
 

@@ -161,7 +161,7 @@ set corridor_cells 0.0
 set in_halo {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set box [box_of $inst]
   if {[overlaps $box $corridor]} {
     set corridor_cells [expr {$corridor_cells + double([$master getWidth]) * [$master getHeight]}]
