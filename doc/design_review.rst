@@ -139,3 +139,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
      - minor
      - An ECO stage on the routed database buffers every pin over 95% of its slew or capacitance limit, at its driver or beside a far load, and revision B ends with the same stage.
      - ``reports/eco_summary.rpt`` (runs/repair_round.rst) and sign-off's ``electrical`` on both revisions
+   * - Release 1.0 reached detailed routing 0.88 ns short of setup. Its row registers sat at the macro pins up to 700 um from their XOR gates, the routed output net of one carried 0.37 pF, and the post-route repair closed the block in one build (+0.022 ns) and not in another whose object order differed (−0.79 ns).
+     - serious
+     - The row registers stand beside their XOR gates and each read-data pin drives a buffer at the pin, placed by name after global placement. Long scan hops get a buffer at their driver, and the global-route repair runs in rounds, each routed afresh, until setup holds.
+     - the global-route stage's setup and reports/global_route_slice_nets.rpt in runs 36 and 37 (runs/closure_by_construction.rst) and the release build, run 38

@@ -480,7 +480,9 @@ Node slice k and leaf slice k compare the same 64 feature bits, so node macro k 
 
 Each row sits on a row boundary, and of the two nearest ones on the boundary that puts its pin edge nearest the middle of a 7.2-um global-routing cell. A pin edge within 0.6 um of a cell boundary left the cell holding the pins with no vertical capacity, and the global route overflowed there. The strips between the posting and leaf rows (11 um), between the node rows (13.5 um) and above the stack (15 um) face the backs of macros and carry wiring only.
 
-Each channel holds the read registers of the four macros around it, within about 50 um of their pins, and the delay cells that the macros' input hold needs (see Clocks). Channels A and B also hold their four distance slices, their halves of the feature banks and their write-data and read-back registers. Every channel opens to the west corridor at one end and to the right region at the other.
+Each channel holds the read registers of the four macros around it and the delay cells that the macros' input hold needs (see Clocks). Channels A and B also hold their four distance slices, their halves of the feature banks and their write-data and read-back registers. Every channel opens to the west corridor at one end and to the right region at the other.
+
+A distance slice's XOR and popcount gates gather in the middle of its channel, while its macro's 64 data pins spread over the macro's full 784-um width. The slice's row registers stand beside their XOR gates, and each data pin drives a ``sg13g2_buf_4`` placed at the pin, which carries the read data along the channel (up to about 700 um) to its register. A row register's other readers, the vocabulary read-back gates, get a buffer of their own beside the register when they lie more than 60 um away. The flow places these registers and buffers by name after global placement, and each slice's row clock gate moves to the middle of its registers. Timing budgets gives the reason.
 
 Signals never cross a macro. The flow closes Metal4, Metal5 and TopMetal1 over every macro, and TopMetal1 also 4 um beyond each long edge, so that no layer change falls at a macro's edge. The nets between channels A and B (partial sums of slices 2 and 3, node and leaf addresses, selects and write enables, slot and capture controls) run through the 30-um gap between the left and right macros, through the corridor or through the right region. The partial sums of slices 2 and 3 travel up to about 1.15 mm to the fold.
 
@@ -742,6 +744,8 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Its grid has th
 
 Nothing is drawn on TopMetal2, which belongs to the top level's grid.
 
+Every free site is filled before detailed routing. A gap of four sites or more takes decap cells, ``sg13g2_decap_8`` first and then ``sg13g2_decap_4``, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` take the rest. Because the standard cells fill only about a fifth of the room between the macros, decap cells cover 98% of the filled area and hold about 6.2 nF between ``VDD`` and ``VSS``. Their gate leakage is about 0.14 mW at the typical corner. The gaps beside clock buffers, clock gates and macro pins take decap cells like any other, which cover 86% to 90% of their fill area. The integration notes give the capacitance by region.
+
 The static IR drop limit of 3% per rail is this block's share of the chip's budget, because the top level's own drop adds to it. At the typical corner that is 36 mV. We estimate the block's power while quantizing at about 65 mW (54 mA). Of that, 38 mW are the macros, from the kit's read energies (the node macros read every cycle at 49.6 pJ, the leaf macros every other cycle at 91.8 pJ), and about 25 mW are clock and logic. On that estimate the largest drops are well inside the share:
 
 .. list-table::
@@ -771,7 +775,7 @@ The budgets are at the slow corner with a 10-ns period, 0.3 ns of setup uncertai
      - Left for logic and wire (ns)
    * - 1024-deep macro read to its register
      - 7.33 read (7.70 derated), 0.59 to 0.99 gained from the tap
-     - 2.2 to 2.6, of which under 0.1 is the wire to a register within 50 um
+     - 2.2 to 2.6, of which about 0.3 is the pin buffer and its wire to the row register beside the XOR gates
    * - 512-deep macro read to its register
      - 6.30 read
      - 3.5
@@ -786,7 +790,7 @@ The budgets are at the slow corner with a 10-ns period, 0.3 ns of setup uncertai
      - 8.0
    * - slice XOR and popcount, inside one channel
      - register to register
-     - 9.0, for about 4.5 of logic (estimate)
+     - 9.0, for about 6.3 of XOR and popcount logic as routed, with the row register beside its XOR gates
    * - partial sum and fold, partials of slices 2 and 3 up to 1.15 mm away
      - register to register
      - 9.0, for about 0.8 of wire and 3.5 of adder, compare and update (estimate)
@@ -817,6 +821,8 @@ The budgets are at the slow corner with a 10-ns period, 0.3 ns of setup uncertai
    * - scan inputs and outputs, 3.5 and 4.0 outside in functional mode, 10 in shift mode (25 MHz)
      - 0.5 of port-register spread
      - 5.3 and 4.8 functional, 29 in shift mode
+
+The wire between a macro's data pin and its slice's XOR gates, up to about 700 um, must fall in one of two cycles. The 1024-deep read leaves 2.2 to 2.6 ns, and a buffer at the pin with its wire takes about 0.3 ns of that (0.23 and 0.06 ns at global route in run 36). The popcount cycle leaves about 2.7 ns after its 6.3 ns of logic, but an unbuffered register output across the channel does not fit in it. In run 28 such a net carried 0.37 pF as routed, took 1.45 ns from the flop and left a 2.3-ns slew that made the XOR behind it take 1.61 ns. The wire therefore belongs to the read cycle, and the row registers stand beside their XOR gates (see Macro groups).
 
 The crossings between ``rclk`` and ``clk``, and each reset pin to the first stage of its synchronizers, are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with hold cut. The qualified crossing of the register port needs far less, because the core samples the held address and data only after the request has passed its two-flop synchronizer.
 

@@ -312,6 +312,42 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - not routed
      - 
+   * - 34
+     - 716fd2f + working tree
+     - global route: row registers moved beside their XOR gates, a buffer at every read-data pin, one incremental repair round; the repair saw +0.263 ns and the rerouted nets read −0.994 ns; the largest slice net is a scan hop (0.214 pF)
+     - −0.994 (global route)
+     - −1.763 (global route)
+     - +0.029 / −0.111 (global route)
+     - 0
+     - not routed
+     - 
+   * - 35
+     - 5604908 + working tree
+     - trial: run 34 with buffers on 98 scan hops over 100 um; the incremental repair round was still routing after 20 minutes and was stopped, and the same repair routed afresh overflowed on a gated clock net at the column gap of channel B; not kept as is
+     - −5.353 (first global route)
+     - 
+     - 
+     - 10
+     - not routed
+     - 
+   * - 36
+     - 911bd23 (flow)
+     - global route: run 35 with the spare cells and three repair rounds, each routed afresh (−2.021, −0.293, +0.243 ns); 110 scan hops buffered; largest slice net 0.035 pF
+     - +0.241 (global route)
+     - 0.000 (global route)
+     - +0.149 / −0.023 (global route)
+     - 0
+     - not routed
+     - 
+   * - 37
+     - 911bd23 (flow)
+     - probe: run 36 at 4 threads through global route; the same placement and clock tree, a different route (rounds −2.232, −0.062, +0.271 ns); not recorded, not a release
+     - +0.271 (global route)
+     - 0.000 (global route)
+     - +0.029 / −0.147 (global route)
+     - 0
+     - not routed
+     - 
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -329,6 +365,7 @@ Records
 - `floorplan_rework.rst`: node and leaf slices paired in two channels, the global-route overflow at the macro edges, and the macro-row crossing count before and after (runs 19 to 22).
 - `clock_tree_rework.rst`: the feature banks' clock gates split per channel, and the insertion delay and spread by region before and after (runs 16 and 22).
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
+- `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
 The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 26, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 30; at the release commit, run 26).
