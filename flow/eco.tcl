@@ -52,9 +52,12 @@ for {set pass 1} {1} {incr pass} {
   if {$pass == 1} {
     report_check_types -max_slew -max_capacitance -max_count 20 -digits 4 > $report_dir/eco_start_electrical.rpt
   }
-  if {!($near || $antenna_nets || $hold_open) || $pass > $pass_limit} break
+  set partial_nets [partly_extracted_nets]
+  puts "[llength $partial_nets] partly extracted nets [join $partial_nets { }]"
+  if {!($near || $antenna_nets || $hold_open || [llength $partial_nets]) || $pass > $pass_limit} break
 
   start_edit
+  reroute_nets $partial_nets
   if {$antenna_nets} {
     repair_antennas sg13g2_antennanp -diode_only
   }
@@ -101,4 +104,7 @@ puts [read [open $report_dir/eco_summary.rpt]]
 
 if {$antenna_nets} {
   error "$antenna_nets nets still break the antenna ratio, see $report_dir/eco_antenna.rpt"
+}
+if {[llength $partial_nets]} {
+  error "[llength $partial_nets] nets still partly extracted: [join $partial_nets { }]"
 }

@@ -106,8 +106,60 @@ proc instance_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# PARTLY EXTRACTED NETS
+# The extractor does not join a branch that the router starts in the middle of
+# another segment, so such a net's network misses pins that its wires touch,
+# and sign-off's parasitics check fails on it (tie_sg13g2_tielo_net_106 in
+# run 38). Each such net is routed again.
+proc partly_extracted_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set lines [split [sta::redirect_string_end] "\n"]
+  set expected -1
+  set drivers {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found ([0-9]+) partially unannotated drivers\.$} $line -> expected]} {
+      set section partial
+    } elseif {[regexp {^Found [0-9]+ unannotated drivers\.$} $line]} {
+      set section none
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> pin]} {
+      lappend drivers $pin
+    } elseif {$section eq "" && [string trim $line] ne ""} {
+      error "unparsed parasitic annotation line: $line"
+    }
+  }
+  if {$expected < 0} {
+    set expected 0
+  }
+  if {[llength $drivers] != $expected} {
+    error "parasitic annotation: $expected partly annotated drivers reported, [llength $drivers] read"
+  }
+  return [lmap pin $drivers {get_full_name [get_nets -of_objects [get_pins $pin]]}]
+}
+
+# A net whose cells do not change is taken by the incremental route only once
+# one of its pins is connected again.
+proc reroute_nets {names} {
+  global block forced_reroutes
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to route again"
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr forced_reroutes
+  }
+}
+
 proc start_edit {} {
-  global block start_instances
+  global block start_instances forced_reroutes
+  set forced_reroutes 0
   remove_fillers
   set start_instances [dict create]
   foreach inst [$block getInsts] {
@@ -123,7 +175,7 @@ proc unchanged {inst} {
 }
 
 proc finish_edit {} {
-  global block report_dir fill_cells markers
+  global block report_dir fill_cells markers forced_reroutes
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
@@ -149,15 +201,15 @@ proc finish_edit {} {
       incr rerouted
     }
   }
-  puts "$changed cells added, resized or moved, wires removed from $rerouted nets"
+  puts "$changed cells added, resized or moved, wires removed from $rerouted nets and $forced_reroutes more"
   global_route -end_incremental -congestion_report_file $report_dir/${::edit_name}_congestion.rpt
   filler_placement $fill_cells
   global_connect
-  if {$changed} {
+  if {$changed || $forced_reroutes} {
     detailed_route -output_drc $report_dir/${::edit_name}_drc.rpt -or_seed 1 -verbose 1
     set markers [count_markers $report_dir/${::edit_name}_drc.rpt]
   }
-  return $changed
+  return [expr {$changed + $forced_reroutes}]
 }
 
 # REPAIR SETTINGS
