@@ -131,6 +131,69 @@ The chip's 3% limit per rail is shared between the levels, because their drops a
 
 The drop is the ``ir`` check of the base's sign-off run on run 26: static, at the 32.3 mW of the testbench's sustained workload at the typical corner, with every TopMetal1 supply pin held at its ideal voltage (49 ``VDD`` and 44 ``VSS`` pin shapes). The worst ``VDD`` point is at the north-west corner of the core (x 129, y 2,011), the worst ``VSS`` point in the right region. Revision B has the same grid and logic, and its sign-off run on run 26 gives 2.46 mV (0.205%) on ``VDD`` and 1.10 mV (0.092%) on ``VSS`` at 32.8 mW. The top level's TopMetal2 grid and bumps add their own drop within the rest of the 3%.
 
+Decoupling
+~~~~~~~~~~
+
+The block carries its own decoupling between ``VDD`` and ``VSS``. Every gap of four sites or more between its standard cells holds ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells, which are thin-oxide MOS capacitors, and only the narrower rest takes plain fill. The table gives them by region of the floorplan, counted on the final database of run 38 by ``scripts/decap_regions.tcl``. The last three rows count the cells within 10 um of a clock buffer or inverter (1,983 cells), of a clock gate (160 cells) and of a macro's pin edge, and they overlap the regions above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Capacitance (pF)
+     - Share of the fill area
+   * - channel A
+     - 3,667
+     - 630
+     - 141
+     - 89%
+   * - channel B
+     - 3,363
+     - 631
+     - 131
+     - 88%
+   * - posting channel
+     - 10,210
+     - 348
+     - 368
+     - 98%
+   * - right region
+     - 135,957
+     - 4,880
+     - 4,911
+     - 98%
+   * - west corridor
+     - 17,837
+     - 65
+     - 634
+     - 99%
+   * - whole block
+     - 171,034
+     - 6,554
+     - 6,185
+     - 98%
+   * - near clock buffers
+     - 17,981
+     - 3,551
+     - 702
+     - 89%
+   * - near clock gates
+     - 1,877
+     - 512
+     - 76
+     - 86%
+   * - near macro pins
+     - 1,344
+     - 281
+     - 53
+     - 88%
+
+The kit's Liberty gives the decap cells no capacitance. We took it from an AC simulation (ngspice, ``scripts/decap_capacitance.sh``) of each cell's subcircuit in the kit's SPICE netlist with the kit's typical MOS models at 1.2 V and 25 C. It gives 35.5 fF for ``sg13g2_decap_8`` (2.84 um² of gate) and 17.9 fF for ``sg13g2_decap_4`` (1.42 um²). Both devices of a cell are biased in inversion, so this is the gate capacitance at the supply, about 12.5 fF/um². That is three quarters of the oxide capacitance that the models' oxide thickness gives (2.24 nm for the NMOS, 1.97 nm for the PMOS). The slow corner (1.08 V, 125 C) gives 5% less and the fast corner (1.32 V, −40 C) 4% more.
+
+The cost is gate leakage. The kit's typical Liberty gives 0.79 nW for ``sg13g2_decap_8`` and 0.40 nW for ``sg13g2_decap_4``, and the simulation repeats these figures, so the decap cells leak about 0.14 mW in all (run 38). That is about 13 times the leakage of the block's other standard cells (11 uW), and 0.4% of the 32.3 mW on the workload. The fast corner's Liberty gives 0.52 mW and the slow corner's 0.03 mW.
+
 Clocks
 ------
 
@@ -145,15 +208,15 @@ Clocks
      - Typical
      - Fast
    * - all 5,779 ``clk`` flops, mean (min to max)
-     - run 22, clock-tree stage, placement estimate
-     - 2.82 (2.62 to 3.02)
+     - run 38, clock-tree stage, placement estimate
+     - 2.86 (2.70 to 3.25)
      - not estimated
-     - 1.05 (0.97 to 1.17)
+     - 1.07 (1.01 to 1.27)
    * - 99 ``clk`` port registers, mean (min to max)
-     - run 22, clock-tree stage, placement estimate
-     - 2.72 (2.65 to 2.82)
+     - run 38, clock-tree stage, placement estimate
+     - 2.81 (2.76 to 3.03)
      - not estimated
-     - 1.01 (0.99 to 1.05)
+     - 1.05 (1.03 to 1.15)
    * - ``clk``, mean arrival
      - run 26, sign-off, routed and extracted
      - 3.01
@@ -263,7 +326,7 @@ After a core reset the block parses the first beat that it accepts as beat 0 of 
 Test
 ----
 
-Every flop of the block is a scan flop, stitched into nine chains.
+Every flop of the block is a scan flop, stitched into nine chains, except the 60 flops of the spare cells, which are on no chain and have their clock pins tied low.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +349,11 @@ Every flop of the block is a scan flop, stitched into nine chains.
 - Hold ``rst_n`` and ``rrst_n`` high while shifting. With ``scan_mode`` high every reset synchronizer follows its reset pin, so a low reset would clear the chains.
 - The memories are disabled while ``scan_en`` is high, so a scan load leaves the vocabulary and IDF table intact.
 
+Spare cells
+-----------
+
+The block holds 30 clusters of spare gates for a late fix on the metal and via layers alone, so that a change after the top level has frozen the base layers stays inside the block's own layers. Each cluster has two scan flops, two NAND2, two NOR2, two inverters, a MUX2, an XOR2 and a ``sg13g2_buf_4``, with their inputs on the cluster's own tie cells and their outputs open. The clusters stand on a grid over both feature channels, the posting channel, the right region, the west corridor and the port-register areas, and their names start with ``spare_``. The specification (Spare cells) gives the grid and the rules. Such a fix changes the GDS, the netlists and the timing views, which are then delivered again, while the LEF abstract and the pins stay as they are.
+
 Sources of the figures
 ----------------------
 
@@ -295,4 +363,5 @@ Run 26 in the run table, the build of release 1.0, is the final base of this flo
 - The placement estimates of clock arrival come from run 22's clock-tree stage (Clock tree: split feature gates), whose clock report run 26's tree stage repeats line for line. The routed arrivals and the port timing come from the full sign-off run on run 26's final database.
 - The port budgets come from the constraints of each mode and the revision B sign-off configuration, the reset figures from the interface description (Resets), and the shift figures from the specification (Test).
 - The IR drop comes from the ``ir`` check of the same sign-off run.
+- The decap counts come from run 38's final database.
 - Revision B's pin table is read from its run 26 database.

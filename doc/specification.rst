@@ -516,9 +516,9 @@ Clocks
 clk
 ~~~
 
-``clk`` has one tree, rooted at its pin on the south edge and built by the flow's clock-tree stage as an H-tree over the clock gates and the ungated registers, with a subtree under each clock gate. A leaf net drives at most 8 sinks, because the kit's Liberty limits every net to a fanout of 8, clock nets included. The tree is routed on Metal4 and above only, which have about a quarter of the lower layers' resistance. Every 256-bit feature bank has one clock gate for each channel's half, placed among its 128 registers, so no gated subtree crosses the node rows, where no buffer can stand. The 5,779 ``clk`` flops see the clock 2.82 ns after the pin on average at the slow corner (2.62 to 3.02 ns) and 1.05 ns at the fast corner (0.97 to 1.17 ns), as estimated after the clock-tree stage from placement. The clock tree record in runs/ gives these figures for each region of the floorplan.
+``clk`` has one tree, rooted at its pin on the south edge and built by the flow's clock-tree stage as an H-tree over the clock gates and the ungated registers, with a subtree under each clock gate. A leaf net drives at most 8 sinks, because the kit's Liberty limits every net to a fanout of 8, clock nets included. The tree is routed on Metal4 and above only, which have about a quarter of the lower layers' resistance. Every 256-bit feature bank has one clock gate for each channel's half, placed among its 128 registers, so no gated subtree crosses the node rows, where no buffer can stand. The 5,779 ``clk`` flops see the clock 2.86 ns after the pin on average at the slow corner (2.70 to 3.25 ns) and 1.07 ns at the fast corner (1.01 to 1.27 ns), as estimated after the clock-tree stage from placement in run 38. The release 1.1 record in runs/ gives these figures for each region of the floorplan.
 
-The clock pins of the 16 macros are tapped about 0.8 ns ahead of the registers around them at the slow corner. The macros are taken off the clock net while the tree is built, and each then gets a buffer beside its clock pin, fed from the tree net whose arrival comes nearest 0.8 ns ahead of the mean register arrival. The tap is made of buffer delay, which roughly halves at the fast corner, so it is about 0.4 ns there. After the clock-tree stage the leads are 0.62 to 1.04 ns at slow and 0.23 to 0.38 ns at fast. It serves two ends:
+The clock pins of the 16 macros are tapped about 0.8 ns ahead of the registers around them at the slow corner. The macros are taken off the clock net while the tree is built, and each then gets a buffer beside its clock pin, fed from the tree net whose arrival comes nearest 0.8 ns ahead of the mean register arrival. The tap is made of buffer delay, which roughly halves at the fast corner, so it is about 0.4 ns there. After the clock-tree stage the leads are 0.80 to 0.98 ns at slow and 0.29 to 0.38 ns at fast in run 38 (0.62 to 1.04 ns and 0.23 to 0.38 ns in run 26). It serves two ends:
 
 - The 1024-deep macros' read is the longest path in the block, and the tap adds 0.59 to 0.99 ns to its margin (see Timing budgets).
 - The macros' inputs need a long hold time, which no register next to a macro meets without it.
@@ -549,7 +549,7 @@ The table below gives the hold times from the kit's Liberty, for clock slews of 
      - +0.49 to +0.64
      - +0.22 to +0.29
 
-Without the tap, every one of the 1,936 macro input pins next to its register would miss hold at slow, the address, data and mask pins by 0.6 to 0.8 ns. With it, the data and mask pins with slow edges still fall short, and at the low end of the measured leads (0.62 ns at slow, 0.23 ns at fast) so do address pins, by up to 0.12 ns at slow and 0.09 ns at fast. Each such pin takes one delay cell (``sg13g2_dlygate4sd3_1``, 0.61 ns at slow, 0.28 ns at fast). The area budget carries up to 2,000 of them (0.033 mm²). Hold is timed at both corners from the first placement. The cost of the tap is 0.8 ns of setup on the paths into the macros, which have over 8 ns.
+Without the tap, every one of the 1,936 macro input pins next to its register would miss hold at slow, the address, data and mask pins by 0.6 to 0.8 ns. With it, the data and mask pins with slow edges still fall short, and at the low end of the leads measured in run 26 (0.62 ns at slow, 0.23 ns at fast) so do address pins, by up to 0.12 ns at slow and 0.09 ns at fast. Each such pin takes one delay cell (``sg13g2_dlygate4sd3_1``, 0.61 ns at slow, 0.28 ns at fast). The area budget carries up to 2,000 of them (0.033 mm²). Hold is timed at both corners from the first placement. The cost of the tap is 0.8 ns of setup on the paths into the macros, which have over 8 ns.
 
 The registers on the ports are kept within 500 ps of the mean clock arrival at the block's registers, the sign-off limit for a block with macros, because the port budgets count from that mean. The macros' clock pins are not registers and do not enter the mean.
 
@@ -744,7 +744,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. Its grid has th
 
 Nothing is drawn on TopMetal2, which belongs to the top level's grid.
 
-Every free site is filled before detailed routing. A gap of four sites or more takes decap cells, ``sg13g2_decap_8`` first and then ``sg13g2_decap_4``, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` take the rest. Because the standard cells fill only about a fifth of the room between the macros, decap cells cover 98% of the filled area and hold about 6.2 nF between ``VDD`` and ``VSS``. Their gate leakage is about 0.14 mW at the typical corner. The gaps beside clock buffers, clock gates and macro pins take decap cells like any other, which cover 86% to 90% of their fill area. The integration notes give the capacitance by region.
+Every free site is filled before detailed routing. A gap of four sites or more takes decap cells, ``sg13g2_decap_8`` first and then ``sg13g2_decap_4``, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` take the rest. Because the standard cells fill only about a fifth of the room between the macros, decap cells cover 98% of the filled area and hold about 6.2 nF between ``VDD`` and ``VSS`` (run 38). Their gate leakage is about 0.14 mW at the typical corner. The gaps beside clock buffers, clock gates and macro pins take decap cells like any other, which cover 86% to 90% of their fill area. The integration notes give the capacitance by region.
 
 The static IR drop limit of 3% per rail is this block's share of the chip's budget, because the top level's own drop adds to it. At the typical corner that is 36 mV. We estimate the block's power while quantizing at about 65 mW (54 mA). Of that, 38 mW are the macros, from the kit's read energies (the node macros read every cycle at 49.6 pJ, the leaf macros every other cycle at 91.8 pJ), and about 25 mW are clock and logic. On that estimate the largest drops are well inside the share:
 

@@ -348,6 +348,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - not routed
      - 
+   * - 38
+     - 911bd23
+     - ``make signoff`` from an empty build/ beside the locked limits, base to GDS and views: global route as run 36, the repair round from −2.004 to +0.242 ns, the ECO stage to +0.189 ns (flow, kit Liberty); sign-off on the base failed ``parasitics`` on one net (``tie_sg13g2_tielo_net_106``, two macro BIST pins left out of its extracted network, routing and LVS clean) and ``record`` on the wire length (3.217 m against 3.142 m), every other check passed, setup +0.533 ns and hold +0.053 ns; revision B was stopped in its ECO stage once the fix was committed
+     - +0.533 (sign-off)
+     - 0.000
+     - +0.053 (sign-off, fast)
+     - 0
+     - 0
+     - 771,660 (sign-off)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
