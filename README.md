@@ -26,21 +26,16 @@ The figures below come from the recorded sign-off runs on run 26, which run 28 r
 | bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes |
 | at most 3% of instances changed, clock tree frozen | | 410 of 40,667 (1.01%: 367 added, 41 diodes, 2 moved), clock-tree differences 0 |
 
-## After the release
+## Since release 1.0
 
-The flow on main after release 1.0 differs from the release's in the repair round only: setup is repaired in every pass that reads a miss (commit e7dbde0), and an antenna net that the last reroute leaves goes to the ECO stage, which repairs antennas and stops the flow on any that remain (commit 9ee22b1). Run 30 is that flow from the release's detailed route, which it shares byte for byte with run 28, through both revisions' GDS and views. Its sign-off runs passed every check but `record`, whose setup figures it had beaten by more than the allowed 0.2 ns, and `signoff run ... --record` then gave `SIGNOFF PASS` on both revisions and wrote run 30's figures into runs/signoff.csv. The release commit keeps run 26's record. Run 30 is not a release: no `make signoff` from an empty build/ and no `--release` run was made on this flow. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 4b67d2e under `env -i` with only HOME (empty) and PATH set, in 819 s.
+The flow after release 1.0 builds the same RTL, outline, pins and macro placement with these changes (runs/closure_by_construction.rst):
 
-| Figure (run 30, sign-off) | Base | Revision B |
-|---|---|---|
-| setup at slow, hold at fast | +0.594 ns, +0.057 ns | +0.597 ns, +0.070 ns |
-| power on the workload | 32.31 mW | 32.77 mW |
-| static IR drop, VDD / VSS | 0.188% / 0.093% | 0.204% / 0.092% |
-| cell area | 757,786 um² | 763,514 um² |
-| clock-pin slew, port skew at slow | 113 ps, 0.286 ns | 115 ps, 0.285 ns |
-| feature setup (5.0 ns) and hold, candidate setup (5.5 ns), flow | | +1.209 ns, +0.253 ns, +3.197 ns |
-| instances changed, clock tree | | 404 of 40,669 (0.99%: 365 added, 37 diodes, 2 moved), 0 differences |
+- Each distance slice's row registers stand beside their XOR gates, each node and leaf read-data pin drives a buffer at the pin, far readers of a row register and scan hops over 100 um get a buffer beside their driver, and the global-route repair runs in up to three rounds, each routed afresh. The global-route stage now ends at +0.241 ns of setup at slow (release 1.0: −0.881 ns), with no overflow and no row-register or read-data net in the slice channels over 0.035 pF (release 1.0: 0.371 pF). A probe build at 4 threads ended the stage at +0.271 ns (run 37).
+- Decap cells fill every gap of four sites or more before detailed routing, about 6.2 nF in all (doc/integration.rst, Decoupling). Sign-off's DRC passed on the base of run 38 with them.
+- 30 spare-cell clusters (330 gates, 1.1% of the logic cells) stand on a grid over every region for metal-only changes (specification, Spare cells).
+- The repair round's and ECO stage's fanout count leaves antenna diodes out, as sign-off's does, and the ECO stage routes again any net whose extracted network misses a pin.
 
-The worst setup path is now a leaf row register into its XOR (`u_quantizer.g_leaf_slice[0].u_leaf_slice.row_data[53]` to `partial[0]`), and the worst hold the same slot feature register input as in run 26.
+Run 38, the first `make signoff` of this flow from an empty build/ (commit 911bd23), passed every sign-off check on the base but `parasitics`, which found one tie net with two macro BIST pins left out of its extracted network (routing and LVS clean), and `record`, whose wire length had moved by 2.4%. Commit 861728e makes the ECO stage route such a net again. Run 39, `make signoff` on commit 861728e from an empty build/, was started for release 1.1 and had not finished when this was written. Until it passes, release 1.0 stays the signed-off release.
 
 ## Hand-off views
 
@@ -85,10 +80,11 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- The flow's closure depends on how the router lays out a few long nets. Leaf slice 3's row registers sit at the leaf macro's pins about 700 um from their XOR gates, and whether the global-route repair buffers that wire depends on the database's object order. Runs 26 and 28 reached +0.022 ns of flow setup after the repair round; run 25, whose object order differed, −0.79 ns. Repairing setup in every pass of the repair round (commit e7dbde0, after the release) took run 25's routed database from −0.781 to −0.163 ns (run 27), still a miss, and the release's detailed route to +0.594 ns at sign-off (run 30). A maximum wire length of 400 um for the whole design did not serve: in the placement's repair it overflowed the first global route (run 31), and in the global-route repair it buffered 1,532 nets and the stage had not ended after 40 minutes (run 32). A slew margin of 50% in the global-route repair took setup there from −0.881 to +0.518 ns but broke hold through a slowed clock leaf (−0.709 ns, run 33). Buffering only the row registers' outputs before routing is the next step.
-- The clock spread over the `clk` flops is 0.40 ns at slow (placement estimate), above the 0.3 ns the tree should reach. The tree is still the builder's with split feature gates; no hand-built trunk was tried (runs/clock_tree_rework.rst). Sign-off's `clocks` and `slack` pass.
-- The thinnest sign-off margin is hold at fast: +0.057 ns in the base (``feature_data[164]`` into a slot feature register's scan input) and +0.070 ns in revision B. The output hold, +0.015 ns on `cand_valid` in run 24, is +0.086 ns on `cand_data[7]` in run 26.
-- The flow's own fanout count takes antenna diodes as loads, and sign-off's does not. In run 30 the ECO stage's diodes left one repair buffer (`wire14618`) driving nine pins against a limit of eight, six of them diodes; sign-off's electrical check passed. The ECO stage does not act on that count.
+- Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 39 routed clean, but a placement that differs there can overflow again.
+- After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−2.004 ns in run 38, through the buffered `vocab_target` select tree), and the repair round's first reroute mends it (+0.240 ns). The placement estimate was not rescaled, because no single factor predicts the detours that cause such gaps (runs/closure_by_construction.rst).
+- The clock spread over the `clk` flops is 0.558 ns at slow (placement estimate, run 38), above the 0.3 ns the tree should reach. It fell in both feature channels and the right region and rose in the posting channel, where the index row registers see the clock up to 3.254 ns after the pin. No hand-built trunk was tried, and sign-off's `clocks` passes.
+- Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
+- The disturbance report compares masters, places and orientations, so a later metal-only change that rewires a spare without moving it would not count as disturbed.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
 - Two drawn mutants survive, and neither can be seen at the ports. Mutant 4 changes the leaf address only while the leaf macros are idle, because a vocabulary access has loaded the same row one edge before. Mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The query run's result-latency check (specification, Result latency) catches the other two, a level-1 start one edge late and a longer bag-of-words clear drain: 29 of 30 and 19 of 20 are caught in CI on commits 419e3e9 and 4b67d2e, with the same two survivors.
