@@ -102,7 +102,7 @@ Runs
 
 Run 36 routed with no overflow in 325 s, and run 37 in 397 s. The worst setup path at the end of run 36 is a node slice's popcount into ``u_quantizer.g_node_slice[2].u_node_slice.partial[0]`` (+0.241 ns), whose last 1.6 ns is a ``sg13g2_buf_2`` driving 0.443 pF to a partial register that the placer put towards the fold. Next come the vocabulary read-back paths into ``u_quantizer.channel_rdata``. In run 37 the worst is ``u_quantizer.g_node_slice[0].u_node_slice.row_data[53]`` into ``partial[3]`` (+0.271 ns). The hold misses at fast are left to the repair round after detailed routing, as in release 1.0. The global-route stage lists every row-register output and read-data net with its load in reports/global_route_slice_nets.rpt.
 
-Run 37 gave the same placement and clock tree as run 36, to the last figure, and the global route differed from the first route on. The probe therefore tests the router's and the repair's variation, not a second placement.
+Run 37 gave the same placement and clock tree as run 36, to the last figure, and the global route differed from the first route on. The probe therefore tests the router's and the repair's variation, not a second placement. The global route is not repeatable at a fixed thread count either: run 38, at 8 threads, repeated run 36 round for round, and run 39, also at 8 threads, repeated run 37 (−2.232, −0.062, +0.271 ns). We did not find the cause.
 
 What failed or was not checked
 ------------------------------

@@ -81,6 +81,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 ## Open items
 
 - Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 39 routed clean, but a placement that differs there can overflow again.
+- The global route does not repeat at a fixed thread count. Runs 36 and 38 at 8 threads took one route, and run 39 at 8 threads took run 37's (4 threads), to the last figure of every repair round. Both end the stage with setup met, but a build no longer repeats its predecessor exactly from global route on. The cause was not found.
 - After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−2.004 ns in run 38, through the buffered `vocab_target` select tree), and the repair round's first reroute mends it (+0.240 ns). The placement estimate was not rescaled, because no single factor predicts the detours that cause such gaps (runs/closure_by_construction.rst).
 - The clock spread over the `clk` flops is 0.558 ns at slow (placement estimate, run 38), above the 0.3 ns the tree should reach. It fell in both feature channels and the right region and rose in the posting channel, where the index row registers see the clock up to 3.254 ns after the pin. No hand-built trunk was tried, and sign-off's `clocks` passes.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
