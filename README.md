@@ -4,7 +4,7 @@ Rowan-VPR is the loop-closure place recognizer of a warehouse-robot SoC. It take
 
 ![Routed block](runs/route.png)
 
-The picture is the routed base of run 26 in the run table, the build of release 1.0 (runs/README.rst): standard cells in blue, macros in grey, TopMetal1 supply straps in amber, signal wires on Metal5 in green and on TopMetal1 in purple. Node and leaf macro k face one channel (A at the top for slices 0 and 1, B below the back-to-back node rows for slices 2 and 3), and no signal crosses a macro.
+The picture is the routed base of run 39 in the run table, the build of release 1.1 (runs/README.rst): standard cells, decap and fill cells in blue, macros in grey, TopMetal1 supply straps in amber, signal wires on Metal5 in green and on TopMetal1 in purple. Decap cells fill every gap between the logic, so the core reads blue throughout. Node and leaf macro k face one channel (A at the top for slices 0 and 1, B below the back-to-back node rows for slices 2 and 3), and no signal crosses a macro.
 
 ## Status
 
