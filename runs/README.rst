@@ -377,4 +377,4 @@ Records
 - `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 39, with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites.png` shows the final database of run 26, with the signal wires on Metal5 in green and on TopMetal1 in purple. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 30; at the release commit, run 26).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 39, with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 39 from release 1.1 on; run 30 before it, and run 26 at release 1.0).
