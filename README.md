@@ -35,7 +35,7 @@ The flow after release 1.0 builds the same RTL, outline, pins and macro placemen
 - 30 spare-cell clusters (330 gates, 1.1% of the logic cells) stand on a grid over every region for metal-only changes (specification, Spare cells).
 - The repair round's and ECO stage's fanout count leaves antenna diodes out, as sign-off's does, and the ECO stage routes again any net whose extracted network misses a pin.
 
-Run 38, the first `make signoff` of this flow from an empty build/ (commit 911bd23), passed every sign-off check on the base but `parasitics`, which found one tie net with two macro BIST pins left out of its extracted network (routing and LVS clean), and `record`, whose wire length had moved by 2.4%. Commit 861728e makes the ECO stage route such a net again. Run 39, `make signoff` on commit 861728e from an empty build/, was started for release 1.1 and had not finished when this was written. Until it passes, release 1.0 stays the signed-off release.
+Run 38, the first `make signoff` of this flow from an empty build/ (commit 911bd23), passed every sign-off check on the base but `parasitics`, which found one tie net with two macro BIST pins left out of its extracted network (routing and LVS clean), and `record`, whose wire length had moved by 2.4%. Commit 861728e makes the ECO stage route such a net again. Run 39, `make signoff` on commit 861728e from an empty build/, was started for release 1.1. Its base gave `SIGNOFF PASS` (30 passed) in a sign-off run of its own beside the build, after `--record --only routing,placement,power` had renewed the moved figures, at +0.407 ns of setup and +0.036 ns of hold. Revision B and the build's own sign-off runs had not finished when this was written. Until they pass, release 1.0 stays the signed-off release.
 
 ## Hand-off views
 
