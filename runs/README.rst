@@ -357,6 +357,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0
      - 771,660 (sign-off)
+   * - 39
+     - 861728e
+     - ``make signoff`` from an empty build/ beside the locked limits, both revisions: global route as run 37 (+0.271 ns), the repair round from −1.828 to +0.100 ns, the ECO stage to +0.096 ns (flow, kit Liberty) with no partly extracted net; every project check passed, and the command's own sign-off runs were ended by the kernel when the machine ran out of memory; sign-off runs by hand on the same build (runs/release_1.1.rst); revision B disturbed 608 of 41,845 instances (1.45%)
+     - +0.407 (sign-off)
+     - 0.000
+     - +0.036 (sign-off, fast)
+     - 0
+     - 0
+     - 773,383 (sign-off)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -375,6 +384,7 @@ Records
 - `clock_tree_rework.rst`: the feature banks' clock gates split per channel, and the insertion delay and spread by region before and after (runs 16 and 22).
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
 - `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
+- `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
 The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 39, with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 39 from release 1.1 on; run 30 before it, and run 26 at release 1.0).

@@ -1,6 +1,6 @@
 name,figure,value
 vpr,bench_query_cycles,20887
-vpr,cell_area_um2,757786
+vpr,cell_area_um2,773383
 vpr,core_area_um2,6.09451e+06
 vpr,die_area_um2,6.22662e+06
 vpr,excepted_endpoints,330
@@ -8,13 +8,13 @@ vpr,exceptions,15
 vpr,hold_slack_ns,0.056691
 vpr,max_delays_ns,10
 vpr,period_ns,10
-vpr,power_mw,32.3099
+vpr,power_mw,32.4833
 vpr,setup_slack_ns,0.593794
 vpr,synth_cells,30859
 vpr,timed_endpoints,26563
-vpr,wire_length_um,3.1421e+06
+vpr,wire_length_um,3.22317e+06
 vpr_revb,bench_query_cycles,20887
-vpr_revb,cell_area_um2,763514
+vpr_revb,cell_area_um2,782351
 vpr_revb,core_area_um2,6.09451e+06
 vpr_revb,die_area_um2,6.22662e+06
 vpr_revb,excepted_endpoints,330
@@ -22,8 +22,8 @@ vpr_revb,exceptions,15
 vpr_revb,hold_slack_ns,0.06962
 vpr_revb,max_delays_ns,10
 vpr_revb,period_ns,10
-vpr_revb,power_mw,32.7743
+vpr_revb,power_mw,32.9658
 vpr_revb,setup_slack_ns,0.597317
 vpr_revb,synth_cells,30859
 vpr_revb,timed_endpoints,26563
-vpr_revb,wire_length_um,3.21814e+06
+vpr_revb,wire_length_um,3.30598e+06

@@ -1,0 +1,189 @@
+Release 1.1
+===========
+
+Release 1.1 is built from commit 861728e, and it is signed off for the base revision only (see Verdicts). Its build is run 39: ``make signoff`` in a fresh clone of that commit beside the locked limits, with build/ a link to an empty folder, at 8 threads. The release commit adds to 861728e the figures that run 39 recorded in runs/signoff.csv and documents. Its flow scripts, constraints and RTL are those of 861728e, so every stage of the build keeps its content hash. The RTL, the outline, the pins, the macro placement and the locked limits are those of release 1.0.
+
+Run 38 was the first such build, of commit 911bd23. Its base passed every sign-off check but ``parasitics`` and ``record``. The parasitics check found ``tie_sg13g2_tielo_net_106`` with two macro BIST pins (``u_post_mem0`` ``A_BIST_ADDR[0]`` and ``[1]``) outside its extracted network, while ``routing`` and ``lvs`` found the net whole. The router had started a branch in the middle of another segment, which the extractor does not join. The flow's own extraction showed the same net as partly annotated, so commit 861728e makes the ECO stage route such a net again and stop on any that remain. Rerun from run 38's ECO database, the stage found that net, routed it again and left none, with setup, hold and router markers unchanged. Run 38's revision B was stopped in its ECO stage.
+
+The build
+---------
+
+From the clone's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s), run 39
+     - Time (s), run 28 (release 1.0)
+   * - synthesis to the clock tree (seven stages)
+     - 213
+     - 246
+   * - global route
+     - 296
+     - 204
+   * - detailed route
+     - 990
+     - 716
+   * - repair round
+     - 2,445
+     - 1,192
+   * - ECO stage
+     - 1,500
+     - 680
+   * - final database, GDS and views
+     - 400
+     - 165
+   * - revision B and its views
+     - 5,265
+     - 2,287
+
+Decap cells in every gap make each detailed reroute slower, which accounts for most of the growth. The build started at 08:17 and had finished both revisions, their views and the project's checks by 11:58, about 3 h 40 min.
+
+Flow figures
+------------
+
+Setup at slow and hold at fast, from the flow's own reports (the kit's Liberty, which reads lower than sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 39
+     - Run 28 (release 1.0)
+   * - after the clock tree (placement estimate)
+     - +1.140 / +0.042
+     - +0.973 / +0.046
+   * - first global route
+     - −4.026
+     - not recorded
+   * - end of the global-route stage
+     - +0.271 / −0.147 (rounds −2.232, −0.062, +0.271)
+     - −0.881 / −0.051
+   * - detailed route, extracted
+     - −1.828 / −0.234
+     - −0.333 / −0.186
+   * - end of the repair round
+     - +0.100 / +0.018
+     - +0.022 / +0.023
+   * - end of the ECO stage
+     - +0.096 / +0.018
+     - +0.022 / +0.024
+
+Run 39 took run 37's global route and not run 38's (runs/closure_by_construction.rst). The largest row-register or read-data net in the slice channels carries 0.035 pF at global route, against 0.371 pF in run 28. After detailed routing the worst setup paths are the vocabulary read-back paths into ``u_quantizer.channel_rdata``, which the first reroute of the repair round mends.
+
+Clock arrival by region, placement estimate after the clock tree (ns, ``scripts/clock_regions.tcl`` on run 39's tree, which repeats run 38's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Flops
+     - Slow, mean (min to max)
+     - Slow spread
+     - Spread in run 28
+   * - channel A
+     - 991
+     - 2.853 (2.754 to 2.946)
+     - 0.193
+     - 0.371
+   * - channel B
+     - 975
+     - 2.840 (2.771 to 3.029)
+     - 0.258
+     - 0.278
+   * - posting channel
+     - 329
+     - 2.785 (2.696 to 3.254)
+     - 0.558
+     - 0.188
+   * - corridor
+     - 19
+     - 2.764 (2.762 to 2.769)
+     - 0.008
+     - 0.009
+   * - right region
+     - 3,412
+     - 2.868 (2.718 to 3.032)
+     - 0.315
+     - 0.404
+   * - port registers
+     - 99
+     - 2.808 (2.760 to 3.032)
+     - 0.272
+     - 0.174
+   * - all ``clk`` flops
+     - 5,779
+     - 2.855 (2.696 to 3.254)
+     - 0.558
+     - 0.404
+
+The spread stays above the 0.3 ns aim. It is now set by the index row registers in the posting channel.
+
+Verdicts
+--------
+
+``make signoff`` built both revisions and passed every project check: the floorplan check on the stitched base and on revision B (0 failed each), the bad floorplan, GDS, supply and disturbance inputs each rejected on every rule, the scan shift simulation of the final base netlist (nine chains, 5,908 flops) and its crossed-chain case, the four-state, capacity and word-latency runs and their failing cases. Its two sign-off runs did not finish. A ``--release`` run of the base, which we had started beside them, pushed the machine out of memory, and the kernel ended both of the command's sign-off drivers (the log of each ends in the mutants check), so ``make signoff`` failed on their missing verdicts. The sign-off verdicts of run 39 therefore come from runs started by hand in the same checkout on the same build:
+
+- ``signoff run signoff/vpr.toml --only routing,placement,power --record`` once the base views existed, and the same for revision B once its GDS existed. Both renewed the wire length, cell area and power in runs/signoff.csv, which had moved by up to 2.7% since run 30.
+- ``signoff run signoff/vpr.toml`` (its own --out) on the base: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults``, DRC with the extra rules included.
+- ``signoff run signoff/vpr.toml --release`` and ``signoff run signoff/vpr_revb.toml --release``, side by side: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF FAIL vpr_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults``. Revision B's one failing item is ``setup_slack_ns: 0.36487, recorded as 0.59732 (within 0.2)``: the ``--record`` run for revision B had renewed the routing, placement and power figures but not the slack, which had moved 0.232 ns since run 30. Every other check of revision B passed, frozen included. Revision B is not signed off at release 1.1 until a ``--release`` run passes after its slack is recorded. ``--record --only slack`` on revision B was started at the end of the session and its result is not part of this record.
+
+A plain sign-off run of revision B, with IHP's extra DRC rules, was not made on run 39. The release run leaves those rules out over 10,000 cells.
+
+Sign-off figures
+----------------
+
+From the sign-off runs of run 39, against release 1.0 (run 26, the record at the release commit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 39
+     - Base, run 26
+     - Revision B, run 39
+     - Revision B, run 26
+   * - setup at slow
+     - +0.407 ns
+     - +0.317 ns
+     - +0.365 ns
+     - +0.326 ns
+   * - hold at fast
+     - +0.036 ns
+     - +0.057 ns
+     - +0.055 ns
+     - +0.070 ns
+   * - power on the workload
+     - 32.48 mW (leakage 0.157 mW)
+     - 32.31 mW
+     - 32.97 mW
+     - 32.77 mW
+   * - static IR drop, worst rail
+     - 0.141% (1.70 mV)
+     - 0.188% (2.26 mV)
+     - 0.150% (1.80 mV)
+     - 0.205% (2.46 mV)
+   * - cell area
+     - 773,383 um²
+     - 757,786 um²
+     - 782,351 um²
+     - 763,514 um²
+   * - signal wire length
+     - 3.223 m
+     - 3.142 m
+     - 3.306 m
+     - 3.218 m
+   * - port skew at slow (limit 0.5 ns)
+     - 0.348 ns
+     - 0.286 ns
+     - 0.376 ns
+     - 0.285 ns
+
+Revision B disturbed 608 of 41,845 instances (1.45%: 559 added, 47 diodes, 2 moved), changed 0 of the 450 spare cells and has no clock-tree difference. Fill and decap cells are not counted. The query still takes 20,887 cycles.
+
+What was not run
+----------------
+
+- The build's own sign-off runs, ended by the kernel (above), and a plain sign-off run of revision B with the extra DRC rules.
+- A second build of the release commit. Run 39 does not repeat run 38 from global route on (runs/closure_by_construction.rst), so no build of this flow is known to repeat another exactly.

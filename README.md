@@ -8,34 +8,33 @@ The picture is the routed base of run 39 in the run table, the build of release 
 
 ## Status
 
-Release 1.0 is commit d9d8987, tagged `v1.0`, and both revisions are signed off on its build. Run 26 in the run table, `make signoff` in a fresh clone of commit fc04f18 (whose flow, constraints and RTL the release commit keeps), built both revisions, and `signoff run ... --record` recorded its figures in the release commit's runs/signoff.csv. Run 28, `make signoff` on the release commit itself with an empty build/, rebuilt both revisions to GDS and views in 1 h 33 min at 8 threads and repeated run 26 in every recorded figure: it gave `SIGNOFF PASS` on the base (`vpr`, 30 passed) and on revision B (`vpr_revb`, 31 passed), with the locked limits, `record` passing, an empty signoff/pending and every project check passing, in 2 h 11 min in all. `signoff run signoff/vpr.toml --release` and `signoff run signoff/vpr_revb.toml --release` on that build then gave `SIGNOFF PASS` on both. runs/release_1.0.rst has the commands, the verdicts and the figures against the record. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit 419e3e9 with an empty HOME and build/, in 995 s.
+Release 1.1 is built from commit 861728e; the commits after it add only the recorded figures and documents. Run 39 in the run table, `make signoff` on 861728e from an empty build/ beside the locked limits, rebuilt both revisions and passed every project check. The command's own sign-off runs were ended by the kernel when a third sign-off run beside them ran the machine out of memory, so the verdicts come from runs made by hand on the same build (runs/release_1.1.rst): `SIGNOFF PASS` on the base in a full run (30 passed) after `--record` had renewed the moved figures, and `signoff run ... --release` gave `SIGNOFF PASS` on the base (30 passed) and, on revision B, passed every check but `record` (`SIGNOFF FAIL`, 30 passed): its setup slack, +0.365 ns, had moved 0.232 ns from the recorded +0.597 ns, beyond the 0.2 ns the record allows, because the `--record` run for revision B had renewed only the routing, placement and power figures. Revision B is therefore not signed off at release 1.1 until a `--release` run after `--record` of its slack passes, and release 1.1 is cut for the base only. A plain sign-off run of revision B with IHP's extra DRC rules was not made. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit b3c26f7 under `env -i` with an empty HOME, in 677 s.
 
-The figures below come from the recorded sign-off runs on run 26, which run 28 repeated, unless the row says otherwise.
+Release 1.0 (commit d9d8987, tag `v1.0`) is the previous release and stays buildable from its commit. Its figures are in runs/release_1.0.rst.
 
-| Target (specification) | Base (run 26, sign-off) | Revision B (run 26, sign-off) |
+| Target (specification) | Base (run 39, sign-off) | Revision B (run 39, sign-off) |
 |---|---|---|
-| 100 MHz at slow with OCV, hold at all corners | setup +0.317 ns, hold +0.057 ns (fast) | setup +0.326 ns, hold +0.070 ns (fast) |
-| feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met at every corner in both modes (flow, slow: +1.21 ns feature setup, +3.20 ns candidate setup; fast: +0.26 ns feature hold) |
+| 100 MHz at slow with OCV, hold at all corners | setup +0.407 ns, hold +0.036 ns (fast) | setup +0.365 ns, hold +0.055 ns (fast) |
+| feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met at every corner in both modes |
 | 512-feature query within 28,000 cycles | 20,887 cycles | same RTL |
 | word within 48 cycles of the last beat, no contention | 42 cycles for every such feature in eleven runs (`make sim-word-latency`) | same RTL |
 | utilization 56%, 3:2 outline, die at most 6.23 mm² | 55.8% at synthesis, die 3,056.13 x 2,037.42 um (6,226,620 um²), goals pass | same outline |
-| clock-pin slew, port registers near the mean | pass (113 ps, port skew 0.286 ns) | pass (113 ps, 0.285 ns) |
+| clock-pin slew, port registers near the mean | pass (98 ps, port skew 0.348 ns) | pass (100 ps, port skew 0.376 ns) |
 | slew, capacitance, fanout | pass | pass |
-| routing, antennas, DRC, LVS | pass (0 router markers, 0 antenna nets) | pass |
-| static IR drop 3% per rail | 0.188% VDD (2.26 mV), 0.093% VSS (1.11 mV), 32.3 mW on the workload | 0.205% VDD (2.46 mV), 0.092% VSS (1.10 mV), 32.8 mW on the workload |
+| routing, antennas, DRC, LVS, parasitics | pass (0 router markers) | pass |
+| static IR drop 3% per rail | 0.141% (1.70 mV), 32.48 mW on the workload | 0.150% (1.80 mV), 32.97 mW on the workload |
 | bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes |
-| at most 3% of instances changed, clock tree frozen | | 410 of 40,667 (1.01%: 367 added, 41 diodes, 2 moved), clock-tree differences 0 |
+| record (figures within 2% of runs/signoff.csv) | pass | fail: setup slack moved 0.232 ns (release run) |
+| at most 3% of instances changed, clock tree frozen | | 608 of 41,845 (1.45%: 559 added, 47 diodes, 2 moved), clock-tree differences 0, spare cells changed 0 of 450 |
 
 ## Since release 1.0
 
-The flow after release 1.0 builds the same RTL, outline, pins and macro placement with these changes (runs/closure_by_construction.rst):
+Release 1.1 builds the same RTL, outline, pins and macro placement with these changes (runs/closure_by_construction.rst):
 
-- Each distance slice's row registers stand beside their XOR gates, each node and leaf read-data pin drives a buffer at the pin, far readers of a row register and scan hops over 100 um get a buffer beside their driver, and the global-route repair runs in up to three rounds, each routed afresh. The global-route stage now ends at +0.241 ns of setup at slow (release 1.0: −0.881 ns), with no overflow and no row-register or read-data net in the slice channels over 0.035 pF (release 1.0: 0.371 pF). A probe build at 4 threads ended the stage at +0.271 ns (run 37).
-- Decap cells fill every gap of four sites or more before detailed routing, about 6.2 nF in all (doc/integration.rst, Decoupling). Sign-off's DRC passed on the base of run 38 with them.
+- Each distance slice's row registers stand beside their XOR gates, each node and leaf read-data pin drives a buffer at the pin, far readers of a row register and scan hops over 100 um get a buffer beside their driver, and the global-route repair runs in up to three rounds, each routed afresh. The global-route stage ends at +0.271 ns of setup at slow in run 39 (release 1.0: −0.881 ns), with no overflow and no row-register or read-data net in the slice channels over 0.035 pF (release 1.0: 0.371 pF).
+- Decap cells fill every gap of four sites or more before detailed routing, 6.18 nF in all (doc/integration.rst, Decoupling).
 - 30 spare-cell clusters (330 gates, 1.1% of the logic cells) stand on a grid over every region for metal-only changes (specification, Spare cells).
-- The repair round's and ECO stage's fanout count leaves antenna diodes out, as sign-off's does, and the ECO stage routes again any net whose extracted network misses a pin.
-
-Run 38, the first `make signoff` of this flow from an empty build/ (commit 911bd23), passed every sign-off check on the base but `parasitics`, which found one tie net with two macro BIST pins left out of its extracted network (routing and LVS clean), and `record`, whose wire length had moved by 2.4%. Commit 861728e makes the ECO stage route such a net again. Run 39, `make signoff` on commit 861728e from an empty build/, was started for release 1.1. Its base gave `SIGNOFF PASS` (30 passed) in a sign-off run of its own beside the build, after `--record --only routing,placement,power` had renewed the moved figures, at +0.407 ns of setup and +0.036 ns of hold. Revision B and the build's own sign-off runs had not finished when this was written. Until they pass, release 1.0 stays the signed-off release.
+- The repair round's and ECO stage's fanout count leaves antenna diodes out, as sign-off's does, and the ECO stage routes again any net whose extracted network misses a pin. Run 38, the first build of this flow, failed sign-off's parasitics check on one such net.
 
 ## Hand-off views
 
