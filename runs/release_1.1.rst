@@ -127,7 +127,7 @@ Verdicts
 
 - ``signoff run signoff/vpr.toml --only routing,placement,power --record`` once the base views existed, and the same for revision B once its GDS existed. Both renewed the wire length, cell area and power in runs/signoff.csv, which had moved by up to 2.7% since run 30.
 - ``signoff run signoff/vpr.toml`` (its own --out) on the base: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults``, DRC with the extra rules included.
-- ``signoff run signoff/vpr.toml --release`` and ``signoff run signoff/vpr_revb.toml --release``, side by side: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF FAIL vpr_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults``. Revision B's one failing item is ``setup_slack_ns: 0.36487, recorded as 0.59732 (within 0.2)``: the ``--record`` run for revision B had renewed the routing, placement and power figures but not the slack, which had moved 0.232 ns since run 30. Every other check of revision B passed, frozen included. Revision B is not signed off at release 1.1 until a ``--release`` run passes after its slack is recorded. ``--record --only slack`` on revision B was started at the end of the session and its result is not part of this record.
+- ``signoff run signoff/vpr.toml --release`` and ``signoff run signoff/vpr_revb.toml --release``, side by side: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF FAIL vpr_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults``. Revision B's one failing item is ``setup_slack_ns: 0.36487, recorded as 0.59732 (within 0.2)``: the ``--record`` run for revision B had renewed the routing, placement and power figures but not the slack, which had moved 0.232 ns since run 30. Every other check of revision B passed, frozen included. Revision B is not signed off at release 1.1 until a ``--release`` run passes after its slack is recorded. ``signoff run signoff/vpr_revb.toml --only slack --record`` then passed its slack check (36 of 36) and wrote revision B's slack figures (setup +0.365 ns, hold +0.055 ns) to runs/signoff.csv. No ``--release`` run of revision B followed it.
 
 A plain sign-off run of revision B, with IHP's extra DRC rules, was not made on run 39. The release run leaves those rules out over 10,000 cells.
 

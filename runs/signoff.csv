@@ -19,11 +19,11 @@ vpr_revb,core_area_um2,6.09451e+06
 vpr_revb,die_area_um2,6.22662e+06
 vpr_revb,excepted_endpoints,330
 vpr_revb,exceptions,15
-vpr_revb,hold_slack_ns,0.06962
+vpr_revb,hold_slack_ns,0.055138
 vpr_revb,max_delays_ns,10
 vpr_revb,period_ns,10
 vpr_revb,power_mw,32.9658
-vpr_revb,setup_slack_ns,0.597317
+vpr_revb,setup_slack_ns,0.364873
 vpr_revb,synth_cells,30859
 vpr_revb,timed_endpoints,26563
 vpr_revb,wire_length_um,3.30598e+06

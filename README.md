@@ -8,7 +8,7 @@ The picture is the routed base of run 39 in the run table, the build of release 
 
 ## Status
 
-Release 1.1 is built from commit 861728e; the commits after it add only the recorded figures and documents. Run 39 in the run table, `make signoff` on 861728e from an empty build/ beside the locked limits, rebuilt both revisions and passed every project check. The command's own sign-off runs were ended by the kernel when a third sign-off run beside them ran the machine out of memory, so the verdicts come from runs made by hand on the same build (runs/release_1.1.rst): `SIGNOFF PASS` on the base in a full run (30 passed) after `--record` had renewed the moved figures, and `signoff run ... --release` gave `SIGNOFF PASS` on the base (30 passed) and, on revision B, passed every check but `record` (`SIGNOFF FAIL`, 30 passed): its setup slack, +0.365 ns, had moved 0.232 ns from the recorded +0.597 ns, beyond the 0.2 ns the record allows, because the `--record` run for revision B had renewed only the routing, placement and power figures. Revision B is therefore not signed off at release 1.1 until a `--release` run after `--record` of its slack passes, and release 1.1 is cut for the base only. A plain sign-off run of revision B with IHP's extra DRC rules was not made. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit b3c26f7 under `env -i` with an empty HOME, in 677 s.
+Release 1.1 is built from commit 861728e; the commits after it add only the recorded figures and documents. Run 39 in the run table, `make signoff` on 861728e from an empty build/ beside the locked limits, rebuilt both revisions and passed every project check. The command's own sign-off runs were ended by the kernel when a third sign-off run beside them ran the machine out of memory, so the verdicts come from runs made by hand on the same build (runs/release_1.1.rst): `SIGNOFF PASS` on the base in a full run (30 passed) after `--record` had renewed the moved figures, and `signoff run ... --release` gave `SIGNOFF PASS` on the base (30 passed) and, on revision B, passed every check but `record` (`SIGNOFF FAIL`, 30 passed): its setup slack, +0.365 ns, had moved 0.232 ns from the recorded +0.597 ns, beyond the 0.2 ns the record allows, because the `--record` run for revision B had renewed only the routing, placement and power figures. A `--record` run of revision B's slack check then renewed that figure, but no `--release` run followed it, so revision B is not signed off at release 1.1 and release 1.1 is cut for the base only. A plain sign-off run of revision B with IHP's extra DRC rules was not made. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit b3c26f7 under `env -i` with an empty HOME, in 677 s.
 
 Release 1.0 (commit d9d8987, tag `v1.0`) is the previous release and stays buildable from its commit. Its figures are in runs/release_1.0.rst.
 
