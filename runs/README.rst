@@ -359,7 +359,7 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 771,660 (sign-off)
    * - 39
      - 861728e
-     - ``make signoff`` from an empty build/ beside the locked limits, both revisions: global route as run 37 (+0.271 ns), the repair round from −1.828 to +0.100 ns, the ECO stage to +0.096 ns (flow, kit Liberty) with no partly extracted net; every project check passed, and the command's own sign-off runs were ended by the kernel when the machine ran out of memory; sign-off runs by hand on the same build (runs/release_1.1.rst); revision B disturbed 608 of 41,845 instances (1.45%)
+     - ``make signoff`` from an empty build/ beside the locked limits, both revisions: global route as run 37 (+0.271 ns), the repair round from −1.828 to +0.100 ns, the ECO stage to +0.096 ns (flow, kit Liberty) with no partly extracted net; every project check passed, and the command's own sign-off runs were ended by the kernel when the machine ran out of memory; sign-off runs by hand on the same build (runs/release_1.1.rst): ``--release`` passed on the base and, once its slack was recorded, on revision B; revision B disturbed 608 of 41,845 instances (1.45%)
      - +0.407 (sign-off)
      - 0.000
      - +0.036 (sign-off, fast)

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is built from commit 861728e, and it is signed off for the base revision only (see Verdicts). Its build is run 39: ``make signoff`` in a fresh clone of that commit beside the locked limits, with build/ a link to an empty folder, at 8 threads. The release commit adds to 861728e the figures that run 39 recorded in runs/signoff.csv and documents. Its flow scripts, constraints and RTL are those of 861728e, so every stage of the build keeps its content hash. The RTL, the outline, the pins, the macro placement and the locked limits are those of release 1.0.
+Release 1.1 is built from commit 861728e, and both revisions are signed off by ``--release`` runs on its build (see Verdicts). Its build is run 39: ``make signoff`` in a fresh clone of that commit beside the locked limits, with build/ a link to an empty folder, at 8 threads. The release commit adds to 861728e the figures that run 39 recorded in runs/signoff.csv and documents. Its flow scripts, constraints and RTL are those of 861728e, so every stage of the build keeps its content hash. The RTL, the outline, the pins, the macro placement and the locked limits are those of release 1.0.
 
 Run 38 was the first such build, of commit 911bd23. Its base passed every sign-off check but ``parasitics`` and ``record``. The parasitics check found ``tie_sg13g2_tielo_net_106`` with two macro BIST pins (``u_post_mem0`` ``A_BIST_ADDR[0]`` and ``[1]``) outside its extracted network, while ``routing`` and ``lvs`` found the net whole. The router had started a branch in the middle of another segment, which the extractor does not join. The flow's own extraction showed the same net as partly annotated, so commit 861728e makes the ECO stage route such a net again and stop on any that remain. Rerun from run 38's ECO database, the stage found that net, routed it again and left none, with setup, hold and router markers unchanged. Run 38's revision B was stopped in its ECO stage.
 
@@ -127,7 +127,8 @@ Verdicts
 
 - ``signoff run signoff/vpr.toml --only routing,placement,power --record`` once the base views existed, and the same for revision B once its GDS existed. Both renewed the wire length, cell area and power in runs/signoff.csv, which had moved by up to 2.7% since run 30.
 - ``signoff run signoff/vpr.toml`` (its own --out) on the base: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults``, DRC with the extra rules included.
-- ``signoff run signoff/vpr.toml --release`` and ``signoff run signoff/vpr_revb.toml --release``, side by side: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF FAIL vpr_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults``. Revision B's one failing item is ``setup_slack_ns: 0.36487, recorded as 0.59732 (within 0.2)``: the ``--record`` run for revision B had renewed the routing, placement and power figures but not the slack, which had moved 0.232 ns since run 30. Every other check of revision B passed, frozen included. Revision B is not signed off at release 1.1 until a ``--release`` run passes after its slack is recorded. ``signoff run signoff/vpr_revb.toml --only slack --record`` then passed its slack check (36 of 36) and wrote revision B's slack figures (setup +0.365 ns, hold +0.055 ns) to runs/signoff.csv. No ``--release`` run of revision B followed it.
+- ``signoff run signoff/vpr.toml --release`` and ``signoff run signoff/vpr_revb.toml --release``, side by side: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF FAIL vpr_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults``. Revision B's one failing item is ``setup_slack_ns: 0.36487, recorded as 0.59732 (within 0.2)``: the ``--record`` run for revision B had renewed the routing, placement and power figures but not the slack, which had moved 0.232 ns since run 30. Every other check of revision B passed, frozen included. ``signoff run signoff/vpr_revb.toml --only slack --record`` then passed its slack check (36 of 36) and wrote revision B's slack figures (setup +0.365 ns, hold +0.055 ns) to runs/signoff.csv.
+- ``signoff run signoff/vpr_revb.toml --release`` again, alone, on the same build and with those recorded figures: ``SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults``. ``record`` passed 16 of 16, ``frozen`` 4 of 4, ``slack`` 36 of 36 and ``drc`` 3 of 3; setup +0.365 ns and hold +0.055 ns, as in the first run.
 
 A plain sign-off run of revision B, with IHP's extra DRC rules, was not made on run 39. The release run leaves those rules out over 10,000 cells.
 
