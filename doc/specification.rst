@@ -148,6 +148,8 @@ A level issues its ten reads on ten consecutive cycles, one node row across the 
 
 The node engine alternates two features, A and B: A's level 1, B's level 1, A's level 2, B's level 2, so the node macros are read on every cycle under load and a feature leaves the node engine every 20 cycles. The leaf engine takes one feature at a time and needs 13 cycles for it. The quantizer returns words in the order in which features entered it, and at least 10 cycles apart.
 
+Idle macros. The four node macros share one address bus, and so do the four leaf macros. Outside a core reset, a group's address changes only on an edge after which at least one macro of the group is selected, so the address pins hold while the group is idle. From the edge on which a core reset takes effect until a feature beat is offered or the host requests a vocabulary data access, neither group is selected. The testbench checks both at the macro pins in every run, on the RTL and on netlists, with a checker bound into the node and leaf macro models.
+
 Word latency
 ~~~~~~~~~~~~
 
@@ -731,7 +733,7 @@ Flow rules
 - The spare flops are left out of the scan chains, and their clock pins stay on their ties, so the clock tree has no sink among them. The floorplan check counts them apart from the chained flops and checks that their pins stay on their own cluster's ties.
 - The timing set-up check of each stage lists the spare flops' 60 clock pins as unclocked. The flow sets those pins aside by name, and only while every unclocked pin is a spare's. Any other untimed endpoint still stops the stage.
 - Sign-off's structure, equivalence and crossing checks take the spares as they are, with no entry in the configuration. Equivalence leaves the spare flops out, since nothing reads them.
-- Revision B uses no spare. The clusters keep their places and sizes, so its disturbance count does not include them, and the disturbance report says how many spares changed.
+- Revision B uses no spare. The clusters keep their places, sizes and nets, so its disturbance count does not include them, and the disturbance report says how many spares changed. A spare counts as changed when it is removed, resized or moved, or when any of its signal pins connects to another net than in the base. A metal-only change that uses a spare in place is therefore counted as one disturbed instance for each spare it rewires.
 
 Power
 -----

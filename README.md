@@ -36,6 +36,13 @@ Release 1.1 builds the same RTL, outline, pins and macro placement with these ch
 - 30 spare-cell clusters (330 gates, 1.1% of the logic cells) stand on a grid over every region for metal-only changes (specification, Spare cells).
 - The repair round's and ECO stage's fanout count leaves antenna diodes out, as sign-off's does, and the ECO stage routes again any net whose extracted network misses a pin. Run 38, the first build of this flow, failed sign-off's parasitics check on one such net.
 
+## Since release 1.1
+
+These commits change neither the RTL nor the flow's stages up to the final database:
+
+- The testbench checks the node and leaf macros' pins while they are idle (specification, Quantizer pipeline): a group's shared address holds unless a macro of the group is selected, and neither group is selected after a core reset before a feature beat or a vocabulary data request. The two mutants that release 1.1 left alive break these rules: mutant 4 moves the leaf address with no leaf macro selected, and mutant 104 starts a node descent right after the reset. `signoff run signoff/vpr.toml --only bench,gatesim,coverage,mutants` on run 39's build with this testbench passed all four checks: 30 of 30 drawn mutants and 20 of 20 control mutants caught (one control mutant set aside by rule and redrawn), coverage 100% of lines and branches, and every run on the synthesized and final netlists.
+- The disturbance report also counts a spare cell rewired in place, which a metal-only change does, and its failing case rewires one. On run 39's revision B it reads 0 rewired spares and 608 disturbed instances, as before. The report runs inside the revision B stage, so the next build reruns that stage.
+
 ## Hand-off views
 
 `make views` writes the base's views into build/vpr/views and `make revb-views` revision B's into build/vpr_revb/views. Each folder holds the GDS (`vpr.gds`), the LEF abstract (`vpr.lef`), Liberty models at slow, typical and fast (`vpr_slow.lib`, `vpr_typical.lib`, `vpr_fast.lib`, each from an OpenROAD session of its own and from constraints without a driving cell), SPEF per corner (`vpr_CORNER.spef`), the netlist without and with supply pins (`vpr.v`, `vpr_pg.v`) and the constraints of both modes (`vpr_func.sdc`, `vpr_shift.sdc`). The databases of both revisions stay in build/vpr/final.odb and build/vpr_revb/final.odb. doc/integration.rst is what the top level needs besides.
@@ -84,8 +91,6 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−2.004 ns in run 38, through the buffered `vocab_target` select tree), and the repair round's first reroute mends it (+0.240 ns). The placement estimate was not rescaled, because no single factor predicts the detours that cause such gaps (runs/closure_by_construction.rst).
 - The clock spread over the `clk` flops is 0.558 ns at slow (placement estimate, run 38), above the 0.3 ns the tree should reach. It fell in both feature channels and the right region and rose in the posting channel, where the index row registers see the clock up to 3.254 ns after the pin. No hand-built trunk was tried, and sign-off's `clocks` passes.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
-- The disturbance report compares masters, places and orientations, so a later metal-only change that rewires a spare without moving it would not count as disturbed.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
-- Two drawn mutants survive, and neither can be seen at the ports. Mutant 4 changes the leaf address only while the leaf macros are idle, because a vocabulary access has loaded the same row one edge before. Mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The query run's result-latency check (specification, Result latency) catches the other two, a level-1 start one edge late and a longer bag-of-words clear drain: 29 of 30 and 19 of 20 are caught in CI on commits 419e3e9 and 4b67d2e, with the same two survivors.
 - The plan's scan chain limit of 600 flops cannot hold the 5,779 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
