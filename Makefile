@@ -338,8 +338,8 @@ revb-views: revb
 	$(call stage,revb_views,$(revb_views_command))
 	@ls $(REVB_DIR)/views
 
-# A copy of the revision with a clock gate moved, a flop on another leaf and
-# 4% of the cells shifted must fail on all three.
+# A copy of the revision with a clock gate moved, a flop on another leaf,
+# 4% of the cells shifted and a spare rewired in place must fail on all four.
 check-disturbance-bad:
 	@mkdir -p $(REVB_DIR)/disturbance_bad
 	REVB_DB=$(REVB_DIR)/final.odb BAD_DB=$(REVB_DIR)/disturbance_bad/final.odb \
@@ -349,7 +349,7 @@ check-disturbance-bad:
 	  echo "report_disturbance passed a damaged revision"; exit 1; \
 	fi
 	@for text in "^FAIL  .* of instances disturbed" "^FAIL  the clock tree differs" \
-	             "^  clock cell .* changed" "^  sink .* moved from leaf"; do \
+	             "^  clock cell .* changed" "^  sink .* moved from leaf" "^rewired spare_channel_a_0_nand2_0$$"; do \
 	  grep -q "$$text" $(REVB_DIR)/disturbance_bad/report.log $(REVB_DIR)/disturbance_bad/reports/disturbance.rpt \
 	    || { echo "not caught: $$text"; exit 1; }; \
 	done

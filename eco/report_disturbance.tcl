@@ -64,12 +64,41 @@ dict for {name state} $revision_instances {
 set added_diodes [lmap name $changes(added) {expr {[is_diode $revision $name] ? $name : [continue]}}]
 
 # SPARE CELLS
-# A spare that the revision does not use keeps its master and place, so it
-# counts only if it was changed.
-set spare_cells [llength [lmap name [dict keys $base_instances] {expr {[string match spare_* $name] ? 1 : [continue]}}]]
-set changed_spares [llength [lmap name [concat $changes(removed) $changes(resized) $changes(moved)] {
+# A spare that the revision does not use keeps its master, its place and the
+# nets on its signal pins, so it counts only if it was changed. A metal-only
+# change uses a spare by rewiring it in place: a spare whose pins connect to
+# other nets than in the base is rewired, and counts as disturbed.
+proc spare_connections {block} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
+    dict set found [$inst getName] [lsort $pins]
+  }
+  return $found
+}
+set base_spares [spare_connections $base]
+set revision_spares [spare_connections $revision]
+set changes(rewired) {}
+dict for {name pins} $base_spares {
+  if {[dict exists $revision_spares $name] && [dict get $revision_spares $name] ne $pins
+      && $name ni [concat $changes(removed) $changes(resized) $changes(moved)]} {
+    lappend changes(rewired) $name
+  }
+}
+set spare_cells [dict size $base_spares]
+set changed_spares [llength [lmap name [concat $changes(removed) $changes(resized) $changes(moved) $changes(rewired)] {
   expr {[string match spare_* $name] ? 1 : [continue]}
 }]]
+if {!$spare_cells} {
+  puts "FAIL  no spare cells found in the base"
+  exit 1
+}
 
 # CLOCK TREE
 # The tree is traced from the clock ports through buffers, inverters and the
@@ -146,7 +175,7 @@ dict for {sink leaf} $revision_sinks {
 # REPORT
 set total [dict size $base_instances]
 set disturbed [expr {[llength $changes(added)] + [llength $changes(removed)] + [llength $changes(resized)]
-                     + [llength $changes(moved)]}]
+                     + [llength $changes(moved)] + [llength $changes(rewired)]}]
 set disturbed_pct [expr {100.0 * $disturbed / $total}]
 file mkdir [file dirname $report_path]
 set channel [open $report_path w]
@@ -159,6 +188,7 @@ puts $channel [format "%-34s %8d" "added, antenna diodes" [llength $added_diodes
 foreach kind {removed resized moved} {
   puts $channel [format "%-34s %8d" $kind [llength $changes($kind)]]
 }
+puts $channel [format "%-34s %8d" "rewired, spare cells in place" [llength $changes(rewired)]]
 puts $channel [format "%-34s %8d  %.2f%% (limit %.1f%%)" disturbed $disturbed $disturbed_pct $limit_pct]
 puts $channel [format "%-34s %8d of %d" "spare cells changed" $changed_spares $spare_cells]
 set base_left_out [left_out_counts $base]
@@ -179,7 +209,7 @@ foreach line [lrange $clock_differences 0 49] {
   puts $channel "  $line"
 }
 puts $channel ""
-foreach kind {added removed resized moved} {
+foreach kind {added removed resized moved rewired} {
   foreach name [lsort $changes($kind)] {
     puts $channel "$kind $name"
   }

@@ -32,7 +32,16 @@ foreach inst $shifted {
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + $site_width}] $y
 }
-puts "moved gate [$gate getName], [[$flop_clock getInst] getName] moved onto $other_leaf, [llength $shifted] cells shifted"
+# A spare NAND2 left in place, with one input taken from its tie onto the
+# clock gate's enable net, as a metal-only change would use it
+set spare [$block findInst spare_channel_a_0_nand2_0]
+set spare_input [$spare findITerm A]
+$spare setDoNotTouch 0
+[$spare_input getNet] setDoNotTouch 0
+$spare_input disconnect
+$spare_input connect [[$gate findITerm GATE] getNet]
+
+puts "moved gate [$gate getName], [[$flop_clock getInst] getName] moved onto $other_leaf, [llength $shifted] cells shifted, [$spare getName] rewired"
 
 file mkdir [file dirname $bad_path]
 write_db $bad_path
