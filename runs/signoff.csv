@@ -5,11 +5,11 @@ vpr,core_area_um2,6.09451e+06
 vpr,die_area_um2,6.22662e+06
 vpr,excepted_endpoints,330
 vpr,exceptions,15
-vpr,hold_slack_ns,0.056691
+vpr,hold_slack_ns,0.036231
 vpr,max_delays_ns,10
 vpr,period_ns,10
 vpr,power_mw,32.4833
-vpr,setup_slack_ns,0.593794
+vpr,setup_slack_ns,0.407229
 vpr,synth_cells,30859
 vpr,timed_endpoints,26563
 vpr,wire_length_um,3.22317e+06
