@@ -219,7 +219,7 @@ signoff:
 	  signoff run signoff/$$config.toml --out build/signoff/$$config > build/signoff/$$config.log 2>&1 & \
 	done; \
 	for check in check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad check-disturbance-bad sim-scan-shift-bad \
-	             sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad; do \
+	             sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad; do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
 	$(MAKE) sim-scan-shift SCAN_DB=$(final_output) || failed=1; \
@@ -234,7 +234,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # PROJECT SIMULATIONS
-.PHONY: sim-capacity sim-four-state sim-four-state-bad sim-word-latency sim-word-latency-bad
+.PHONY: sim-capacity sim-four-state sim-four-state-bad sim-word-latency sim-word-latency-bad sim-idle-macros-bad
 
 sim-capacity:
 	scripts/sim_capacity.sh
@@ -264,6 +264,29 @@ sim-word-latency-bad:
 	fi
 	@grep "^[a-z_]*: " build/word_latency/bad.log
 	@echo "the word latency check rejects a bound of 20 edges"
+
+# The quantizer with two changes that the sign-off bench cannot see at the ports: the leaf
+# address loaded on every idle edge (the condition of a vocabulary leaf access inverted),
+# and quantizer slot 1 taken as loaded when it waits for level 1, which starts a descent
+# right after a core reset. The smoke run must fail the idle macro check on both.
+sim-idle-macros-bad:
+	@mkdir -p build/idle_macros_bad
+	@sed -e 's/leaf_issue_load | (vocab_start & vocab_leaf)/leaf_issue_load | ~(vocab_start \& vocab_leaf)/' \
+	     -e 's/((slot_loaded\[s\] & (slot_state\[s\] == WAIT_LEVEL1))/(((slot_loaded[s] | (s == 1)) \& (slot_state[s] == WAIT_LEVEL1))/' \
+	     rtl/vpr_quantizer.sv > build/idle_macros_bad/vpr_quantizer.sv
+	@test "$$(diff rtl/vpr_quantizer.sv build/idle_macros_bad/vpr_quantizer.sv | grep -c '^>')" = 2 \
+	  || { echo "the two changes did not both apply to rtl/vpr_quantizer.sv"; exit 1; }
+	@if SIM_OUT=build/idle_macros_bad SIM_RTL_REPLACE=rtl/vpr_quantizer.sv=build/idle_macros_bad/vpr_quantizer.sv \
+	  WORD_LATENCY_RUNS=smoke scripts/sim_word_latency.sh > build/idle_macros_bad/bad.log 2>&1; then \
+	  cat build/idle_macros_bad/bad.log; echo "the idle macro check passed the changed quantizer"; exit 1; \
+	fi
+	@for text in "leaf address moved from .* with no leaf macro selected" "node macros selected .* after a core reset" \
+	             "^smoke: .*IDLE MACROS FAIL [0-9]* errors"; do \
+	  grep -q "$$text" build/idle_macros_bad/bad.log build/idle_macros_bad/smoke.log \
+	    || { cat build/idle_macros_bad/bad.log; echo "not caught: $$text"; exit 1; }; \
+	done
+	@grep "^smoke: " build/idle_macros_bad/bad.log
+	@echo "the idle macro check rejects the changed quantizer"
 
 .PHONY: sim-scan-shift sim-scan-shift-bad
 SCAN_DB ?= $(BUILD_DIR)/scan.odb

@@ -148,7 +148,7 @@ A level issues its ten reads on ten consecutive cycles, one node row across the 
 
 The node engine alternates two features, A and B: A's level 1, B's level 1, A's level 2, B's level 2, so the node macros are read on every cycle under load and a feature leaves the node engine every 20 cycles. The leaf engine takes one feature at a time and needs 13 cycles for it. The quantizer returns words in the order in which features entered it, and at least 10 cycles apart.
 
-Idle macros. The four node macros share one address bus, and so do the four leaf macros. Outside a core reset, a group's address changes only on an edge after which at least one macro of the group is selected, so the address pins hold while the group is idle. From the edge on which a core reset takes effect until a feature beat is offered or the host requests a vocabulary data access, neither group is selected. The testbench checks both at the macro pins in every run, on the RTL and on netlists, with a checker bound into the node and leaf macro models.
+Idle macros. The four node macros share one address bus, and so do the four leaf macros. Outside a core reset, a group's address changes only on an edge after which at least one macro of the group is selected, so the address pins hold while the group is idle. From the edge on which a core reset takes effect until a feature beat is offered or the host requests a vocabulary data access, neither group is selected. Neither shows at the block's ports, so the testbench cannot check them: ``make sim-word-latency`` checks both on the RTL with a second checker bound into ``vpr``, in the same eleven runs as the word latency, and ``make sim-idle-macros-bad`` shows it failing on a quantizer changed to break each rule. Gate-level simulations do not contain the check.
 
 Word latency
 ~~~~~~~~~~~~

@@ -1,13 +1,3 @@
-// MACRO PIN SNAPSHOTS
-// A checker bound into the node and leaf macro models (end of this file) copies the pins
-// of each of the eight macros here at every falling clock edge. The bench judges them at
-// the next rising edge. Binding by module name reaches the macros in RTL and in netlists.
-package vpr_tb_macro_pkg;
-  logic [1:0][3:0] enable;         // [group][macro], group 0 the node macros, 1 the leaf macros
-  logic [1:0][9:0] address;        // the group's shared address bus
-  bit [1:0][3:0] found;            // which checkers have found their macro
-endpackage
-
 module vpr_tb;
   import vpr_model_pkg::*;
 
@@ -75,11 +65,6 @@ module vpr_tb;
   int error_count = 0;
 
   task automatic finish_run();
-    if (vpr_tb_macro_pkg::found != '1)
-      fail($sformatf("macro pin checkers found %b of the eight node and leaf macros", vpr_tb_macro_pkg::found));
-    else if (macro_address_moves == 0 || macro_quiet_edges == 0)
-      fail($sformatf("idle macro checks saw %0d address moves and %0d quiet edges", macro_address_moves,
-                     macro_quiet_edges));
     if (error_count == 0 && model.error == "")
       $display("BENCH PASS");
     else begin
@@ -471,57 +456,6 @@ module vpr_tb;
     end
     return 1'b1;
   endfunction
-
-  // IDLE MACRO MONITOR
-  // Specification, Quantizer pipeline (idle macros): outside a core reset, the address bus
-  // shared by the four macros of the node (leaf) group changes only on an edge after which
-  // one of them is selected, and neither group is selected from a core reset until a
-  // feature beat is offered or the host requests a vocabulary data access. The core reset
-  // acts on the third edge with rst_n low and ends three edges after rst_n rises (see
-  // vpr_reset_sync): the quiet time starts on that third edge, and the address is not judged
-  // from the first edge with rst_n low to the fifth with it high, since the address
-  // registers have no reset. The pins are judged from the snapshot of the falling edge
-  // before, against the one before that, from the power-on reset's fifth edge on.
-  int unsigned macro_reset_edges = 0;
-  int unsigned macro_reset_hold = 0;
-  bit macro_checking = 1'b0;
-  bit macro_have_last = 1'b0;
-  bit macros_quiet = 1'b0;
-  logic [1:0][9:0] macro_last_address;
-  int unsigned macro_address_moves = 0;
-  int unsigned macro_quiet_edges = 0;
-
-  always @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      if (macro_have_last && macro_reset_hold == 0 && vpr_tb_macro_pkg::address[g] !== macro_last_address[g]) begin
-        macro_address_moves++;
-        if (vpr_tb_macro_pkg::enable[g] == 4'b0000)
-          fail($sformatf("%s macros: shared address moved from %0d to %0d with no macro selected",
-                         g ? "leaf" : "node", macro_last_address[g], vpr_tb_macro_pkg::address[g]));
-      end
-      if (macro_checking && macros_quiet && vpr_tb_macro_pkg::enable[g] != 4'b0000)
-        fail($sformatf("%s macros: selected (%b) after a core reset with no feature beat or vocabulary data request since",
-                       g ? "leaf" : "node", vpr_tb_macro_pkg::enable[g]));
-      macro_last_address[g] = vpr_tb_macro_pkg::address[g];
-    end
-    if (macro_checking && macros_quiet)
-      macro_quiet_edges++;
-    macro_have_last = macro_checking;
-    if (!rst_n) begin
-      macro_reset_edges++;
-      macro_reset_hold = 5;
-      if (macro_reset_edges >= 3)
-        macros_quiet = 1'b1;
-      if (macro_reset_edges >= 5)
-        macro_checking = 1'b1;
-    end else begin
-      macro_reset_edges = 0;
-      if (macro_reset_hold > 0)
-        macro_reset_hold--;
-    end
-    if (feat_valid || (reg_req && reg_addr == ADDR_VOCAB_DATA))
-      macros_quiet = 1'b0;
-  end
 
   // CORE CLOCK MONITOR
   always @(posedge clk) begin
@@ -2372,39 +2306,3 @@ module vpr_tb;
   end
 
 endmodule
-
-// Bound into the node and leaf macro models. The group and the macro come from the
-// instance path (u_node_mem0 to 3, u_leaf_mem0 to 3), which RTL and netlists share; other
-// macros of the same model leave the checker idle.
-module vpr_tb_macro_pins #(parameter int AW = 10) (
-  input logic          A_CLK,
-  input logic          A_MEN,
-  input logic [AW-1:0] A_ADDR
-);
-  int group = -1;
-  int index = 0;
-
-  initial begin
-    string path;
-    path = $sformatf("%m");
-    for (int i = 0; i + 9 <= path.len(); i++) begin
-      if (path.substr(i, i + 7) == "node_mem" || path.substr(i, i + 7) == "leaf_mem") begin
-        group = (path.substr(i, i + 7) == "leaf_mem") ? 1 : 0;
-        index = path[i + 8] - "0";
-      end
-    end
-    if (group >= 0 && index >= 0 && index < 4)
-      vpr_tb_macro_pkg::found[group][index] = 1'b1;
-    else
-      group = -1;
-  end
-
-  always @(negedge A_CLK)
-    if (group >= 0) begin
-      vpr_tb_macro_pkg::enable[group][index] = A_MEN;
-      vpr_tb_macro_pkg::address[group] = 10'(A_ADDR);
-    end
-endmodule
-
-bind RM_IHPSG13_1P_256x64_c2_bm_bist vpr_tb_macro_pins #(.AW(8)) u_tb_pins (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_ADDR(A_ADDR));
-bind RM_IHPSG13_1P_1024x64_c2_bm_bist vpr_tb_macro_pins #(.AW(10)) u_tb_pins (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_ADDR(A_ADDR));

@@ -40,7 +40,7 @@ Release 1.1 builds the same RTL, outline, pins and macro placement with these ch
 
 These commits change neither the RTL nor the flow's stages up to the final database:
 
-- The testbench checks the node and leaf macros' pins while they are idle (specification, Quantizer pipeline): a group's shared address holds unless a macro of the group is selected, and neither group is selected after a core reset before a feature beat or a vocabulary data request. The two mutants that release 1.1 left alive break these rules: mutant 4 moves the leaf address with no leaf macro selected, and mutant 104 starts a node descent right after the reset. `signoff run signoff/vpr.toml --only bench,gatesim,coverage,mutants` on run 39's build with this testbench passed all four checks: 30 of 30 drawn mutants and 20 of 20 control mutants caught (one control mutant set aside by rule and redrawn), coverage 100% of lines and branches, and every run on the synthesized and final netlists.
+- A second checker bound into `vpr` on the RTL, run by `make sim-word-latency`, checks the node and leaf macros while they are idle (specification, Quantizer pipeline): a group's shared address holds unless a macro of the group is selected, and neither group is selected after a core reset before a feature beat or a vocabulary data request. The two mutants that sign-off's mutants check leaves alive break these rules, mutant 4 by moving the leaf address with no leaf macro selected and mutant 104 by starting a node descent right after the reset, and `make sim-idle-macros-bad` builds the quantizer with both changes and must fail on each. The check first stood in the sign-off bench, bound into the macro models, where it caught both mutants; sign-off's design check rejects a bench that reaches inside the design, so it was moved out.
 - The disturbance report also counts a spare cell rewired in place, which a metal-only change does, and its failing case rewires one. On run 39's revision B it reads 0 rewired spares and 608 disturbed instances, as before. The report runs inside the revision B stage, so the next build reruns that stage.
 
 ## Hand-off views
@@ -80,7 +80,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make sim-scan-shift` | shifts a pattern through all nine chains of a netlist written from a database (`SCAN_DB=`) |
 | `make sim-capacity` | the P = 32 capacity simulation (256 keyframes, a 9-bit count) |
 | `make sim-four-state` | Icarus four-state run of the synthesized netlist from unknown state through both resets: no control output is unknown afterwards |
-| `make sim-word-latency` | the word-latency checker on the RTL bench runs: every feature without contention has its word within the bound |
+| `make sim-word-latency` | the word-latency and idle-macro checkers on the RTL bench runs: every feature without contention has its word within the bound, and the node and leaf macros stay still while idle |
+| `make sim-idle-macros-bad` | the idle-macro checker on a quantizer changed to break both of its rules, which must fail |
 
 build/ is not part of the repository. Every result in it is rebuilt from the committed files.
 
@@ -93,4 +94,5 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
+- Two drawn mutants survive sign-off's mutants check (29 of 30 and 19 of 20 caught, against bars of 26 and 14), and neither can be seen at the ports: mutant 4 moves the leaf address only while the leaf macros are idle, and mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The idle-macro check on the RTL catches both (`make sim-idle-macros-bad`), but it is outside the sign-off bench, whose design check allows no reach inside the design, so sign-off still counts them as survivors.
 - The plan's scan chain limit of 600 flops cannot hold the 5,779 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
