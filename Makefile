@@ -207,17 +207,19 @@ check-supply-bad:
 
 # SIGN-OFF
 # The whole build from a clean checkout to both revisions' GDS, then the
-# sign-off command on both at once, each with its log beside its folder,
-# while the project's own checks run. It fails unless both give SIGNOFF PASS. It takes
+# sign-off command on the base and then on revision B, each with its log beside
+# its folder, while the project's own checks run. Two sign-off runs at once need
+# more than the 47 GB of this machine (run 40: the kernel ended revision B's run
+# in its DRC and LVS checks). It fails unless both give SIGNOFF PASS. It takes
 # hours.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views revb-views
 	@failed=0; \
 	mkdir -p build/signoff; \
-	for config in vpr vpr_revb; do \
-	  signoff run signoff/$$config.toml --out build/signoff/$$config > build/signoff/$$config.log 2>&1 & \
-	done; \
+	( for config in vpr vpr_revb; do \
+	    signoff run signoff/$$config.toml --out build/signoff/$$config > build/signoff/$$config.log 2>&1; \
+	  done ) & \
 	for check in check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad check-disturbance-bad sim-scan-shift-bad \
 	             sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad; do \
 	  $(MAKE) $$check || failed=1; \
