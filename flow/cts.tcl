@@ -224,8 +224,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 25
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# No optimize_mirroring here: from one scan database at 8 threads it flipped
+# four cells in the right region one way or the other from run to run, and
+# each outcome led global routing to a different route (runs 36 to 40, run
+# record Repeatable builds). Placement still mirrors its cells.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

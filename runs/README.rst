@@ -366,6 +366,24 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0
      - 773,383 (sign-off)
+   * - 40
+     - f69df53 (flow of 861728e)
+     - ``make signoff`` from an empty build/ beside the locked limits, both revisions: every stage through scan identical to run 39, the clock tree four mirrored cells apart, global route as runs 36 and 38 (+0.241 ns), the repair round from −2.004 to +0.242 ns, the ECO stage to +0.189 ns (flow, kit Liberty); every project check passed; the command's base run gave ``SIGNOFF PASS`` (30 passed), and its revision B run, beside it, was ended by the kernel for memory and run again alone: ``SIGNOFF PASS`` (31 passed, the extra DRC rules included); revision B disturbed 516 of 41,721 instances (1.24%), clock-tree differences 0 (runs/release_1.1.rst)
+     - +0.533 (sign-off)
+     - 0.000
+     - +0.054 (sign-off, fast)
+     - 0
+     - 0
+     - 771,664 (sign-off)
+   * - 41
+     - 381e229 + cts.tcl without its last ``optimize_mirroring``
+     - probe: the clock-tree stage four times from run 40's scan database at 8 threads, one database each time (the committed stage gave run 39's and run 40's by turns), and global route twice from it, one database each time: one repair round, +0.530 ns, no overflow (runs/repeatable_build.rst); not routed, not a release
+     - +0.530 (global route)
+     - 0.000 (global route)
+     - −0.095 (global route, fast)
+     - 0
+     - not routed
+     - 
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -384,6 +402,7 @@ Records
 - `clock_tree_rework.rst`: the feature banks' clock gates split per channel, and the insertion delay and spread by region before and after (runs 16 and 22).
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
 - `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
+- `repeatable_build.rst`: the clock-tree stage's last mirroring chose between two routes from one placement; without it the clock tree and global route repeat at 8 threads (runs 39 to 41).
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
