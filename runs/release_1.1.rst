@@ -123,7 +123,7 @@ The spread stays above the 0.3 ns aim. It is now set by the index row registers 
 Verdicts
 --------
 
-``make signoff`` built both revisions and passed every project check: the floorplan check on the stitched base and on revision B (0 failed each), the bad floorplan, GDS, supply and disturbance inputs each rejected on every rule, the scan shift simulation of the final base netlist (nine chains, 5,908 flops) and its crossed-chain case, the four-state, capacity and word-latency runs and their failing cases. Its two sign-off runs did not finish. A ``--release`` run of the base, which we had started beside them, pushed the machine out of memory, and the kernel ended both of the command's sign-off drivers (the log of each ends in the mutants check), so ``make signoff`` failed on their missing verdicts. The sign-off verdicts of run 39 therefore come from runs started by hand in the same checkout on the same build:
+``make signoff`` built both revisions and passed every project check: the floorplan check on the stitched base and on revision B (0 failed each), the bad floorplan, GDS, supply and disturbance inputs each rejected on every rule, the scan shift simulation of the final base netlist (nine chains, 5,908 flops) and its crossed-chain case, the four-state, capacity and word-latency runs and their failing cases. Its two sign-off runs did not finish. A ``--release`` run of the base had been started beside them, the machine ran out of memory (run 40 later showed that the command's two runs alone need more than it has), and the kernel ended both of the command's sign-off drivers (the log of each ends in the mutants check), so ``make signoff`` failed on their missing verdicts. The sign-off verdicts of run 39 therefore come from runs started by hand in the same checkout on the same build:
 
 - ``signoff run signoff/vpr.toml --only routing,placement,power --record`` once the base views existed, and the same for revision B once its GDS existed. Both renewed the wire length, cell area and power in runs/signoff.csv, which had moved by up to 2.7% since run 30.
 - ``signoff run signoff/vpr.toml`` (its own --out) on the base: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults``, DRC with the extra rules included.
@@ -183,8 +183,87 @@ From the sign-off runs of run 39, against release 1.0 (run 26, the record at the
 
 Revision B disturbed 608 of 41,845 instances (1.45%: 559 added, 47 diodes, 2 moved), changed 0 of the 450 spare cells and has no clock-tree difference. Fill and decap cells are not counted. The query still takes 20,887 cycles.
 
+A second build (run 40)
+-----------------------
+
+Run 40 is ``make signoff`` in a fresh clone of commit f69df53, whose flow scripts, constraints, RTL and bench are those of 861728e (it adds run 39's recorded figures and documents), beside the locked limits, with build/ a link to an empty folder, at 8 threads. It started at 12:45 and its stages took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s), run 40
+   * - synthesis to the clock tree (seven stages)
+     - 308
+   * - global route
+     - 401
+   * - detailed route
+     - 1,164
+   * - repair round
+     - 2,506
+   * - ECO stage
+     - 1,901
+   * - final database, GDS and views
+     - 306
+   * - revision B and its views
+     - 4,611
+
+Every stage database through scan stitching is identical to run 39's. The clock-tree databases differ in the orientation of four cells, and global routing then took runs 36 and 38's route: +0.241 ns at the end of the stage, the repair round from −2.004 to +0.242 ns, the ECO stage to +0.189 ns with no partly extracted net (flow, kit Liberty). runs/repeatable_build.rst traces the four cells to the clock-tree stage's last ``optimize_mirroring``.
+
+Every project check passed. The command's sign-off run of the base gave ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the extra DRC rules included. Its run of revision B, side by side with it, was ended by the kernel for memory about 20 minutes in, so ``make signoff`` failed on its missing verdict; the runs' DRC and LVS checks together needed more than the machine's 47 GB. Run again alone in the same checkout: ``SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults``, also with the extra DRC rules. Since then ``make signoff`` runs the two one after the other.
+
+Then, one after the other in the same checkout, ``signoff run signoff/vpr.toml --release`` and ``signoff run signoff/vpr_revb.toml --release`` against the figures recorded from run 39: ``SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults``, ``record`` passing 16 of 16 in each (revision B's setup slack 0.164 ns above the recorded figure, within the 0.2 ns allowed). The release's flow therefore signs off both revisions on either of its two global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Base, run 40
+     - Base, run 39
+     - Revision B, run 40
+     - Revision B, run 39
+   * - setup at slow
+     - +0.533 ns
+     - +0.407 ns
+     - +0.529 ns
+     - +0.365 ns
+   * - hold at fast
+     - +0.054 ns
+     - +0.036 ns
+     - +0.063 ns
+     - +0.055 ns
+   * - power on the workload
+     - 32.42 mW
+     - 32.48 mW
+     - 32.89 mW
+     - 32.97 mW
+   * - static IR drop, worst rail
+     - 0.194% (2.33 mV)
+     - 0.141% (1.70 mV)
+     - 0.213% (2.55 mV)
+     - 0.150% (1.80 mV)
+   * - cell area
+     - 771,664 um²
+     - 773,383 um²
+     - 779,214 um²
+     - 782,351 um²
+   * - signal wire length
+     - 3.217 m
+     - 3.223 m
+     - 3.297 m
+     - 3.306 m
+   * - port skew at slow (limit 0.5 ns)
+     - 0.332 ns
+     - 0.348 ns
+     - 0.321 ns
+     - 0.376 ns
+
+Revision B of run 40 disturbed 516 of 41,721 instances (1.24%: 475 added, 39 diodes, 2 moved), changed 0 of the 450 spare cells and has no clock-tree difference. Run 40 is not the release build, and its figures were not recorded.
+
+OpenROAD's incremental global route in the detailed-route, repair and ECO stages of run 40 wrote its congestion report (one overflowed edge on ``net10237``, the same each time; detailed routing ended with no marker) to files in the checkout's root named after a database handle, such as ``_c8302b23ce550000_p_odb__dbDatabase``, besides the report named in the scripts. They are not part of the repository.
+
 What was not run
 ----------------
 
-- The build's own sign-off runs, ended by the kernel (above), and a plain sign-off run of revision B with the extra DRC rules.
-- A second build of the release commit. Run 39 does not repeat run 38 from global route on (runs/closure_by_construction.rst), so no build of this flow is known to repeat another exactly.
+- Run 39's own sign-off runs, ended by the kernel (above), and a plain sign-off run of its revision B with the extra DRC rules. Run 40 made both plain runs, with the extra rules, on its own build.
+- Builds of the release commit repeat each other only through scan stitching: runs 38 and 40 took one global route and run 39 another (runs/repeatable_build.rst).

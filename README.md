@@ -8,7 +8,7 @@ The picture is the routed base of run 39 in the run table, the build of release 
 
 ## Status
 
-Release 1.1 is built from commit 861728e; the commits after it add only the recorded figures and documents. Run 39 in the run table, `make signoff` on 861728e from an empty build/ beside the locked limits, rebuilt both revisions and passed every project check. The command's own sign-off runs were ended by the kernel when a third sign-off run beside them ran the machine out of memory, so the verdicts come from runs made by hand on the same build (runs/release_1.1.rst). `signoff run ... --release` gives `SIGNOFF PASS` on both revisions: the base with 30 checks passed, and revision B with 31 (frozen included) once its slack had been recorded; its first `--release` run had failed only `record`, on a setup slack that the earlier `--record` run had not renewed. A plain sign-off run of the base, with IHP's extra DRC rules, also passed (30 passed); one of revision B with those rules was not made. `bash .ci/run` passed (12 of 12 steps) in a clean clone of commit b3c26f7 under `env -i` with an empty HOME, in 677 s.
+Release 1.1 is built from commit 861728e; the commits after it up to f191653 add only recorded figures and documents, and the later ones are listed under Since release 1.1. Run 39 in the run table, `make signoff` on 861728e from an empty build/ beside the locked limits, rebuilt both revisions and passed every project check. The command's own sign-off runs were ended by the kernel when the machine ran out of memory, with a third sign-off run beside them (run 40 later showed that two at once are already too many), so the verdicts come from runs made by hand on the same build (runs/release_1.1.rst). `signoff run ... --release` gives `SIGNOFF PASS` on both revisions: the base with 30 checks passed, and revision B with 31 (frozen included) once its slack had been recorded; its first `--release` run had failed only `record`, on a setup slack that the earlier `--record` run had not renewed. A plain sign-off run of the base, with IHP's extra DRC rules, also passed (30 passed). Run 40, `make signoff` on f69df53 (the release's flow, RTL and bench with run 39's recorded figures) from another empty build/, built both revisions again: every project check passed, the command's base run gave `SIGNOFF PASS` (30 passed), its revision B run was ended by the kernel for memory beside it and, run again alone, gave `SIGNOFF PASS` (31 passed), both with IHP's extra DRC rules, and `--release` passed on both. Run 40 took the other of the flow's two global routes (setup +0.533 ns, hold +0.054 ns at fast on the base), so the release closes on either. `bash .ci/run` passed (13 of 13 steps) in a clean clone of commit e616351 under `env -i` with an empty HOME, in 830 s.
 
 Release 1.0 (commit d9d8987, tag `v1.0`) is the previous release and stays buildable from its commit. Its figures are in runs/release_1.0.rst.
 
@@ -38,9 +38,11 @@ Release 1.1 builds the same RTL, outline, pins and macro placement with these ch
 
 ## Since release 1.1
 
-These commits change neither the RTL nor the flow's stages up to the final database:
+The RTL is unchanged. The flow's stages differ from release 1.1 in the clock-tree stage only, which has been built with them through global route (run 41) and not yet to sign-off:
 
 - A second checker bound into `vpr` on the RTL, run by `make sim-word-latency`, checks the node and leaf macros while they are idle (specification, Quantizer pipeline): a group's shared address holds unless a macro of the group is selected, and neither group is selected after a core reset before a feature beat or a vocabulary data request. The two mutants that sign-off's mutants check leaves alive break these rules, mutant 4 by moving the leaf address with no leaf macro selected and mutant 104 by starting a node descent right after the reset, and `make sim-idle-macros-bad` builds the quantizer with both changes and must fail on each. The check first stood in the sign-off bench, bound into the macro models, where it caught both mutants; sign-off's design check rejects a bench that reaches inside the design, so it was moved out.
+- The clock-tree stage no longer mirrors cells after its timing repair. That `optimize_mirroring` flipped four cells one way or the other from one run to the next, which chose between the two global routes of runs 36 to 40. Without it the clock-tree stage gave one database in four runs and global route one in two, ending at +0.530 ns of setup at slow after one repair round with no overflow (runs/repeatable_build.rst). Whether detailed routing repeats as well is not yet known.
+- `make signoff` runs the two sign-off runs one after the other: side by side they ran the machine out of memory in run 40.
 - The disturbance report also counts a spare cell rewired in place, which a metal-only change does, and its failing case rewires one. On run 39's revision B it reads 0 rewired spares and 608 disturbed instances, as before. The report runs inside the revision B stage, so the next build reruns that stage.
 
 ## Hand-off views
@@ -87,8 +89,8 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 39 routed clean, but a placement that differs there can overflow again.
-- The global route does not repeat at a fixed thread count. Runs 36 and 38 at 8 threads took one route, and run 39 at 8 threads took run 37's (4 threads), to the last figure of every repair round. Both end the stage with setup met, but a build no longer repeats its predecessor exactly from global route on. The cause was not found.
+- Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 41 routed clean at global route, but a placement that differs there can overflow again.
+- Release 1.1's flow does not repeat from the clock tree on: its clock-tree stage's last `optimize_mirroring` flips four cells either way, so runs 36, 38 and 40 took one global route and runs 37 and 39 another, both with setup met. The flow since release 1.1 leaves that step out, and its clock tree and global route repeat at 8 threads (run 41), but it has not been built past global route, so no release is built on it yet.
 - After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−2.004 ns in run 38, through the buffered `vocab_target` select tree), and the repair round's first reroute mends it (+0.240 ns). The placement estimate was not rescaled, because no single factor predicts the detours that cause such gaps (runs/closure_by_construction.rst).
 - The clock spread over the `clk` flops is 0.558 ns at slow (placement estimate, run 38), above the 0.3 ns the tree should reach. It fell in both feature channels and the right region and rose in the posting channel, where the index row registers see the clock up to 3.254 ns after the pin. No hand-built trunk was tried, and sign-off's `clocks` passes.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
