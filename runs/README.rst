@@ -368,7 +368,7 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 773,383 (sign-off)
    * - 40
      - f69df53 (flow of 861728e)
-     - ``make signoff`` from an empty build/ beside the locked limits, both revisions: every stage through scan identical to run 39, the clock tree four mirrored cells apart, global route as runs 36 and 38 (+0.241 ns), the repair round from −2.004 to +0.242 ns, the ECO stage to +0.189 ns (flow, kit Liberty); every project check passed; the command's base run gave ``SIGNOFF PASS`` (30 passed), and its revision B run, beside it, was ended by the kernel for memory and run again alone: ``SIGNOFF PASS`` (31 passed, the extra DRC rules included); revision B disturbed 516 of 41,721 instances (1.24%), clock-tree differences 0 (runs/release_1.1.rst)
+     - ``make signoff`` from an empty build/ beside the locked limits, both revisions: every stage through scan identical to run 39, the clock tree four mirrored cells apart, global route as runs 36 and 38 (+0.241 ns), the repair round from −2.004 to +0.242 ns, the ECO stage to +0.189 ns (flow, kit Liberty); every project check passed; the command's base run gave ``SIGNOFF PASS`` (30 passed), and its revision B run, beside it, was ended by the kernel for memory and run again alone: ``SIGNOFF PASS`` (31 passed, the extra DRC rules included); ``--release`` passed on both against run 39's record; revision B disturbed 516 of 41,721 instances (1.24%), clock-tree differences 0 (runs/release_1.1.rst)
      - +0.533 (sign-off)
      - 0.000
      - +0.054 (sign-off, fast)
