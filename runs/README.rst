@@ -430,6 +430,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0
      - as run 45
+   * - 48
+     - 9c32822 on run 42
+     - ``signoff run signoff/vpr.toml --record`` and then ``signoff run signoff/vpr_revb.toml --record`` on run 42's build, one after the other, beside the release build's flow stages (run 47) and before its first sign-off run: ``SIGNOFF PASS vpr`` (29 passed, record not applicable) from 00:34 to 01:13 and ``SIGNOFF PASS vpr_revb`` (30 passed, frozen 4 of 4) from 01:13 to 01:49, with run 42's own figures; the base's and revision B's rows of ``signoff.csv`` now hold release 1.2's figures in place of run 39's (runs/release_1.2.rst, Record)
+     - +0.310 (sign-off), revision B +0.326
+     - 0.000
+     - +0.039 (sign-off, fast), revision B +0.053
+     - 0
+     - 0
+     - 772,689 (sign-off), revision B 780,107
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -453,4 +462,4 @@ Records
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42, with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 39 for the base and revision B from release 1.1 on, run 30 before it and run 26 at release 1.0; run 45 for revision C).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42, with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C).

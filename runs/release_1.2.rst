@@ -276,6 +276,35 @@ Revision C's development sign-off run, ``signoff run signoff/vpr_revc.toml --rec
 
 Run 46 built revision C a second time, ``make revc`` in run 42's checkout at commit 9c32822 on run 42's revision B (which is run 43's, byte for byte), after every sign-off run had ended: the stage took 754 s, and its final database is byte for byte run 45's (md5 76a756eb…), with ``scripts/compare_builds.tcl`` finding 0 cells and 0 wires apart. The only change to eco/revc.tcl between the two commits is in comments and blank lines. Revision C's ECO stage repeats as well.
 
+Record
+------
+
+runs/signoff.csv held release 1.1's figures (run 39) for the base and revision B, and run 42's sign-off runs passed ``record`` against them: every figure within 2% (setup within 0.2 ns of the period). The rebuilt base moved them, so run 48 recorded run 42's databases again, in run 42's checkout (commit 9c32822, whose sign-off configurations are those of the release commit), with ``signoff run signoff/vpr.toml --record`` and then ``signoff run signoff/vpr_revb.toml --record``, one after the other, beside the release build's flow stages and before its first sign-off run. Both gave ``SIGNOFF PASS`` (29 and 30 passed, ``record`` not applicable in a recording run, ``frozen`` 4 of 4 on revision B) with run 42's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 39 / run 48
+     - Revision B, run 39 / run 48
+   * - setup slack at slow (ns)
+     - 0.407 / 0.310
+     - 0.365 / 0.326
+   * - hold slack at fast (ns)
+     - 0.036 / 0.039
+     - 0.055 / 0.053
+   * - cell area (um²)
+     - 773,383 / 772,689
+     - 782,351 / 780,107
+   * - wire length (um)
+     - 3,223,170 / 3,210,760
+     - 3,305,980 / 3,289,470
+   * - power on the workload (mW)
+     - 32.48 / 32.44
+     - 32.97 / 32.91
+
+The other figures (query cycles 20,887, synthesized cells 30,859, die and core area, period, 26,563 timed endpoints, 15 exceptions over 330 endpoints) did not move. Revision C's rows are run 45's.
+
 Not run
 -------
 

@@ -1,32 +1,32 @@
 name,figure,value
 vpr,bench_query_cycles,20887
-vpr,cell_area_um2,773383
+vpr,cell_area_um2,772689
 vpr,core_area_um2,6.09451e+06
 vpr,die_area_um2,6.22662e+06
 vpr,excepted_endpoints,330
 vpr,exceptions,15
-vpr,hold_slack_ns,0.036231
+vpr,hold_slack_ns,0.039413
 vpr,max_delays_ns,10
 vpr,period_ns,10
-vpr,power_mw,32.4833
-vpr,setup_slack_ns,0.407229
+vpr,power_mw,32.4365
+vpr,setup_slack_ns,0.310086
 vpr,synth_cells,30859
 vpr,timed_endpoints,26563
-vpr,wire_length_um,3.22317e+06
+vpr,wire_length_um,3.21076e+06
 vpr_revb,bench_query_cycles,20887
-vpr_revb,cell_area_um2,782351
+vpr_revb,cell_area_um2,780107
 vpr_revb,core_area_um2,6.09451e+06
 vpr_revb,die_area_um2,6.22662e+06
 vpr_revb,excepted_endpoints,330
 vpr_revb,exceptions,15
-vpr_revb,hold_slack_ns,0.055138
+vpr_revb,hold_slack_ns,0.0526
 vpr_revb,max_delays_ns,10
 vpr_revb,period_ns,10
-vpr_revb,power_mw,32.9658
-vpr_revb,setup_slack_ns,0.364873
+vpr_revb,power_mw,32.9082
+vpr_revb,setup_slack_ns,0.325646
 vpr_revb,synth_cells,30859
 vpr_revb,timed_endpoints,26563
-vpr_revb,wire_length_um,3.30598e+06
+vpr_revb,wire_length_um,3.28947e+06
 vpr_revc,bench_query_cycles,20887
 vpr_revc,cell_area_um2,780107
 vpr_revc,core_area_um2,6.09451e+06
