@@ -439,6 +439,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0
      - 772,689 (sign-off), revision B 780,107
+   * - 49
+     - 351956f, Metal5 estimate changed (scratch copy)
+     - the read-back analysis with Metal5 at 2.2e-4 pF/um in the global-route estimate (2.6 times the flow's): −2.361 ns at global route against −1.994 ns routed on run 42's databases; the global-route stage from run 42's ``cts.odb`` at 4 threads: −2.199, −0.750 and −0.481 ns after its three repair rounds, antenna repair unfinished after 25 minutes, stopped (runs/release_1.2.rst, Read-back paths)
+     - −0.481 (global route, estimate)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

@@ -154,6 +154,13 @@ The delay goes into the cells, not the wires. Weak drivers (drive 1 or 2) each d
 
 A registered read-back does not look necessary: the repair round's first reroute closes these paths by sizing their drivers (−1.994 to −0.127 ns in run 42). Giving the global-route estimate a Metal5 capacitance near the extracted one would let the global-route repair size these drivers before detailed routing. It changes every stage from global route on, so it waits for a release that may change the base.
 
+Run 49 tried such an estimate on run 42's databases, outside the flow, in a scratch copy whose flow/common.tcl gives Metal5 2.2e-4 pF/um at nominal (the flow's 8.57e-5 times 2.6, the ratio of the extracted median to the estimate) and leaves every other layer as it is:
+
+- ``scripts/readback_paths.tcl`` on run 42's ``global_route.odb`` and ``route.odb``: the read-back paths now read −2.361 ns at global route against −1.994 ns routed (before: +1.047 against −1.994 on ``channel_rdata[13]``), the other four within 0.10 to 0.37 ns of their routed slack, all on the pessimistic side. The long Metal5 nets' median estimate becomes 0.236 fF/um at slow against 0.254 extracted. The global route thus sees the loss; the estimate on Metal2 to Metal4, which extraction reads at 0.68 to 0.87 of the flow's figure, now makes it slightly pessimistic.
+- The global-route stage (``flow/global_route.tcl``, 4 threads) from run 42's ``cts.odb`` with that estimate: −2.199 ns after the first repair round, −0.750 after the second and −0.481 after the third and last (run 42: +0.499 after one), 292 hold buffers in the second round against 222 in run 42's only one. Its antenna repair had not finished after 25 minutes (run 42's whole stage took 209 s), and the run was stopped there. No detailed route was made, so whether the repair round after routing gets shorter is not known.
+
+A corrected Metal5 estimate alone does not serve as it stands: the global-route repair does not converge within its three rounds. The next step is to calibrate every layer's estimate against run 42's extraction together and judge it at global route, then through the repair round.
+
 Revision C
 ----------
 

@@ -110,7 +110,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 ## Open items
 
 - Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 41 routed clean at global route, but a placement that differs there can overflow again.
-- After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−1.994 ns in run 42), and the repair round's first reroute mends it. The cause is the global-route estimate's Metal5 capacitance (0.098 fF/um against 0.254 extracted, mostly coupling) seen through weak drivers, not detours (runs/release_1.2.rst, Read-back paths). A corrected estimate would change the base from global route on, so it waits for a release that may change the base; a registered read-back does not look needed.
+- After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−1.994 ns in run 42), and the repair round's first reroute mends it. The cause is the global-route estimate's Metal5 capacitance (0.098 fF/um against 0.254 extracted, mostly coupling) seen through weak drivers, not detours (runs/release_1.2.rst, Read-back paths). A corrected estimate would change the base from global route on, so it waits for a release that may change the base; a registered read-back does not look needed. Run 49 tried Metal5 alone at 2.6 times the flow's estimate on run 42's databases: global route then sees the loss (−2.361 ns against −1.994 ns routed), but its repair ended at −0.481 ns after its three rounds and its antenna repair did not finish in 25 minutes, so the layers are to be calibrated together before the next try.
 - The clock spread over the `clk` flops is 0.573 ns at slow (placement estimate, run 42; 0.558 ns in run 38), above the 0.3 ns the tree should reach. It fell in both feature channels and the right region and rose in the posting channel, where the index row registers see the clock up to 3.254 ns after the pin. No hand-built trunk was tried, and sign-off's `clocks` passes.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
 - Hold at the fast corner is the thinnest sign-off margin: +0.036 ns on the base of run 39 and +0.054 ns on run 40, against setup margins of 0.4 to 0.5 ns. In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
