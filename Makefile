@@ -215,7 +215,7 @@ check-supply-bad:
 SIGNOFF_FLAGS ?=
 signoff_levels := vpr vpr_revb vpr_revc
 project_checks := check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad \
-  check-disturbance-bad check-compare-builds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
+  check-disturbance-bad check-compare-builds-bad check-compare-gds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
   sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
   sim-revc-regport sim-revc-regport-bad
 
@@ -496,7 +496,7 @@ sim-revc-regport-bad: revc-sources
 # SECOND names the other build's folder. Both levels' final databases are
 # compared in full, and the stage databases on their cells, to name the first
 # stage at which the builds part.
-.PHONY: compare-builds check-compare-builds-bad compare-pins check-compare-pins-bad
+.PHONY: compare-builds check-compare-builds-bad compare-gds check-compare-gds-bad compare-pins check-compare-pins-bad
 FIRST_BUILD ?= build
 SECOND_BUILD ?=
 COMPARE_DIR ?= build/compare
@@ -538,6 +538,43 @@ check-compare-builds-bad:
 	  || { echo "compare_builds counts other differences than the three"; exit 1; }; \
 	grep "differ\|^BUILDS" $$report
 	@echo "compare_builds rejects the changed database"
+
+# GDS COMPARISON
+# Each level's GDS against another build's, record by record, with only the
+# dates of the library and cell records left out (scripts/compare_gds.py).
+gds_levels := vpr vpr_revb vpr_revc
+
+compare-gds:
+	@test -n "$(SECOND_BUILD)" || { echo "compare-gds: give SECOND_BUILD, the other build's folder"; exit 1; }
+	@mkdir -p $(COMPARE_DIR)
+	@failed=0; \
+	for name in $(gds_levels); do \
+	  echo "$$name:"; \
+	  $(PYTHON_EXE) scripts/compare_gds.py $(FIRST_BUILD)/$$name/final.gds $(SECOND_BUILD)/$$name/final.gds \
+	    > $(COMPARE_DIR)/$$name.gds.rpt 2>&1 || failed=1; \
+	  cat $(COMPARE_DIR)/$$name.gds.rpt; \
+	done; \
+	exit $$failed
+
+# A copy of the base's GDS with one coordinate moved by a database unit and
+# every date changed must differ in exactly that record.
+check-compare-gds-bad:
+	@mkdir -p $(BUILD_DIR)/compare_gds_bad
+	$(PYTHON_EXE) tests/cases/compare_gds_bad.py $(gds_output) $(BUILD_DIR)/compare_gds_bad/bad.gds \
+	  > $(BUILD_DIR)/compare_gds_bad/edit.log
+	@if $(PYTHON_EXE) scripts/compare_gds.py $(gds_output) $(BUILD_DIR)/compare_gds_bad/bad.gds \
+	  > $(BUILD_DIR)/compare_gds_bad/compare.rpt 2>&1; then \
+	  echo "compare_gds passed a changed GDS"; exit 1; \
+	fi
+	@moved=$$(sed -n 's/^moved \([^ ]*\) at byte \([0-9]*\)$$/  \1: XY at byte \2 \/ XY at byte \2/p' \
+	  $(BUILD_DIR)/compare_gds_bad/edit.log); \
+	test -n "$$moved" || { echo "the bad case names no moved record"; exit 1; }; \
+	grep -qxF "$$moved" $(BUILD_DIR)/compare_gds_bad/compare.rpt \
+	  && grep -q " 1 differ$$" $(BUILD_DIR)/compare_gds_bad/compare.rpt \
+	  && grep -qx "GDS DIFFER" $(BUILD_DIR)/compare_gds_bad/compare.rpt \
+	  || { echo "compare_gds did not find exactly the moved record"; cat $(BUILD_DIR)/compare_gds_bad/compare.rpt; exit 1; }
+	@cat $(BUILD_DIR)/compare_gds_bad/compare.rpt
+	@echo "compare_gds rejects the changed GDS"
 
 # PIN COMPARISON
 # Each revision's abstract must keep the committed pin tables and the outline,

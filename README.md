@@ -94,6 +94,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make revc revc-views` | revision C from revision B into build/vpr_revc (the changed RTL's synthesis, the metal-only ECO with its early equivalence, the final database and GDS, the disturbance report, the comparison with revision B and the pictures) and its hand-off views |
 | `make signoff` | the three levels from a clean checkout to GDS and views, `signoff run` on each level as soon as it is built and one at a time, beside the next level's build, and the project's own checks; `SIGNOFF_FLAGS=--release` gives the release bars; fails unless every level gives `SIGNOFF PASS` (hours) |
 | `make compare-builds SECOND_BUILD=DIR` | compares this build's base and revision B with another build's, cells and wires apart, and names the first stage that differs |
+| `make compare-gds SECOND_BUILD=DIR` | compares each level's GDS with another build's record by record, the dates of library and cell records left out |
 | `make compare-pins` | holds each revision's LEF abstract to its committed pin table (and with `OLDER_BUILD=DIR` to an older build's pin shapes and size) |
 | `make sim-revc-regport` | revision C's bench on revision C's RTL: smoke and the register-port run, whose same-cycle sweep must lose no event |
 | `make sim-revc-regport-bad` | the same bench on the base register unit, which must lose each counter's event at exactly one offset and fail the ID |
