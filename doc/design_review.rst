@@ -158,4 +158,4 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - Revision C, a base that does not repeat. Release 1.1's flow took one of two global routes from one placement (runs 36 to 40), so a metal-only change drawn against a rebuilt revision B could meet other base layers than those the top level froze.
      - serious
      - The clock-tree stage no longer mirrors cells after its repair. Two builds of one commit from empty build folders are compared cell by cell and wire by wire through revision B's final database, and release 1.2's revision B replaces release 1.1's as the layout the top level freezes.
-     - ``make compare-builds`` on runs 42 and 43 (runs/release_1.2.rst, Repeatability)
+     - ``make compare-builds`` on runs 42 and 43, and the release build (run 47) against them: every stage database the same, byte for byte, and ``make compare-gds`` on the three levels' GDS (runs/release_1.2.rst, Repeatability and Release build)

@@ -104,7 +104,7 @@ Revision B
 
 .. include:: pins_vpr_revb.rst
 
-Release 1.2's revision B replaces release 1.1's as the layout whose base layers the top level freezes. Release 1.1's flow cannot rebuild its own database, because its clock-tree stage flipped four cells one way or the other from one run to the next, while release 1.2's flow gives the same database from every build. The two layouts have the same ports, pins and outline. ``scripts/compare_pins.py`` holds release 1.2's LEF abstract (run 42) to the table above and to release 1.1's abstract (run 39): every one of the 205 signal pins has the same layer, edge, position and order, all 298 pin shapes and the six obstruction shapes are the same, and the SIZE is 3,056.13 x 2,037.42 um in both. The base revision's abstracts compare the same way. The two layouts differ inside, in the clock tree's orientations and every route after it, so the GDS, netlists, SPEF and Liberty views of release 1.2 replace release 1.1's.
+Release 1.2's revision B replaces release 1.1's as the layout whose base layers the top level freezes. Release 1.1's flow cannot rebuild its own database, because its clock-tree stage flipped four cells one way or the other from one run to the next, while release 1.2's flow gives the same database from every build. The two layouts have the same ports, pins and outline. ``scripts/compare_pins.py`` holds release 1.2's LEF abstract (run 42; the release build, run 47, wrote the same file byte for byte) to the table above and to release 1.1's abstract (run 39): every one of the 205 signal pins has the same layer, edge, position and order, all 298 pin shapes and the six obstruction shapes are the same, and the SIZE is 3,056.13 x 2,037.42 um in both. The base revision's abstracts compare the same way. The two layouts differ inside, in the clock tree's orientations and every route after it, so the GDS, netlists, SPEF and Liberty views of release 1.2 replace release 1.1's.
 
 Power
 -----
@@ -361,7 +361,7 @@ Revision C
 
 Revision C is revision B with two register-port behaviours changed (interface description, Logic versions) by rewiring spare gates, on the metal and via layers alone. Its cells, their places, the fill, the supply straps and every TopMetal1 and TopVia1 shape are revision B's, and so are its ports, pins, outline, clock tree and port budgets. ``make revc revc-views`` builds it from revision B's final database into build/vpr_revc.
 
-The top level keeps revision B's LEF abstract and pin placement: revision C's abstract is the same file, byte for byte (run 45). It reloads the GDS, the netlists, the SPEF and the Liberty models, since 39 nets were routed again on Metal2 to Metal4. The Liberty models have the same 328 timing arcs at each corner as revision B's. 197 of them read other values, by at most 10.6 ps at slow (``feat_ready`` from ``clk``), 6.6 ps at typical and 5.5 ps at fast, so a top level closed on revision B's views keeps its margins unless one of its own paths through the block has less than that. The constraints of both modes are revision B's.
+The top level keeps revision B's LEF abstract and pin placement: revision C's abstract is the same file, byte for byte (run 45, and again in the release build, run 47). It reloads the GDS, the netlists, the SPEF and the Liberty models, since 39 nets were routed again on Metal2 to Metal4. The Liberty models have the same 328 timing arcs at each corner as revision B's. 197 of them read other values, by at most 10.6 ps at slow (``feat_ready`` from ``clk``), 6.6 ps at typical and 5.5 ps at fast, so a top level closed on revision B's views keeps its margins unless one of its own paths through the block has less than that. The constraints of both modes are revision B's.
 
 Software tells the logic versions apart by ID (0x5650_5201 in the base and revision B, 0x5650_5202 in revision C).
 

@@ -430,6 +430,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0
      - as run 45
+   * - 47
+     - 81213f1
+     - release build: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build/ beside the locked limits at 8 threads, the base, revision B and revision C, each level's sign-off run beside the next level's build: every stage database the same as runs 42 and 43 (base, revision B) and runs 45 and 46 (revision C), byte for byte, GDS the same but for dates; every project check passed; ``SIGNOFF PASS vpr`` (30 passed), ``SIGNOFF PASS vpr_revb`` (31) and ``SIGNOFF PASS vpr_revc`` (31, frozen 8 of 8), the release runs of all three; 3 h 34 min in all (runs/release_1.2.rst, Release build)
+     - +0.310 (sign-off), revision B and C +0.326
+     - 0.000
+     - +0.039 (sign-off, fast), revision B and C +0.053
+     - 0
+     - 0
+     - 772,689 (sign-off), revision B and C 780,107
    * - 48
      - 9c32822 on run 42
      - ``signoff run signoff/vpr.toml --record`` and then ``signoff run signoff/vpr_revb.toml --record`` on run 42's build, one after the other, beside the release build's flow stages (run 47) and before its first sign-off run: ``SIGNOFF PASS vpr`` (29 passed, record not applicable) from 00:34 to 01:13 and ``SIGNOFF PASS vpr_revb`` (30 passed, frozen 4 of 4) from 01:13 to 01:49, with run 42's own figures; the base's and revision B's rows of ``signoff.csv`` now hold release 1.2's figures in place of run 39's (runs/release_1.2.rst, Record)
@@ -467,8 +476,8 @@ Records
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
 - `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
 - `repeatable_build.rst`: the clock-tree stage's last mirroring chose between two routes from one placement; without it the clock tree and global route repeat at 8 threads (runs 39 to 41).
-- `release_1.2.rst`: the builds for release 1.2 so far: two builds of one commit compared stage by stage (runs 42 and 43), the read-back paths between global route and detailed routing, and revision C's metal-only ECO (runs 44 and 45).
+- `release_1.2.rst`: the release build of the three levels (run 47), its timeline and verdicts, its comparison with the earlier builds; two builds of one commit compared stage by stage (runs 42 and 43), the read-back paths between global route and detailed routing and a changed estimate (run 49), revision C's metal-only ECO (runs 44 to 46), and the record (run 48).
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42, with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42 (run 47's is the same), with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C).

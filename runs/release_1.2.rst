@@ -1,7 +1,151 @@
 Release 1.2
 ===========
 
-Release 1.2 is to rebuild the base and revision B by the current flow, show that the build repeats exactly, and add revision C, a metal-only change of revision B with the spare cells. This record holds the builds made for it so far. Run 42 is ``make signoff`` of commit 70c92c8 in a fresh clone beside the locked limits, with build/ a link to an empty folder, at 8 threads. Run 43 is a second build of the same commit from another empty build/, ``make revb`` at 8 threads, started together with run 42 so that it ran while no sign-off run was active. Runs 44 and 45 develop revision C's ECO stage, on run 40's revision B and on run 43's.
+Release 1.2 rebuilds the base and revision B by the current flow, shows that the build repeats exactly, and adds revision C, a metal-only change of revision B with the spare cells. Its release build is run 47: ``make signoff SIGNOFF_FLAGS=--release`` of commit 81213f1 in a fresh clone beside the locked limits, with build/ a link to an empty folder, at 8 threads. It built the three levels and gave ``SIGNOFF PASS`` on each, with every project check passed, in 3 h 34 min (Release build, below).
+
+The runs before it: run 42 is ``make signoff`` of commit 70c92c8 (the base and revision B, before revision C existed) in a fresh clone beside the locked limits, with build/ empty, at 8 threads. Run 43 is a second build of the same commit from another empty build/, ``make revb`` at 8 threads, started together with run 42 so that it ran while no sign-off run was active. Runs 44 and 45 develop revision C's ECO stage, on run 40's revision B and on run 43's, and run 46 builds revision C again on run 42's. Run 48 recorded the base's and revision B's figures, and run 49 tried a changed global-route estimate on run 42's databases.
+
+Release build
+-------------
+
+Run 47, in a fresh clone of commit 81213f1 at /work/rel6 (beside the locked limits), build/ a link to an empty folder, 8 threads:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS=--release
+
+Its timeline, from the command's own lines (``signoff run ...: start`` and ``end``), each stage's ``done in`` line and the times its databases were written. Other work ran beside it on the same machine until 03:15: run 48's two sign-off runs (00:34 to 01:49), ``bash .ci/run`` of releases 1.1 and 1.0 (00:18 to 01:02), run 49 (01:57 to 02:40) and ``bash .ci/run`` of commit 62255d3 (02:57 to 03:15), so the stage times are longer than alone. Never were two sign-off runs active at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Step
+     - Time (s)
+   * - 00:17:03
+     - 00:20:44
+     - base: synthesis to the clock tree, seven stages
+     - 218
+   * - 00:20:44
+     - 00:24:13
+     - base: global route
+     - 209
+   * - 00:24:13
+     - 00:42:40
+     - base: detailed route
+     - 1,109
+   * - 00:42:40
+     - 01:28:26
+     - base: repair round
+     - 2,749
+   * - 01:28:26
+     - 01:58:32
+     - base: ECO stage
+     - 1,807
+   * - 01:58:32
+     - 02:03:45
+     - base: final database, GDS and views
+     - 307
+   * - 02:03:45
+     - 02:23:22
+     - ``signoff run signoff/vpr.toml --release``: ``SIGNOFF PASS vpr: 30 passed``
+     - 1,177
+   * - 02:03:45
+     - 03:14:18
+     - revision B: the pin move and its ECO stage (4,150 s), views (81 s)
+     - 4,233
+   * - 03:14:18
+     - 03:33:11
+     - ``signoff run signoff/vpr_revb.toml --release``: ``SIGNOFF PASS vpr_revb: 31 passed``
+     - 1,133
+   * - 03:14:18
+     - 03:31:01
+     - revision C: synthesis of the changed RTL (19 s), the metal-only ECO stage (906 s), views (76 s)
+     - 1,001
+   * - 03:33:11
+     - 03:51:17
+     - ``signoff run signoff/vpr_revc.toml --release``: ``SIGNOFF PASS vpr_revc: 31 passed``, with the project's checks beside it
+     - 1,086
+
+The command exited 0 at 03:51:17, 12,854 s (3 h 34 min) after it started: each level's sign-off run lay within the next level's build, so the three builds one after the other set the time, and revision C's sign-off run the end. The sign-off runs took 18 to 20 minutes each here against 32 to 34 in run 42, where a second build ran beside the first.
+
+Verdicts of the release runs (``--release``, so each one is also the release run of its level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision B
+     - Revision C
+   * - verdict
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - not applicable
+     - frozen, rebuilt, levels, faults
+     - rebuilt, levels, faults
+     - rebuilt, levels, faults
+   * - setup at slow / hold at fast (ns)
+     - +0.310 / +0.039
+     - +0.326 / +0.053
+     - +0.326 / +0.053
+   * - power on the workload, wire length
+     - 32.44 mW, 3,210,759 um
+     - 32.91 mW, 3,289,469 um
+     - 32.91 mW, 3,297,702 um
+   * - ``frozen``
+     -
+     - 4 of 4, against the base
+     - 8 of 8, against revision B: ports, pins, pin order, outline, base layers, clock tree, TopMetal1, TopVia1
+   * - ``record``
+     - 16 of 16, against release 1.1's figures (run 39)
+     - 16 of 16, against release 1.1's figures (run 39)
+     - 16 of 16, against run 45's figures
+
+With ``--release`` on a design of over 10,000 cells the command runs the kit's main DRC rules and leaves out its extra ones, and says so in a note on every such run. The extra rules passed on the same databases, byte for byte, in runs 42 and 48 (base and revision B) and in revision C's development sign-off run on run 45.
+
+Every project check of the commit passed beside revision C's sign-off run: the floorplan check on both revisions and its failing case, the GDS, supply and disturbance failing cases, the build and pin comparisons' failing cases, the early equivalence's failing case, the scan shift simulation of the final base netlist and its crossed-chain case, the four-state, capacity, word-latency and idle-macro runs and their failing cases, and revision C's register-port run and its failing case on the base register unit. ``make check-compare-gds-bad``, added after the release commit, passed on run 47's base GDS.
+
+The release build repeats the earlier builds exactly. Its databases against runs 42, 43, 45 and 46, by md5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Databases compared
+     - Result
+   * - base
+     - floorplan to final, 11 stages, against run 42
+     - all the same (final 058a5f02…)
+   * - revision B
+     - ECO route to final, 4 stages, against runs 42 and 43
+     - all the same (final 1413f72e…)
+   * - revision C
+     - final, against runs 45 and 46
+     - the same (76a756eb…)
+
+``make compare-builds`` against run 43's build gives ``BUILDS MATCH`` at the base and revision B (0 cells and 0 wires apart). ``make compare-gds`` (``scripts/compare_gds.py``) against run 42's build finds the three GDS files equal in every record but the dates of their 937 library and cell records (6,892,322, 6,920,226 and 6,924,409 records). The hand-off views are the same files as run 42's (base and revision B) and run 45's (revision C), byte for byte, except for the date line of each SPEF.
+
+Excerpts of run 47's output (the command's last lines, and the summary lines of ``make compare-builds SECOND_BUILD=`` run 43's build and ``make compare-gds SECOND_BUILD=`` run 42's):
+
+.. code-block:: text
+
+   signoff run signoff/vpr_revc.toml: end 03:51:17, SIGNOFF PASS vpr_revc: 31 passed; not applicable: rebuilt, levels, faults
+   vpr: SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   vpr_revb: SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults
+   vpr_revc: SIGNOFF PASS vpr_revc: 31 passed; not applicable: rebuilt, levels, faults
+
+   vpr:      base layers: 239746 instances, 0 differ; wires: 42091 nets, 0 differ (42055 and 42055 routed)
+             first differing stage: none; BUILDS MATCH
+   vpr_revb: base layers: 239804 instances, 0 differ; wires: 42560 nets, 0 differ (42524 and 42524 routed)
+             first differing stage: none; BUILDS MATCH
+
+   vpr:      records: 6892322 compared, 937 dated records with their dates left out, 0 differ; GDS MATCH
+   vpr_revb: records: 6920226 compared, 937 dated records with their dates left out, 0 differ; GDS MATCH
+   vpr_revc: records: 6924409 compared, 937 dated records with their dates left out, 0 differ; GDS MATCH
+
 
 The base
 --------
@@ -269,8 +413,8 @@ Revision C's hand-off views (``make revc-views``) have the same LEF abstract as 
 
 The first sign-off run of revision C was made on run 40's revision B (run 44), in a checkout with build/vpr_revb linked to run 40's, before run 42's sign-off runs started: ``--only lock,design,bench,coverage,mutants`` passed (bench 16 of 16, mutants 2 of 2 with the base's two survivors, 4 and 104), and ``--only frozen,equiv,rtl,structure,antenna,routing,slack,electrical,parasitics`` passed every check it ran, ``frozen`` 8 of 8 (ports, pins, pin order, outline, base layers, clock tree, TopMetal1, TopVia1). Its ``routing`` check overlapped the start of run 42's base sign-off run by a few minutes, with 29 GB of the machine's memory free.
 
-Verdicts
---------
+Verdicts of the earlier runs
+----------------------------
 
 Run 42's ``make signoff`` is the flow of commit 70c92c8, from before revision C existed, so it signs off the base and revision B only. Its own sign-off runs, one after the other:
 
@@ -310,10 +454,10 @@ runs/signoff.csv held release 1.1's figures (run 39) for the base and revision B
      - 32.48 / 32.44
      - 32.97 / 32.91
 
-The other figures (query cycles 20,887, synthesized cells 30,859, die and core area, period, 26,563 timed endpoints, 15 exceptions over 330 endpoints) did not move. Revision C's rows are run 45's.
+The other figures (query cycles 20,887, synthesized cells 30,859, die and core area, period, 26,563 timed endpoints, 15 exceptions over 330 endpoints) did not move. Revision C's rows are run 45's. The release build's commit, 81213f1, still holds release 1.1's rows, so its ``record`` checks held the base and revision B to those and passed; the new rows are committed after it, and they are run 47's figures too, from the same databases.
 
 Not run
 -------
 
-- The release build: one ``make signoff`` of the three levels from a clean checkout beside the locked limits, build/ empty, whose sign-off runs, with ``SIGNOFF_FLAGS=--release``, would serve as the release runs. Its timeline is therefore not recorded yet. Run 42's ``make signoff`` covered the base and revision B only, and revision C was built and signed off in development builds.
-- ``--release`` runs on any of the three levels.
+- The kit's extra DRC rules in the release runs, which leave them out on a design of over 10,000 cells; they passed on the same databases in runs 42, 48 and revision C's development sign-off run.
+- A second release build of commit 81213f1: the release build was compared with runs 42, 43, 45 and 46 instead, which are builds of other commits with the same flow, RTL and bench for each level.

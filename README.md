@@ -4,7 +4,7 @@ Rowan-VPR is the loop-closure place recognizer of a warehouse-robot SoC. It take
 
 ![Routed block](runs/route.png)
 
-The picture is the routed base of run 42 in the run table, the first build of release 1.2's flow (runs/README.rst): standard cells, decap and fill cells in blue, macros in grey, TopMetal1 supply straps in amber, signal wires on Metal5 in green and on TopMetal1 in purple. Decap cells fill every gap between the logic, so the core reads blue throughout. Node and leaf macro k face one channel (A at the top for slices 0 and 1, B below the back-to-back node rows for slices 2 and 3), and no signal crosses a macro.
+The picture is the routed base of run 42 in the run table, the first build of release 1.2's flow, whose database the release build (run 47) repeats byte for byte (runs/README.rst): standard cells, decap and fill cells in blue, macros in grey, TopMetal1 supply straps in amber, signal wires on Metal5 in green and on TopMetal1 in purple. Decap cells fill every gap between the logic, so the core reads blue throughout. Node and leaf macro k face one channel (A at the top for slices 0 and 1, B below the back-to-back node rows for slices 2 and 3), and no signal crosses a macro.
 
 <img src="runs/revc_block.png" alt="Revision C, whole block" width="58%"> <img src="runs/revc_spares.png" alt="Revision C, spare clusters" width="38%">
 
@@ -12,18 +12,18 @@ Revision C's change on run 45's layout: the whole block on the left and a window
 
 ## Status
 
-Release 1.2 is in progress and not yet released. Its figures so far come from commit 70c92c8 (the flow, RTL and bench of the base and revision B, unchanged since) and from commit f4e74c6 (revision C), and runs/release_1.2.rst holds them:
+Release 1.2 (commit 81213f1, tag `v1.2`) is the current release, signed off. Its figures below come from run 47, the release build of that commit; the record of it and the changes after it are in later commits (runs/release_1.2.rst):
 
-- Run 42, `make signoff` on 70c92c8 from an empty build/ beside the locked limits at 8 threads, built the base and revision B, passed every project check, and its own sign-off runs, one after the other, gave `SIGNOFF PASS` on both: the base with 30 checks passed and revision B with 31 (frozen included), IHP's extra DRC rules included, in 4 h 05 min. No sign-off run was made by hand.
-- Run 43, a second build of the same commit from another empty build/, beside run 42 and before any sign-off run started, gave every stage database through revision B's final one byte for byte the same as run 42's: the flow now repeats, detailed routing included (`make compare-builds`, 0 cells and 0 wires apart at both levels).
-- Revision C was built on run 43's revision B (run 45, `make revc revc-views`): 15 spare gates rewired in place, 39 nets rerouted and no other wire, no cell added, removed, resized or moved, flow timing equal to revision B's. Its development sign-off run, `signoff run signoff/vpr_revc.toml --record` on that build, gave `SIGNOFF PASS vpr_revc: 30 passed` (frozen 8 of 8, extra DRC rules included) and wrote revision C's figures to runs/signoff.csv, which the release build's `record` check needs.
-- Run 46 built revision C again on run 42's revision B: its final database is byte for byte run 45's.
-- Not yet done: the release build itself, one `make signoff` of the three levels from a clean checkout (with `SIGNOFF_FLAGS=--release`, or `--release` runs after it), which must repeat runs 42, 43 and 45.
-- `bash .ci/run` passed (16 of 16 steps) in a clean clone of commit 9d9aed6 under `env -i` with an empty HOME, in 921 s (and on 6788839 in 984 s).
+- Run 47, `make signoff SIGNOFF_FLAGS=--release` of 81213f1 from an empty build/ beside the locked limits at 8 threads, built the base, revision B and revision C, passed every project check, and gave `SIGNOFF PASS` on `vpr` (30 checks passed), `vpr_revb` (31, frozen included) and `vpr_revc` (31, frozen 8 of 8), in 3 h 34 min. Each level's sign-off run, with `--release`, ran beside the next level's build and is that level's release run; no sign-off run was made by hand, and no two ran at once.
+- With `--release`, the command leaves out the kit's extra DRC rules on a design of over 10,000 cells (it says so in a note). They passed on the same databases in runs 42 and 48 (base and revision B) and in revision C's development sign-off run (run 45).
+- The build repeats: every stage database of run 47 is byte for byte that of runs 42 and 43 (base and revision B, commit 70c92c8) and runs 45 and 46 (revision C), `make compare-builds` finds 0 cells and 0 wires apart, `make compare-gds` finds the GDS of all three levels the same in every record but the dates, and the hand-off views are the same files but for the SPEF date line.
+- Revision C is 15 spare gates rewired in place and 39 nets rerouted on Metal2 to Metal4, with no other wire and no cell added, removed, resized or moved, and timing equal to revision B's (runs/release_1.2.rst, Revision C).
+- Run 48 recorded the base's and revision B's figures with `--record` on run 42's databases (the same as run 47's), so runs/signoff.csv holds release 1.2's figures from the commit after the release on.
+- `bash .ci/run` passed (16 of 16 steps) in a clean clone of commit 62255d3 under `env -i` with only PATH (/usr/local/bin:/usr/bin:/bin) and an empty HOME, in 1,070 s.
 
-Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make signoff` does not finish on this 47 GB machine: its two sign-off runs side by side ran out of memory, so its verdicts came from runs made by hand (runs/release_1.1.rst). Its flow does not repeat from the clock tree on, so its revision B cannot be rebuilt exactly, and release 1.2's revision B replaces it as the layout whose base layers the top level freezes, with the same ports, pin shapes and order, and outline (doc/integration.rst, Pins). Release 1.0 (commit d9d8987, tag `v1.0`) came before it. Both stay buildable from their commits; their figures are in runs/release_1.1.rst and runs/release_1.0.rst.
+Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make signoff` does not finish on this 47 GB machine: its two sign-off runs side by side ran out of memory, so its verdicts came from runs made by hand (runs/release_1.1.rst). Its flow does not repeat from the clock tree on, so its revision B cannot be rebuilt exactly, and release 1.2's revision B replaces it as the layout whose base layers the top level freezes, with the same ports, pin shapes and order, and outline (doc/integration.rst, Pins). Release 1.0 (commit d9d8987, tag `v1.0`) came before it. Their figures are in runs/release_1.1.rst and runs/release_1.0.rst. Both commits still pass their own `bash .ci/run` on this machine (synthesis through scan stitching, early sign-off and their project checks): release 1.1 12 of 12 steps in 679 s under `env -i` with PATH and an empty HOME, and release 1.0 12 of 12 in 978 s once PDK_ROOT is given too, since its .ci/run has no default for the kit and stops at synthesis without it. Neither was built to GDS again.
 
-| Target (specification) | Base (run 42, sign-off) | Revision B (run 42, sign-off) | Revision C (run 45, sign-off) |
+| Target (specification) | Base (run 47, sign-off) | Revision B (run 47, sign-off) | Revision C (run 47, sign-off) |
 |---|---|---|---|
 | 100 MHz at slow with OCV, hold at all corners | setup +0.310 ns, hold +0.039 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) |
 | feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes (revision B's budgets) |
@@ -32,10 +32,10 @@ Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make sign
 | utilization 56%, 3:2 outline, die at most 6.23 mm² | 55.8% at synthesis, die 3,056.13 x 2,037.42 um (6,226,620 um²), goals pass | same outline | same outline |
 | clock-pin slew, port registers near the mean | pass (121.8 ps, port skew 0.340 ns) | pass (121.6 ps, port skew 0.338 ns) | pass (121.6 ps, port skew 0.338 ns) |
 | slew, capacitance, fanout | pass | pass | pass |
-| routing, antennas, DRC, LVS, parasitics | pass (0 router markers) | pass | pass (0 router markers, 0 antenna nets) |
+| routing, antennas, DRC, LVS, parasitics | pass (0 router markers; DRC without the extra rules at release, with them in runs 42 and 48) | pass (as the base) | pass (0 router markers, 0 antenna nets; extra rules in run 45's development run) |
 | static IR drop 3% per rail | 0.174% (2.08 mV), 32.44 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload |
 | bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes | pass on the patched RTL and bench (ID 0x5650_5202, no event lost), frozen passes |
-| record (figures within 2% of runs/signoff.csv) | pass, against release 1.1's figures | pass, against release 1.1's figures | not applicable: this run wrote the figures (`--record`) |
+| record (figures within 2% of runs/signoff.csv) | pass, against release 1.1's figures (the release commit's record; run 48 since recorded release 1.2's) | pass, against release 1.1's figures (as the base) | pass, against run 45's figures |
 | at most 3% of instances changed, clock tree frozen | | 502 of 41,777 (1.20%: 469 added, 31 diodes, 2 moved), clock-tree differences 0, spare cells changed 0 of 450 | 15 of 42,277 (0.04%: 15 spares rewired, nothing added, removed, resized or moved), clock-tree differences 0 |
 | metal-only change: base layers, TopMetal1 and TopVia1 as revision B's | | | 0 changes on ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1; 39 nets rerouted |
 
@@ -58,6 +58,14 @@ The RTL of the base and revision B is unchanged. The flow's stages differ from r
 - The disturbance report also counts a spare cell rewired in place, which a metal-only change does, and its failing case rewires one.
 - A second checker bound into `vpr` on the RTL, run by `make sim-word-latency`, checks the node and leaf macros while they are idle (specification, Quantizer pipeline), and `make sim-idle-macros-bad` builds the quantizer with sign-off's two surviving mutants applied and fails on each.
 - The read-back paths that read about 2 ns worse after detailed routing than at global route lose it in the cells: weak drivers see twice the estimated capacitance on Metal5, mostly coupling. No net is longer than its guide (runs/release_1.2.rst, Read-back paths).
+
+## Since release 1.2
+
+The RTL, flow and sign-off configurations are release 1.2's. After it:
+
+- runs/signoff.csv holds release 1.2's figures for the base and revision B (run 48, `--record` on the release's databases) in place of release 1.1's.
+- `make compare-gds` compares each level's GDS with another build's, record by record, with only the dates of library and cell records left out (scripts/compare_gds.py); `make check-compare-gds-bad`, now among `make signoff`'s project checks, sees it fail on a copy with one coordinate moved by a database unit.
+- Run 49 tried a larger Metal5 capacitance in the global-route estimate on run 42's databases, outside the flow (runs/release_1.2.rst, Read-back paths); the flow is unchanged.
 
 ## Hand-off views
 
@@ -114,13 +122,13 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−1.994 ns in run 42), and the repair round's first reroute mends it. The cause is the global-route estimate's Metal5 capacitance (0.098 fF/um against 0.254 extracted, mostly coupling) seen through weak drivers, not detours (runs/release_1.2.rst, Read-back paths). A corrected estimate would change the base from global route on, so it waits for a release that may change the base; a registered read-back does not look needed. Run 49 tried Metal5 alone at 2.6 times the flow's estimate on run 42's databases: global route then sees the loss (−2.361 ns against −1.994 ns routed), but its repair ended at −0.481 ns after its three rounds and its antenna repair did not finish in 25 minutes, so the layers are to be calibrated together before the next try.
 - The clock spread over the `clk` flops is 0.573 ns at slow (placement estimate, run 42; 0.558 ns in run 38), above the 0.3 ns the tree should reach. It fell in both feature channels and the right region and rose in the posting channel, where the index row registers see the clock up to 3.254 ns after the pin. No hand-built trunk was tried, and sign-off's `clocks` passes.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
-- Hold at the fast corner is the thinnest sign-off margin: +0.036 ns on the base of run 39 and +0.054 ns on run 40, against setup margins of 0.4 to 0.5 ns. In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
+- Hold at the fast corner is the thinnest sign-off margin: +0.039 ns on the base of release 1.2 (run 47) and +0.053 ns on revisions B and C, against setup margins of 0.31 to 0.33 ns (release 1.1: +0.036 ns in run 39). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
 - When its incremental global route ends with an overflowed edge, OpenROAD also writes the congestion report to a file in the working folder named after a database handle (run 40, runs/release_1.1.rst). The flow does not remove such files; they are not part of the repository.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
 - Two drawn mutants survive sign-off's mutants check (29 of 30 and 19 of 20 caught, against bars of 26 and 14), and neither can be seen at the ports: mutant 4 moves the leaf address only while the leaf macros are idle, and mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The idle-macro check on the RTL catches both (`make sim-idle-macros-bad`), but it is outside the sign-off bench, whose design check allows no reach inside the design, so sign-off still counts them as survivors.
 - The plan's scan chain limit of 600 flops cannot hold the 5,779 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
-- Release 1.2 has not been built as one `make signoff` of the three levels from a clean checkout. The base and revision B were built so (run 42, commit 70c92c8, before revision C existed), and revision C in a development build on run 43's revision B (run 45).
+- The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000 cells. They ran on the same databases outside the release runs (runs 42, 48 and 45), not in them.
 - Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter. Such long nets broke the cumulative antenna rule on their first routes. The stage now routes the changed nets on Metal2 to Metal4 and gives the detailed router only their guides, which it needs to stay below Metal5, and the unchanged nets keep their wires; the comparison with revision B then finds exactly the 39 changed nets' wires apart. This rests on the router leaving nets without guides alone, which held in runs 44 and 45 but is no documented property of the tool.
 - The ECO stage's own equivalence proves only the flops that the change reaches (six). The whole netlist is proved by sign-off's `equiv` and `rtl` checks.
 - Revision C's register-port run reaches the clock offsets that the handshake's 4:1 clock ratio skips by stretching eight low phases of `rclk` by 10 ns in that run. The other eleven runs keep `rclk` at exactly 40 ns. A saturated counter cleared in the cycle of an event (65,535 to 1) is not swept.
