@@ -8,7 +8,7 @@ The picture is the routed base of run 42 in the run table, the first build of re
 
 <img src="runs/revc_block.png" alt="Revision C, whole block" width="58%"> <img src="runs/revc_spares.png" alt="Revision C, spare clusters" width="38%">
 
-Revision C's change on run 45's layout: the whole block on the left and a window 150 um around the two spare clusters used (right_3 below, right_6 above) on the right, with the changed nets in blue, the 15 spare gates used in red (drawn 4 um larger than the cells), other cells in light grey and macros in grey.
+Revision C's change on run 45's layout (the release build's revision C, run 47, is the same database): the whole block on the left and a window 150 um around the two spare clusters used (right_3 below, right_6 above) on the right, with the changed nets in blue, the 15 spare gates used in red (drawn 4 um larger than the cells), other cells in light grey and macros in grey.
 
 ## Status
 
@@ -19,7 +19,7 @@ Release 1.2 (commit 81213f1, tag `v1.2`) is the current release, signed off. Its
 - The build repeats: every stage database of run 47 is byte for byte that of runs 42 and 43 (base and revision B, commit 70c92c8) and runs 45 and 46 (revision C), `make compare-builds` finds 0 cells and 0 wires apart, `make compare-gds` finds the GDS of all three levels the same in every record but the dates, and the hand-off views are the same files but for the SPEF date line.
 - Revision C is 15 spare gates rewired in place and 39 nets rerouted on Metal2 to Metal4, with no other wire and no cell added, removed, resized or moved, and timing equal to revision B's (runs/release_1.2.rst, Revision C).
 - Run 48 recorded the base's and revision B's figures with `--record` on run 42's databases (the same as run 47's), so runs/signoff.csv holds release 1.2's figures from the commit after the release on.
-- `bash .ci/run` passed (16 of 16 steps) in a clean clone of commit 62255d3 under `env -i` with only PATH (/usr/local/bin:/usr/bin:/bin) and an empty HOME, in 1,070 s.
+- `bash .ci/run` passed (16 of 16 steps) in a clean clone of commit 7feb045, the last commit but the README lines that report it, under `env -i` with only PATH (/usr/local/bin:/usr/bin:/bin) and an empty HOME, in 958 s (and on 62255d3 in 1,070 s, beside the release build).
 
 Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make signoff` does not finish on this 47 GB machine: its two sign-off runs side by side ran out of memory, so its verdicts came from runs made by hand (runs/release_1.1.rst). Its flow does not repeat from the clock tree on, so its revision B cannot be rebuilt exactly, and release 1.2's revision B replaces it as the layout whose base layers the top level freezes, with the same ports, pin shapes and order, and outline (doc/integration.rst, Pins). Release 1.0 (commit d9d8987, tag `v1.0`) came before it. Their figures are in runs/release_1.1.rst and runs/release_1.0.rst. Both commits still pass their own `bash .ci/run` on this machine (synthesis through scan stitching, early sign-off and their project checks): release 1.1 12 of 12 steps in 679 s under `env -i` with PATH and an empty HOME, and release 1.0 12 of 12 in 978 s once PDK_ROOT is given too, since its .ci/run has no default for the kit and stops at synthesis without it. Neither was built to GDS again.
 
