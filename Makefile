@@ -5,8 +5,12 @@ BUILD_DIR ?= build/vpr
 override FLOW_THREADS := 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_PARAMETERS ?=
+FUNC_SDC ?= constraints/vpr_func.sdc
+SHIFT_SDC ?= constraints/vpr_shift.sdc
+SYNTH_PERIOD_PS ?= 10000
+FLOW_SETTINGS ?=
 
-export BUILD_DIR FLOW_THREADS RTL_FILES TOP_PARAMETERS
+export BUILD_DIR FLOW_THREADS RTL_FILES TOP_PARAMETERS FUNC_SDC SHIFT_SDC SYNTH_PERIOD_PS FLOW_SETTINGS
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -16,46 +20,46 @@ OPENROAD := openroad -no_init -exit
 # A stage reruns when the content of one of its inputs, or a setting, changes.
 # File names and dates do not count.
 synth_inputs := $(RTL_FILES) flow/synth.tcl flow/synth_report.tcl flow/common.tcl
-synth_settings := $(RTL_FILES) $(TOP_PARAMETERS)
+synth_settings := $(RTL_FILES) $(TOP_PARAMETERS) $(SYNTH_PERIOD_PS)
 synth_output := $(BUILD_DIR)/synth.v
 
-floorplan_inputs := $(synth_output) flow/common.tcl flow/floorplan.tcl constraints/vpr_func.sdc
+floorplan_inputs := $(synth_output) flow/common.tcl flow/floorplan.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 floorplan_output := $(BUILD_DIR)/floorplan.odb
 
-pdn_inputs := $(floorplan_output) flow/common.tcl flow/pdn.tcl
+pdn_inputs := $(floorplan_output) flow/common.tcl flow/pdn.tcl $(FLOW_SETTINGS)
 pdn_output := $(BUILD_DIR)/pdn.odb
 
-global_place_inputs := $(pdn_output) flow/common.tcl flow/global_place.tcl flow/spares.tcl constraints/vpr_func.sdc
+global_place_inputs := $(pdn_output) flow/common.tcl flow/global_place.tcl flow/spares.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 global_place_output := $(BUILD_DIR)/global_place.odb
 
-place_inputs := $(global_place_output) flow/common.tcl flow/place.tcl flow/picture.py constraints/vpr_func.sdc
+place_inputs := $(global_place_output) flow/common.tcl flow/place.tcl flow/picture.py $(FUNC_SDC) $(FLOW_SETTINGS)
 place_output := $(BUILD_DIR)/place.odb
 
-scan_inputs := $(place_output) flow/common.tcl flow/scan.tcl constraints/vpr_func.sdc
+scan_inputs := $(place_output) flow/common.tcl flow/scan.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 scan_output := $(BUILD_DIR)/scan.odb
 
-cts_inputs := $(scan_output) flow/common.tcl flow/cts.tcl constraints/vpr_func.sdc
+cts_inputs := $(scan_output) flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 cts_output := $(BUILD_DIR)/cts.odb
 
-global_route_inputs := $(cts_output) flow/common.tcl flow/routing.tcl flow/global_route.tcl constraints/vpr_func.sdc
+global_route_inputs := $(cts_output) flow/common.tcl flow/routing.tcl flow/global_route.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 global_route_output := $(BUILD_DIR)/global_route.odb
 
-route_inputs := $(global_route_output) flow/common.tcl flow/routing.tcl flow/route.tcl constraints/vpr_func.sdc
+route_inputs := $(global_route_output) flow/common.tcl flow/routing.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 route_output := $(BUILD_DIR)/route.odb
 
-route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/route_repair.tcl constraints/vpr_func.sdc
+route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/route_repair.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 route_repair_output := $(BUILD_DIR)/route_repair.odb
 
-eco_inputs := $(route_repair_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl constraints/vpr_func.sdc
+eco_inputs := $(route_repair_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 eco_output := $(BUILD_DIR)/eco.odb
 
-final_inputs := $(eco_output) flow/common.tcl flow/final.tcl flow/picture.py constraints/vpr_func.sdc
+final_inputs := $(eco_output) flow/common.tcl flow/final.tcl flow/picture.py $(FUNC_SDC) $(FLOW_SETTINGS)
 final_output := $(BUILD_DIR)/final.odb
 
 gds_inputs := $(BUILD_DIR)/final.def flow/stream_gds.py
 gds_output := $(BUILD_DIR)/final.gds
 
-views_inputs := $(final_output) $(gds_output) flow/common.tcl flow/abstract.tcl flow/views.tcl constraints/vpr_func.sdc constraints/vpr_shift.sdc
+views_inputs := $(final_output) $(gds_output) flow/common.tcl flow/abstract.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS)
 views_output := $(BUILD_DIR)/views/vpr_fast.lib
 
 # $(call stage,NAME,COMMAND)
@@ -139,7 +143,7 @@ gds: final
 views_command = $(OPENROAD) flow/abstract.tcl \
   && for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
   && rm $(BUILD_DIR)/views/vpr_func_no_drive.sdc \
-  && cp constraints/vpr_func.sdc constraints/vpr_shift.sdc $(BUILD_DIR)/views/ \
+  && cp $(FUNC_SDC) $(BUILD_DIR)/views/vpr_func.sdc && cp $(SHIFT_SDC) $(BUILD_DIR)/views/vpr_shift.sdc \
   && ln -f $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/vpr.gds \
   && ln -f $(BUILD_DIR)/final.v $(BUILD_DIR)/views/vpr.v \
   && ln -f $(BUILD_DIR)/final_pg.v $(BUILD_DIR)/views/vpr_pg.v
@@ -147,6 +151,17 @@ views_command = $(OPENROAD) flow/abstract.tcl \
 views: final gds
 	$(call stage,views,$(views_command))
 	@ls $(BUILD_DIR)/views
+
+# SPEED GRADE
+# vpr_111 is built from synthesis by the base's stage scripts into its own
+# folder, with its own constraints and grade/vpr_111_flow.tcl, whose steps
+# the stages run. Any base target runs for the grade as grade-TARGET.
+GRADE_DIR ?= build/vpr_111
+grade_variables := BUILD_DIR=$(GRADE_DIR) FUNC_SDC=constraints/vpr_111_func.sdc SHIFT_SDC=constraints/vpr_111_shift.sdc \
+  SYNTH_PERIOD_PS=9000 FLOW_SETTINGS=grade/vpr_111_flow.tcl
+
+grade-%:
+	$(MAKE) $* $(grade_variables)
 
 # CI
 # Every stage stops on its own checks: a constraint that names nothing, an

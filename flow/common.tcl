@@ -21,6 +21,7 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/vpr"}]
 set report_dir $build_dir/reports
 file mkdir $report_dir
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/vpr_func.sdc"}]
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
@@ -224,4 +225,17 @@ proc inverter_pair_load {inst} {
     }
   }
   return 0
+}
+
+# LEVEL SETTINGS
+# A level built from the base's scripts can replace procs above and add
+# steps, which the stages run through run_step where one is defined.
+proc run_step {name} {
+  if {[llength [info procs ::$name]]} {
+    uplevel #0 $name
+  }
+}
+
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }

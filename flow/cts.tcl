@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 open_stage scan
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 # CLOCK WIRES
 # The tree is routed on Metal4 and Metal5 only, at about a quarter of the
@@ -212,7 +212,7 @@ estimate_parasitics -placement
 # The port budgets follow the tree, so the constraints are read again with
 # the tree built.
 set ::clock_tree_built 1
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -8,7 +8,7 @@ source flow/edit.tcl
 # changed. The start, the constraints and the names of the added cells come
 # from the caller.
 set start_db [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$build_dir/route_repair.odb"}]
-set sdc_file [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/vpr_func.sdc"}]
+set sdc_file [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $func_sdc}]
 set edit_name eco
 set added_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
 

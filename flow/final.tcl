@@ -2,7 +2,7 @@ source flow/common.tcl
 
 open_stage eco
 set ::clock_tree_built 1
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 # PLACEMENT
 check_placement -verbose

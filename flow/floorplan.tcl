@@ -9,7 +9,7 @@ read_libraries
 read_verilog $build_dir/synth.v
 link_design vpr
 set_flow_dont_use
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

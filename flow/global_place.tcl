@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 open_stage pdn
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 # SPARE CELLS
 # The clusters are placed ahead of the global placer, which then works
@@ -123,6 +123,7 @@ dict for {gate registers} $row_gates {
 puts "$moved row registers moved to their XOR gates, $read_buffers macro output buffers,\
   $far_buffers buffers for far loads, [dict size $row_gates] row clock gates moved,\
   $without_xor registers placed by all their loads for want of an XOR"
+run_step extra_global_place_steps
 global_connect
 
 require_constrained $report_dir/global_place_setup.rpt

@@ -3,7 +3,7 @@ source flow/routing.tcl
 
 open_stage cts
 set ::clock_tree_built 1
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 set_routing_resources
 close_layers_over_macros

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 open_stage global_place
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 # TIE CELLS
 # Synthesis left one tie cell for each value, and repair_tie_fanout would give

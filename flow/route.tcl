@@ -3,7 +3,7 @@ source flow/routing.tcl
 
 open_stage global_route
 set ::clock_tree_built 1
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 # FILL
 # Decap and fill cells go in ahead of detailed routing, so the router sees

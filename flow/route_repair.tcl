@@ -37,7 +37,7 @@ puts "$renamed port nets renamed"
 # them that register was chosen 0.56 ns off the mean and every input's hold
 # read that much too good.
 read_extracted route_repair_pass
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 set pass_records {}
 set markers [count_markers $report_dir/route_drc.rpt]

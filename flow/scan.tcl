@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 open_stage place
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

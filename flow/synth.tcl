@@ -56,16 +56,16 @@ dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt -purge
 
 # LOGIC
-# ABC maps for delay against the 10 ns clock, with the port drive and load of
-# the constraints. The script leaves out ABC's buffering step, whose buffers
-# placement would only remove again.
+# ABC maps for delay against the functional clock period, with the port drive
+# and load of the constraints. The script leaves out ABC's buffering step,
+# whose buffers placement would only remove again.
 set abc_constraints $build_dir/abc.constr
 set channel [open $abc_constraints w]
 puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 0.010"
 close $channel
 set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
-abc -liberty $slow_lib {*}$dont_use_args -constr $abc_constraints -D 10000 -script $abc_script
+abc -liberty $slow_lib {*}$dont_use_args -constr $abc_constraints -D $::env(SYNTH_PERIOD_PS) -script $abc_script
 setundef -zero
 opt_clean -purge
 

@@ -42,12 +42,12 @@ if {![file exists $spef_file]} {
 # The model is written without the SDC's driving cell, whose slew would be
 # built into every input arc. The run-time copy drops that line and must
 # find it, so that a renamed command is not silently kept.
-set channel [open constraints/vpr_func.sdc]
+set channel [open $func_sdc]
 set sdc_text [read $channel]
 close $channel
 set dropped [regsub -all -line {^set_driving_cell .*$} $sdc_text "" sdc_text]
 if {$dropped != 1} {
-  error "constraints/vpr_func.sdc: expected one set_driving_cell line, found $dropped"
+  error "$func_sdc: expected one set_driving_cell line, found $dropped"
 }
 set view_sdc $view_dir/vpr_func_no_drive.sdc
 set channel [open $view_sdc w]
