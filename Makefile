@@ -232,7 +232,7 @@ signoff_levels := vpr vpr_revb vpr_revc
 project_checks := check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad \
   check-disturbance-bad check-compare-builds-bad check-compare-gds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
   sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
-  sim-revc-regport sim-revc-regport-bad
+  sim-readback-bad sim-revc-regport sim-revc-regport-bad
 
 .PHONY: signoff
 signoff:
@@ -266,7 +266,8 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # PROJECT SIMULATIONS
-.PHONY: sim-capacity sim-four-state sim-four-state-bad sim-word-latency sim-word-latency-bad sim-idle-macros-bad
+.PHONY: sim-capacity sim-four-state sim-four-state-bad sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
+  sim-readback-bad
 
 sim-capacity:
 	scripts/sim_capacity.sh
@@ -319,6 +320,27 @@ sim-idle-macros-bad:
 	done
 	@grep "^smoke: " build/idle_macros_bad/bad.log
 	@echo "the idle macro check rejects the changed quantizer"
+
+# The quantizer with vocab_target loaded on vocab_stage[0], one edge after
+# vocab_start. Every read-back still returns the right data, but the select
+# now changes two edges before the channel_rdata load, inside its multicycle.
+# The register-port run must fail the read-back check and nothing else.
+sim-readback-bad:
+	@mkdir -p build/readback_bad
+	@sed -e 's/^    if (vocab_start) begin$$/    if (vocab_stage[0]) begin/' \
+	     rtl/vpr_quantizer.sv > build/readback_bad/vpr_quantizer.sv
+	@test "$$(diff rtl/vpr_quantizer.sv build/readback_bad/vpr_quantizer.sv | grep -c '^>')" = 1 \
+	  || { echo "the change did not apply exactly once to rtl/vpr_quantizer.sv"; exit 1; }
+	@if SIM_OUT=build/readback_bad SIM_RTL_REPLACE=rtl/vpr_quantizer.sv=build/readback_bad/vpr_quantizer.sv \
+	  WORD_LATENCY_RUNS=regport scripts/sim_word_latency.sh > build/readback_bad/bad.log 2>&1; then \
+	  cat build/readback_bad/bad.log; echo "the read-back check passed the changed quantizer"; exit 1; \
+	fi
+	@grep -q "readback: channel_rdata load at edge" build/readback_bad/regport.log \
+	  || { cat build/readback_bad/bad.log; echo "not caught: vocab_target changed before a channel_rdata load"; exit 1; }
+	@grep -q "^regport: BENCH PASS; WORD LATENCY PASS .*; IDLE MACROS PASS .*; READBACK FAIL [0-9]* errors" \
+	  build/readback_bad/bad.log || { cat build/readback_bad/bad.log; echo "the run failed for another reason"; exit 1; }
+	@grep "^regport: " build/readback_bad/bad.log
+	@echo "the read-back check rejects the changed quantizer"
 
 .PHONY: sim-scan-shift sim-scan-shift-bad
 SCAN_DB ?= $(BUILD_DIR)/scan.odb

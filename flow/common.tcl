@@ -227,6 +227,9 @@ proc inverter_pair_load {inst} {
   return 0
 }
 
+# Options a level adds to the clock tree builder
+set cts_extra_options {}
+
 # LEVEL SETTINGS
 # A level built from the base's scripts can replace procs above and add
 # steps, which the stages run through run_step where one is defined.

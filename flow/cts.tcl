@@ -52,7 +52,8 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$cts_extra_options
 repair_clock_nets
 
 set_propagated_clock [all_clocks]

@@ -7,7 +7,7 @@ read_libraries
 read_db $database
 set_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/vpr_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF_SLOW)]} {
   read_spef -corner slow $::env(SPEF_SLOW)
