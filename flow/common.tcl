@@ -42,15 +42,19 @@ proc read_libraries {} {
 # Per-micron resistance (kohm) and capacitance (pF) of a minimum wire, correlated
 # to extraction at nominal. The slow corner takes them 11% high and the fast
 # corner 11% low, which is the spread of the extraction rules' max and min RC.
-proc set_parasitics {} {
-  set layer_rc {
-    Metal2 2.53519e-03 1.69121e-04
-    Metal3 1.54329e-03 1.82832e-04
-    Metal4 6.31424e-04 1.66454e-04
-    Metal5 6.84051e-04 8.57431e-05
-  }
+set layer_rc {
+  Metal2 2.53519e-03 1.69121e-04
+  Metal3 1.54329e-03 1.82832e-04
+  Metal4 6.31424e-04 1.66454e-04
+  Metal5 6.84051e-04 8.57431e-05
+}
+
+set tree_layer_rc $layer_rc
+
+proc set_parasitics {{table layer_rc}} {
+  upvar #0 $table layer_table
   foreach {corner scale} {slow 1.11 fast 0.89} {
-    foreach {layer resistance capacitance} $layer_rc {
+    foreach {layer resistance capacitance} $layer_table {
       set_layer_rc -corner $corner -layer $layer \
         -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
     }
@@ -70,11 +74,11 @@ proc set_flow_dont_use {} {
   }
 }
 
-proc open_stage {name} {
+proc open_stage {name {table layer_rc}} {
   global build_dir
   read_libraries
   read_db $build_dir/$name.odb
-  set_parasitics
+  set_parasitics $table
   set_flow_dont_use
 }
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage scan
+open_stage scan tree_layer_rc
 read_constraints $func_sdc
 
 # CLOCK WIRES

@@ -53,3 +53,9 @@ proc place_partial_registers {} {
 proc extra_global_place_steps {} {
   place_partial_registers
 }
+
+# GLOBAL ROUTE ESTIMATE
+# Each layer's resistance and capacitance are fitted to extraction, so that
+# global route reads the routed slack. The clock tree is still built with the
+# base's figures (tree_layer_rc).
+source grade/layer_rc.tcl
