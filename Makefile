@@ -631,6 +631,13 @@ compare-pins:
 	done; \
 	exit $$failed
 
+# The grade's abstract must keep the base's pin table and outline, and the
+# base abstract's pin shapes and size.
+.PHONY: compare-pins-grade
+compare-pins-grade:
+	$(PYTHON_EXE) scripts/compare_pins.py $(GRADE_DIR)/views/vpr.lef doc/pins_vpr.rst $(pin_outline) \
+	  --older $(BUILD_DIR)/views/vpr.lef
+
 # A copy of revision B's abstract with one pin moved 2 um and another on the
 # next metal up must fail on both, by name.
 check-compare-pins-bad:

@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 100 MHz
+     - Core clock, 100 MHz (111 MHz in the 111-MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -195,7 +195,7 @@ All registers are 32 bits wide. Unused bits read 0. A read of an unmapped addres
      - ID
      - RO
      - constant
-     - Block identifier: 0x5650_5201 in the base and revision B, 0x5650_5202 in revision C
+     - Block identifier: 0x5650_5201 in the base, revision B and the 111-MHz grade, 0x5650_5202 in revision C
    * - 0x001
      - CONTROL
      - W
@@ -289,7 +289,7 @@ Ordering
 Logic versions
 --------------
 
-Three layouts share these ports. Revision B moves the feature pins to the west edge and keeps the base's logic. Revision C is revision B with a change made on the metal and via layers alone, and differs from it only in the two register-port behaviours below. Software tells the versions apart by ID.
+Four layouts share these ports. Revision B moves the feature pins to the west edge and keeps the base's logic. Revision C is revision B with a change made on the metal and via layers alone, and differs from it only in the two register-port behaviours below. The 111-MHz grade ``vpr_111`` is the base's logic, pins and outline laid out again for a 9.0-ns ``clk``, so it carries the base's ID and behaves exactly as the base at the ports, cycle for cycle. Software tells the versions apart by ID, and the grade from the base only by its clock.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,10 @@ Three layouts share these ports. Revision B moves the feature pins to the west e
      - west edge
      - 0x5650_5202
      - ends at 1, event counted
+   * - 111-MHz grade
+     - north edge
+     - 0x5650_5201
+     - ends at 0, event lost
 
 Resets
 ------
