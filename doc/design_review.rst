@@ -159,3 +159,27 @@ The architecture was reviewed twice by working concrete cases through it: area a
      - serious
      - The clock-tree stage no longer mirrors cells after its repair. Two builds of one commit from empty build folders are compared cell by cell and wire by wire through revision B's final database, and release 1.2's revision B replaces release 1.1's as the layout the top level freezes.
      - ``make compare-builds`` on runs 42 and 43, and the release build (run 47) against them: every stage database the same, byte for byte, and ``make compare-gds`` on the three levels' GDS (runs/release_1.2.rst, Repeatability and Release build)
+   * - 111-MHz grade, the vocabulary read-back. ``vocab_target[1]`` into ``channel_rdata`` read −1.99 ns routed and +0.31 ns signed off at 10 ns, so about −3.0 and −0.7 ns at 9.0 ns, and with a realistic Metal5 estimate the global-route repair stalled at −0.48 ns even at 10 ns. Setup at global route would never come within 0.1 ns of met.
+     - serious
+     - The path has three cycles by construction, so the grade's constraints carry a multicycle of 3 for setup and 2 for hold from ``vocab_target`` to the ``channel_rdata`` D pins, with its reason, and a checker bound into the RTL simulation holds ``vocab_target`` still over the two edges before every load (specification, 111-MHz grade).
+     - the read-back class in the first measurement (run 51: −0.831 ns as one period, +2.571 ns with the multicycle), ``make sim-word-latency`` and ``make sim-readback-bad``, and sign-off's ``exceptions`` and ``slack`` on ``vpr_111``
+   * - 111-MHz grade, the right region's pass-1 datapath. After the tree at 10 ns ``u_bow.stage_value[15]`` had +1.02 ns and ``u_bow.u_topk.chain_value[357]`` +0.97 ns, so both would be near 0 at 9.0 ns before global route's loss, and the sorter's entry gate enables would have about 1 ns less. The product's operands come from two memories whose pin edges are 1.19 mm apart.
+     - serious
+     - Release 1.2's base was timed at 9.0 ns by path class before any grade build, and the grade's fixes start from the classes that miss. The product kept +0.709 ns, the offer +0.845 ns and the entry gate enables +1.698 ns on that layout, so the grade places neither by name.
+     - the first measurement (run 51, runs/release_1.3.rst), the grade's global-route and routed figures by class, and sign-off's ``slack`` with its gating checks on ``vpr_111``
+   * - 111-MHz grade, a fallback that the locked bench would fail. One register in the count-times-IDF product makes pass 1 take n + 10 cycles, and the query run's empty-database case reports a result 107 edges after the last beat instead of 106.
+     - serious
+     - The grade keeps the frozen RTL. A change, if one were needed, would keep every cycle count of the interface description and the specification (same-cycle register copies only), and the grade joins ``make signoff`` only after its development build passes.
+     - the locked bench at 9.0 ns on every CI run (``signoff run signoff/vpr_111.toml --only lock,design,bench``) and the grade's development sign-off run
+   * - 111-MHz grade, the period in the bench and views. design.json gives ``clk`` 10 ns, and the views read the base's constraints by name, so neither would see 9.0 ns.
+     - minor
+     - The grade has its own design description (period and target 9.0 ns) and constraints, and the flow and views take the constraints from FUNC_SDC and SHIFT_SDC.
+     - the grade's sign-off bench log at 9.0 ns and the constraints in its views
+   * - 111-MHz grade, the slot. The grade fits only the base's slot and carries the logic before revision C.
+     - minor
+     - The interface description and integration notes say so. A grade of revision B's slot or of revision C's logic is a later step.
+     - ``make compare-pins-grade`` (the grade's abstract against the base's pin table and abstract) and sign-off's ``frozen`` on ports, pins, pin order and outline
+   * - 111-MHz grade, machine time. Four levels in ``make signoff`` have no measured schedule or peak memory.
+     - minor
+     - The grade's development build measures each job's peak memory (scripts/peak_memory.py), which decides the overlap: the grade builds beside the base, and its sign-off run follows revision C's.
+     - the development build's memory table (runs/release_1.3.rst) and the release build's timeline (not yet run)

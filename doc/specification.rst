@@ -841,3 +841,70 @@ The crossings between ``rclk`` and ``clk``, and each reset pin to the first stag
 Hold at the ports uses a minimum outside delay of 0. An input register clocked up to 0.5 ns after the mean arrival therefore needs about that much delay from its pin at the fast corner (its own hold time is negative), and hold repair adds delay cells where the wire does not give it.
 
 The kit's fast view of the macros is characterized at −55 °C, against −40 °C for the standard cells. The fast-corner hold figures above come from that view.
+
+111-MHz grade
+-------------
+
+``vpr_111`` is the base laid out again for a 9.0-ns ``clk`` (111 MHz) in functional mode. It has the base's RTL at P = 56 and its ID (0x5650_5201), and the base's outline, pins, pin order, macro placement, power grid, spare clusters and fill rules, so that the top level can put it in the base's slot with the same LEF abstract and new timing views. ``rclk``, scan shift at 25 MHz, the uncertainties, the port budgets, the IR-drop share and the layers are the base's. It is built from synthesis into build/vpr_111 by the base's stage scripts (``make grade-TARGET``), with its own constraints (constraints/vpr_111_func.sdc and vpr_111_shift.sdc, whose ``set_max_delay`` bounds are one 9.0-ns period) and the steps of grade/vpr_111_flow.tcl.
+
+Budgets at 9.0 ns
+~~~~~~~~~~~~~~~~~
+
+The figures are at the slow corner with 0.3 ns of setup uncertainty and 5% derate, as in Timing budgets. A path between two registers has 8.0 ns for logic and wire. The measured column times release 1.2's base at 9.0 ns (run 51), on its final database unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Left at 9.0 ns (ns)
+     - Measured on the base layout (ns)
+   * - 1024-deep macro read to its register, 0.59 to 0.99 from the tap
+     - 1.2 to 1.6, of which about 0.3 is the pin buffer
+     - +0.638
+   * - slice XOR and popcount into the partial register
+     - about 1.7 after 6.3 of logic
+     - −0.987 (partial register toward the fold)
+   * - partial sum and fold
+     - about 3.7 after 0.8 of wire and 3.5 of logic
+     - +0.442
+   * - count times IDF into ``u_bow.stage_value``
+     - register to register
+     - +0.709 (+0.365 at global route)
+   * - sorter offer into the entry registers
+     - register to register
+     - +0.845
+   * - sorter entry clock-gate enables
+     - 7.1
+     - +1.698
+   * - other clock-gate enables
+     - 7.1
+     - +0.502
+   * - register to macro inputs
+     - 8.1
+     - +1.054
+   * - vocabulary read-back, ``vocab_target`` into ``channel_rdata``
+     - three periods (multicycle)
+     - −0.831 as one period, +2.571 with the multicycle
+   * - feature inputs, 3.5 outside
+     - 4.3
+     - +2.595
+   * - candidate outputs, 4.0 outside
+     - 3.8
+     - +1.247
+   * - ``rclk``/``clk`` crossings, one 9.0-ns period
+     - 9.0
+     - +7.306
+
+The popcount is the only class that misses on the base layout with the grade's constraints. Its worst paths start at the node feature copies as well as at the row registers, and the global placer leaves the partial register toward the fold, so the popcount cycle carries the long wire.
+
+Read-back multicycle
+~~~~~~~~~~~~~~~~~~~~
+
+The vocabulary read-back is a three-cycle path by construction. ``vocab_target`` loads only on ``vocab_start``, which waits until no ``vocab_stage`` bit and no ``vocab_done`` is set, and each channel's ``channel_rdata`` loads on ``vocab_stage[2]``, three ``clk`` edges later. The grade's functional constraints therefore carry a multicycle of 3 for setup and 2 for hold from the ``vocab_target`` flops to the ``channel_rdata`` D pins. The hold check stays on the launch edge. The row registers into ``channel_rdata`` keep their single cycle. The checker tests/vpr_readback_check.sv, bound into the RTL simulation of every run of the bench (``make sim-word-latency``), requires ``vocab_target`` to read the same just before each of the two edges ahead of every ``channel_rdata`` load and at the load itself, and a run without a load fails. ``make sim-readback-bad`` shows it failing on a quantizer that loads ``vocab_target`` one edge late (on ``vocab_stage[0]``), which the bench itself passes.
+
+Placement and estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each slice's 7-bit partial register is placed, after global placement, at the centre of the cells that drive it within three levels, beside the last adders of its popcount. The wire to the fold, up to 1.15 mm for slices 2 and 3, then falls in the fold's cycle.
+- From global route on, the estimate takes each routing layer's resistance and capacitance from grade/layer_rc.tcl, fitted to extraction over 7,088 nets of run 47 (scripts/calibrate_layers.tcl). Metal5 carries 0.217 fF/um in place of the base table's 0.086, and Metal2 0.104 in place of 0.169. With the base's table global route read the base layout 1.6 ns better than extraction at 9.0 ns, and with the fit 0.04 ns worse.
+- The clock tree is built as in the base, with the base's table. Built with the fitted one, it detoured around the macro rows and spread by 1.7 ns at global route.

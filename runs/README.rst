@@ -457,6 +457,87 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - not run
      - not read
+   * - 50
+     - 1e58f04 + working tree (7b8b839), ``vpr_111``
+     - the 9.0-ns grade with the base's steps, from synthesis, ``make grade-global_route``: +0.411 ns after the tree; global route −2.586 ns first, −1.869 and −3.132 ns after two repair rounds, 1,359 hold misses and overflow in the third (stopped) (runs/release_1.3.rst, Grade builds)
+     - −3.132 (global route, estimate)
+     - not read
+     - +0.142 / +0.051 (after the tree)
+     - overflow in the third round
+     - not routed
+     - not read
+   * - 51
+     - 7b8b839, on run 47's databases
+     - first measurement: run 47's databases after the tree, after global route and final, timed at 9.0 ns endpoint by endpoint and listed by path class (``scripts/grade_measure.tcl``): only the popcount (−0.987 ns) and the read-back as one period (−0.831 ns) miss at final (runs/release_1.3.rst, First measurement)
+     - −0.987 (final, 9.0 ns)
+     - −17.567
+     - +0.141 / +0.020
+     - 0
+     - 0
+     - as run 47
+   * - 52
+     - 7b8b839 + working tree, ``vpr_111``
+     - run 50 with each slice's partial register moved beside its popcount after global placement: global route −1.349 ns first, −1.062, −1.097 and −0.003 ns after the three rounds, on the base's table; with the fitted table the same database reads −0.946 ns on the fold into the leaf best-value gate enable
+     - −0.003 (global route, base table)
+     - −0.003
+     - +0.128 / +0.032
+     - 0
+     - not routed
+     - not read
+   * - 53
+     - 7b8b839 + working tree, on run 47's databases
+     - calibration of every routing layer's estimate against an extraction of the same placement (``scripts/calibrate_layers.tcl``, grade/layer_rc.tcl): run 47 at 9.0 ns reads −2.095 ns at global route against −2.051 ns routed (base table −0.470 ns) (runs/release_1.3.rst, Global-route estimate)
+     - −2.095 (global route, fit)
+     - −25.746
+     - not read / −0.082
+     - 0
+     - 0
+     - as run 47
+   * - 54
+     - 7b8b839 + working tree, ``vpr_111``, scratch folder
+     - run 52 with the fitted table in every stage, the clock tree's too: +0.276 ns after the tree; global route −1.800 ns first, −1.198, −1.176 and −1.725 ns after the three rounds; ``clk`` arrivals up to 5.35 ns at global route, a delay buffer driving 0.95 pF across the node rows
+     - −1.725 (global route, fit)
+     - −29.016
+     - +0.130 / −0.259
+     - 0
+     - not routed
+     - not read
+   * - 55
+     - dbe3f24 + working tree, ``vpr_111``, scratch folders
+     - the clock-tree stage with the tree builder's options from run 52's and run 54's stitched databases: ``-balance_levels`` (obsolete), ``-sink_clustering_levels 3``, ``-delay_buffer_derate 1.0`` and ``-obstruction_aware`` built the same tree; ``-macro_clustering_size 8 -macro_clustering_max_diameter 60`` spread ``clk`` over 0.92 ns at a first global route (−1.570 ns)
+     - −1.570 (first global route, fit)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - 56
+     - ab84e37, ``vpr_111``
+     - run 52 with the fitted table from global route on and the base's table for the tree: global route −1.813 ns first, −1.970, −0.033 and +0.125 ns after the three rounds, hold −0.022 ns at fast, no overflow, no antenna violation; detailed route, repair round and ECO stage (``make grade-views``): +0.072 ns routed before repair (runs/release_1.3.rst, Grade builds)
+     - +0.125 (global route, fit), +0.072 (routed, before repair)
+     - 0.000
+     - +0.113 / −0.022 (global route)
+     - 0
+     - 0 (detailed route)
+     - not read
+   * - 57
+     - ab84e37 + a clock step in a scratch settings file, ``vpr_111``
+     - a clock balance step in the clock-tree stage (16 flops on trunk nets buffered, 21 late leaf nets and gated branches fed from earlier tree nets): ``clk`` spread 0.288 ns at slow after the tree (run 56: 0.481 ns), setup +0.394 ns; at global route +0.063 ns after the three rounds at 4 threads, and the spread read by global route 0.704 ns (run 56: 0.695 ns); not kept (runs/release_1.3.rst, Clock)
+     - +0.063 (global route, fit)
+     - 0.000
+     - +0.115 / −0.030 (global route)
+     - 0
+     - not routed
+     - not read
+   * - 58
+     - ab84e37 + the same step on the global-route estimate, ``vpr_111``, scratch folder
+     - the balance step after the first global route, on run 56's tree: 17 gated branches moved 0.23 to 0.75 ns earlier, first-pass setup −1.813 to −2.173 ns and hold −0.269 ns at fast, since the late row clocks carried the macro reads' margin; the stage then stopped on EST-0104 in its repair; not kept (runs/release_1.3.rst, Clock)
+     - −2.173 (global route, fit)
+     - −27.366
+     - −0.322 / −0.269
+     - 0
+     - not routed
+     - not read
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

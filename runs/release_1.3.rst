@@ -177,3 +177,205 @@ The other classes (reset recovery, scan data and the rest of each unit) keep at 
 Two classes miss at 9.0 ns. The read-back is the three-cycle path that the grade times as one (Read-back exception, below), and it passes by 2.6 ns with the multicycle. The popcount misses by 0.987 ns on 22 endpoints, and its worst paths start at the node feature copies (``g_node_slice[3].u_node_slice.feature_slice[1]`` into ``partial[5]``) as well as at the row registers. The plan's estimates for the sorter's entry gate enables (about −1 ns) and for the product (about 0) were too pessimistic, since both keep 0.7 to 1.7 ns at final. So the grade's work starts from the popcount and its partial registers.
 
 The measurement checks itself: in every session the endpoints must add up to the timer's WNS and TNS, a driver without parasitics must have no load, and a warning in a session fails the run. It was seen to fail on a missing database, an unreadable one, a missing SPEF, an SDC substitution that does not apply, a SPEF with a renamed net or a missing net section, a global-route database without guides, and a missing report section. It did not time the typical corner, setup at fast or shift mode.
+
+Global-route estimate
+---------------------
+
+In run 47 global route read the design 1.5 ns better than extraction at 9.0 ns (−0.470 against −2.051 ns on the same placement), so the flow's repair at global route was aimed at the wrong paths and detailed routing started from a layout that missed. Run 53 fitted every routing layer's resistance and capacitance to an extraction of the same placement, all layers together, with ``scripts/calibrate_layers.tcl``:
+
+.. code-block:: sh
+
+   GR_DB=<run 47>/build/vpr/global_route.odb ROUTE_DB=<run 47>/build/vpr/route.odb WORK_DIR=<folder> \
+     openroad -no_init -exit scripts/calibrate_layers.tcl
+
+It writes grade/layer_rc.tcl, which the grade's global route, detailed route and repair stages read in place of the base's table. ``route.odb`` is run 47's global-route placement routed, with fill added and no cell moved, so each net is the same net in both. For each signal net the script takes the length on each layer that the estimator multiplies (it sets each layer to 1e-3 per um in turn and reads the nets back, and checks that these lengths times each table give the estimate's own SPEF), and the extracted capacitance (coupling included) and wire resistance at nominal. A non-negative least-squares fit, weighted by one over each net's length, over the 7,088 signal nets of 100 um or more, gives each layer's figures. Shorter nets are mostly pin access and routing-cell granularity and pulled Metal2 down to 0.089 fF/um. The estimate counts about 23% more vias than the router makes, and charges 20 ohm for each, so the resistance is fitted on wire alone (extracted resistance less the routed vias at the LEF cut resistance). The run takes 2 min 52 s at 4 threads, and a second run from the same extraction wrote the same file byte for byte.
+
+.. list-table:: Per-micron figures at nominal, estimate against extraction
+   :header-rows: 1
+
+   * - Layer
+     - Nets (fitted)
+     - C, base table (fF/um)
+     - C, fit
+     - C, extracted
+     - R, base table (ohm/um)
+     - R, fit
+     - R, extracted
+   * - Metal2
+     - 39,598 (7,088)
+     - 0.169
+     - 0.104
+     - 0.113
+     - 2.535
+     - 0.362
+     - 0.411
+   * - Metal3
+     - 29,197 (5,994)
+     - 0.183
+     - 0.150
+     - 0.142
+     - 1.543
+     - 0.422
+     - 0.428
+   * - Metal4
+     - 5,104 (3,857)
+     - 0.166
+     - 0.147
+     - 0.141
+     - 0.631
+     - 0.434
+     - 0.419
+   * - Metal5
+     - 3,445 (3,179)
+     - 0.086
+     - 0.217
+     - 0.212
+     - 0.684
+     - 0.445
+     - 0.441
+   * - TopMetal1
+     - 138 (138)
+     - 0.111 (LEF)
+     - 0.126
+     - no net
+     - 0.013 (LEF)
+     - 0.126
+     - no net
+
+The extracted columns are per um over the nets with nine tenths of their length on the layer. No net runs so on TopMetal1, whose fit rests on 138 nets and 21 mm, 30% of it routed on lower layers. Over all fitted nets the base table gives 317.6 pF against 401.5 pF extracted, and the fit gives 401.5 pF. Per net, the fit reads 0.84, 0.98 and 1.29 of the extracted capacitance at the 10th, 50th and 90th percentile (base table: 0.43, 1.14, 1.58). Clock nets are not fitted, and the fit reads them 7% high (50.4 against 46.9 pF).
+
+.. list-table:: Run 47's placement at 9.0 ns (grade constraints), setup at slow and hold at fast (ns)
+   :header-rows: 1
+
+   * - 
+     - Global route, base table
+     - Global route, fit
+     - Routed, extracted
+   * - setup WNS
+     - −0.470
+     - −2.095
+     - −2.051
+   * - setup TNS
+     - −3.455
+     - −25.746
+     - −35.402
+   * - hold WNS, fast
+     - −0.095
+     - −0.082
+     - −0.109
+
+On the 30 worst routed endpoints, global route reads on average 1.133 ns better than routed with the base table (2 of 30 within 0.3 ns) and 0.312 ns better with the fit (17 of 30 within 0.3 ns, largest gap 0.603 ns). The paths still read too well are the slice partial paths (0.12 to 0.60 ns). Their nets have 70 to 77% coupling and route at about 0.26 to 0.28 fF/um at slow against 0.22 to 0.24 at global route, which a per-layer figure cannot carry. The fit comes from the base's placement at 10 ns, not from the grade's own.
+
+The fit is used from global route on. The clock tree stage keeps the base's table (``tree_layer_rc`` in flow/common.tcl), because the tree built with the fitted figures was worse once routed (run 54, below).
+
+Grade builds
+------------
+
+Every grade run below is ``make grade-TARGET`` (or the same stage scripts in a scratch folder) at 8 threads unless it says otherwise, with the 9.0-ns constraints and the read-back multicycle. Setup is at slow and hold at fast, from the stage's own summary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After the tree
+     - First global route
+     - Global route after repair
+   * - 50
+     - the base's steps, nothing of the grade's own
+     - +0.411
+     - −2.586
+     - −1.869, −3.132, then 1,359 hold misses and overflow in the third round (stopped)
+   * - 52
+     - each slice's partial register beside its popcount
+     - +0.357
+     - −1.349
+     - −1.062, −1.097, −0.003 (hold +0.032)
+   * - 54
+     - run 52, and the fitted table in every stage, the clock tree too
+     - +0.276
+     - −1.800
+     - −1.198, −1.176, −1.725 (hold −0.259)
+   * - 56
+     - run 52, and the fitted table from global route on
+     - +0.357
+     - −1.813
+     - −1.970, −0.033, +0.125 (hold −0.022), no overflow, no antenna violation
+
+Run 50 shows the grade without its own steps. Its worst paths were the popcount into the partial registers (``g_leaf_slice[0].partial[2]`` at −1.785 ns before the first repair), and each repair round rerouted into a worse state. Run 52 moves each of the 56 partial registers, after global placement, to the centre of the cells that drive it within three levels, that is, to the last adders of its popcount, as the row registers stand beside their XOR gates. The long wire to the fold then falls in the fold's cycle. Global route came within 3 ps of met, but on the base's table. Timed with the fitted table, run 52's global-route database reads about 0 on the popcount and −0.946 ns on the fold into the leaf best-value gate enable (``g_leaf_slice[0].partial[4]`` to ``u_leaf_best_gate``), so the wire had moved to the fold and the estimate had hidden it.
+
+Run 54 used the fitted table in the clock tree stage as well. The tree builder then put delay buffers on long trunk nets that cross the node and leaf macro rows, where Metal4 to TopMetal1 are closed and the route detours, and global route read ``clk`` arrivals up to 5.35 ns (``delaybuf_50_clk`` drives 0.95 pF across the node rows, 1.85 ns). The same estimate reads run 47's tree, built with the base's table, at 3.20 to 3.88 ns, against 2.91 to 3.64 ns routed. So the tree keeps the base's table, and run 56 uses the fitted one from global route on. Its repair rounds then work on what routing will see, and the third ends at +0.125 ns.
+
+Three trials of the tree builder's own options, from run 52's stitched database with the fitted table (run 55), changed nothing or made it worse: ``-balance_levels`` is obsolete in this OpenROAD, ``-sink_clustering_levels 3``, ``-delay_buffer_derate 1.0`` and ``-obstruction_aware`` built the same tree, and ``-macro_clustering_size 8 -macro_clustering_max_diameter 60`` gave a spread of 0.92 ns at global route and −1.570 ns first-pass setup. A different ABC script in synthesis (``dch -f; map -D 3000`` and ``&syn2; &dch -f; &nf``) gave popcounts of 24 and 22 cells in depth in place of 31, but no shorter path before placement (4.89 and 5.11 ns against 4.79 ns from the row register to the partial register, no wires), so synthesis was left as the base's.
+
+Clock
+-----
+
+``scripts/clock_regions.tcl`` gives the ``clk`` flops' insertion delay by region of the floorplan. The spread is the latest flop's arrival less the earliest's, at the slow corner.
+
+.. list-table:: ``clk`` flops at slow (ns)
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Mean
+     - Min
+     - Max
+     - Spread
+   * - run 47 (base), after the tree
+     - placement estimate
+     - 2.865
+     - 2.701
+     - 3.274
+     - 0.573
+   * - run 47 (base), final
+     - extracted (hand-off SPEF)
+     - 3.214
+     - 2.912
+     - 3.637
+     - 0.725
+   * - run 56 (grade), after the tree
+     - placement estimate
+     - 2.837
+     - 2.661
+     - 3.142
+     - 0.481
+   * - run 56 (grade), global route
+     - fitted estimate
+     - 3.144 (median)
+     - 2.901
+     - 3.596
+     - 0.695
+
+On run 47's final database the widest regions are the right region (2.912 to 3.637 ns) and the posting channel (2.966 to 3.637 ns), whose index registers (``u_index.mask_used``, ``post_write``) are the latest. After the tree, 98% of the grade's flops lie within 0.30 ns (2.710 to 3.013 ns), and the spread comes from a few sinks: six flops hung straight on trunk nets (2.66 to 2.69 ns), two leaf nets of 5 and 6 flops (3.05 and 3.14 ns) and the register unit's gated counters (3.01 to 3.03 ns). The routed clock is later and wider than the estimate, mostly on the gated row-register subtrees of the slices, whose gate the tree builder taps early to make up for the gate and four buffer levels below it.
+
+Two balance steps were tried and not kept:
+
+- Run 57 balanced the tree in the clock-tree stage. Each flop on a trunk net that arrived over 0.10 ns ahead of the mean got a ``sg13g2_buf_1`` of its own, and each leaf net or gated branch that arrived over 0.10 ns late took its clock from the ungated tree net whose arrival, with its wire, came nearest the wanted one (a net with a free load of its eight). The spread after the tree fell from 0.481 to 0.288 ns (0.225 to 0.105 ns at fast), and setup rose from +0.357 to +0.394 ns. At global route the spread was 0.704 ns against run 56's 0.695 ns, and setup after the three rounds +0.063 against +0.125 ns, so the step fixed only what the placement estimate shows.
+- Run 58 ran the same branch step on the global-route estimate, after the first global route. It moved 17 gated branches, the slices' row and feature gates among them, 0.23 to 0.75 ns earlier. First-pass setup fell from −1.813 to −2.173 ns and hold at fast to −0.269 ns, because the late row clocks were carrying the 1024-deep reads into the row registers, which then lost that margin.
+
+So the grade keeps the base's tree. The spread stays an open item (0.3 ns is the plan's aim, not a locked limit). Moving it closer would need the reads and the popcount balanced together, with the macro taps and the row gates moved as one.
+
+The macro taps are derived for 9.0 ns as for 10 ns: the 1024-deep read leaves 9.0 − 0.3 − 0.34 − 7.70 + 0.8 = 1.46 ns with the 0.8-ns lead, and the macro inputs keep over 7 ns, so the lead stays 0.8 ns. The leads after run 56's clock-tree stage:
+
+.. list-table:: Macro clock lead over the mean ``clk`` register arrival after the tree (ns)
+   :header-rows: 1
+
+   * - Macros
+     - Slow
+     - Fast
+   * - ``u_node_mem0`` to ``u_node_mem3``
+     - 0.859 to 0.951
+     - 0.311 to 0.366
+   * - ``u_leaf_mem0`` to ``u_leaf_mem3``
+     - 0.858 to 0.914
+     - 0.310 to 0.346
+   * - ``u_post_mem0`` to ``u_post_mem3``
+     - 0.633 to 1.057
+     - 0.214 to 0.402
+   * - ``u_count_mem``, ``u_index_mem``, ``u_list_mem``
+     - 0.884 to 0.914
+     - 0.329 to 0.338
+   * - ``u_score_mem`` (both ports)
+     - 1.014
+     - 0.393
