@@ -221,41 +221,55 @@ check-supply-bad:
 	@echo "the final stage and the abstract reject the bad supplies"
 
 # SIGN-OFF
-# The whole build from a clean checkout to the three levels' GDS, and the
+# The whole build from a clean checkout to the four levels' GDS, and the
 # sign-off command on each level as soon as it is built, one level at a time:
 # two sign-off runs at once need more than the 47 GB of this machine (run 40).
-# Each sign-off run overlaps the next level's build, and the project's own
-# checks run beside the last one. SIGNOFF_FLAGS=--release gives the release
-# bars. It fails unless every level gives SIGNOFF PASS. It takes hours.
+# The grade builds beside the base from the start, each sign-off run overlaps
+# the next level's build, and the project's own checks run beside revision C's
+# sign-off run. Every level is run to its verdict even when another fails.
+# SIGNOFF_FLAGS=--release gives the release bars. scripts/peak_memory.py
+# records each job's peak memory. It fails unless every level gives SIGNOFF
+# PASS and every check passes. It takes hours.
 SIGNOFF_FLAGS ?=
-signoff_levels := vpr vpr_revb vpr_revc
+signoff_levels := vpr vpr_revb vpr_revc vpr_111
 project_checks := check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad \
   check-disturbance-bad check-compare-builds-bad check-compare-gds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
   sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
   sim-readback-bad sim-revc-regport sim-revc-regport-bad
+grade_checks := grade-check-floorplan compare-pins-grade
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds views
 	@mkdir -p build/signoff
-	@failed=0; \
+	@$(PYTHON_EXE) scripts/peak_memory.py $$$$ build/signoff/peak_memory.txt 5 & \
+	failed=0; \
 	run_signoff() { \
 	  echo "signoff run signoff/$$1.toml $(SIGNOFF_FLAGS): start $$(date +%T)"; \
 	  signoff run signoff/$$1.toml $(SIGNOFF_FLAGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
 	  echo "signoff run signoff/$$1.toml: end $$(date +%T), $$(tail -n 1 build/signoff/$$1.log)"; \
 	}; \
-	run_signoff vpr & \
+	echo "vpr_111 build: start $$(date +%T), log in build/signoff/vpr_111_build.log"; \
+	$(MAKE) grade-gds grade-views > build/signoff/vpr_111_build.log 2>&1 & grade_build=$$!; \
+	$(MAKE) gds views || failed=1; \
+	run_signoff vpr & level_signoff=$$!; \
 	$(MAKE) revb-views || failed=1; \
-	wait; \
-	run_signoff vpr_revb & \
+	wait $$level_signoff; \
+	run_signoff vpr_revb & level_signoff=$$!; \
 	$(MAKE) revc-views || failed=1; \
-	wait; \
-	run_signoff vpr_revc & \
+	wait $$level_signoff; \
+	run_signoff vpr_revc & level_signoff=$$!; \
 	for check in $(project_checks); do \
 	  $(MAKE) $$check || failed=1; \
 	done; \
 	$(MAKE) sim-scan-shift SCAN_DB=$(final_output) || failed=1; \
-	wait; \
+	wait $$grade_build && echo "vpr_111 build: end $$(date +%T)" \
+	  || { failed=1; echo "vpr_111 build: FAILED $$(date +%T)"; tail -n 25 build/signoff/vpr_111_build.log; }; \
+	for check in $(grade_checks); do \
+	  $(MAKE) $$check || failed=1; \
+	done; \
+	$(MAKE) grade-sim-scan-shift SCAN_DB=$(GRADE_DIR)/final.odb || failed=1; \
+	wait $$level_signoff; \
+	run_signoff vpr_111; \
 	for level in $(signoff_levels); do \
 	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || failed=1; \
 	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; \
