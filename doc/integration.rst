@@ -1,7 +1,7 @@
 Rowan-VPR integration notes
 ===========================
 
-Rowan-VPR is the loop-closure place recognizer of the SoC, delivered as one flat hard block with its 16 SRAM macros inside, one supply (``VDD``, ``VSS``) and two clocks. It comes in two revisions with the same outline, supply straps and logic. They differ only in where the feature stream enters. The base revision takes it on the north edge, and revision B on the lower half of the west edge, which suits a top floorplan with the feature extractor west of the block. The top level can therefore drop in either one. Revision C is revision B with a late logic change made on the metal and via layers alone (see Revision C below). The ports and the behaviour seen at them are in the interface description.
+Rowan-VPR is the loop-closure place recognizer of the SoC, delivered as one flat hard block with its 16 SRAM macros inside, one supply (``VDD``, ``VSS``) and two clocks. It comes in two revisions with the same outline, supply straps and logic. They differ only in where the feature stream enters. The base revision takes it on the north edge, and revision B on the lower half of the west edge, which suits a top floorplan with the feature extractor west of the block. The top level can therefore drop in either one. Revision C is revision B with a late logic change made on the metal and via layers alone (see Revision C below). The 111-MHz grade is the base laid out again for a 9.0-ns ``clk``, for the base's slot (see 111-MHz grade below). The ports and the behaviour seen at them are in the interface description.
 
 Each revision is handed over as its GDS, a LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins, SPEF for each corner and its SDC. ``make gds views`` builds them for the base revision and ``make revb revb-views`` for revision B. Revision B is an ECO on the routed base database. It moves the feature pins and buffers their nets, and leaves the logic, the clock tree and the outline as they are. The status of each revision's sign-off is in the README.
 
@@ -364,6 +364,47 @@ Revision C is revision B with two register-port behaviours changed (interface de
 The top level keeps revision B's LEF abstract and pin placement: revision C's abstract is the same file, byte for byte (run 45, and again in the release build, run 47). It reloads the GDS, the netlists, the SPEF and the Liberty models, since 39 nets were routed again on Metal2 to Metal4. The Liberty models have the same 328 timing arcs at each corner as revision B's. 197 of them read other values, by at most 10.6 ps at slow (``feat_ready`` from ``clk``), 6.6 ps at typical and 5.5 ps at fast, so a top level closed on revision B's views keeps its margins unless one of its own paths through the block has less than that. The constraints of both modes are revision B's.
 
 Software tells the logic versions apart by ID (0x5650_5201 in the base and revision B, 0x5650_5202 in revision C).
+
+111-MHz grade
+-------------
+
+``vpr_111`` is the base laid out again for a 9.0-ns ``clk``, with the base's logic and ID (0x5650_5201), and it fits only the base's slot. ``make grade-views`` builds it from synthesis into build/vpr_111 and writes its views into build/vpr_111/views, named as the base's.
+
+What stays as in the base:
+
+- The LEF abstract. The grade's vpr.lef is the base's file byte for byte (run 56), so the pins, their shapes and order, the obstructions and the outline (3,056.13 x 2,037.42 um) are the base's, and the pin table of the base revision above applies.
+- The supply straps and the grid, and the static drop well inside the block's share: 2.07 mV (0.173%) on the worst rail at 34.89 mW on the workload at 9.0 ns (run 56, sign-off).
+- The port budgets of the base (feature inputs 3.5 ns, candidate outputs 4.0 ns, register port 18 ns), ``rclk`` at 25 MHz and scan shift at 25 MHz.
+
+What the top level reloads: the GDS, the netlists, the SPEF and the Liberty models at each corner, and the constraints of both modes, whose ``clk`` period and ``set_max_delay`` bounds are 9.0 ns and whose functional mode carries the read-back multicycle inside the block. The Liberty models are written from those constraints.
+
+Clock and hold figures of the grade, from its development sign-off run (run 56):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` arrival after the clock pin (sign-off's figure)
+     - 2.875 ns
+     - 1.854 ns
+     - 1.289 ns
+   * - ``rclk`` arrival after the clock pin
+     - 0.822 ns
+     - 0.527 ns
+     - 0.358 ns
+   * - setup slack, functional mode
+     - +0.336 ns
+     - +3.196 ns
+     - +3.842 ns
+   * - hold slack, functional mode
+     - +0.138 ns
+     - +0.088 ns
+     - +0.044 ns
+
+Port registers lie within 0.301 ns of the mean ``clk`` arrival. The ``clk`` flops spread over 0.798 ns at slow (2.725 to 3.523 ns, extracted), against 0.725 ns in the base, so a top level that closed hold on the base's views should time the grade's own views rather than assume the base's arrivals.
 
 Sources of the figures
 ----------------------

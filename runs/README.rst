@@ -513,13 +513,13 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - not read
    * - 56
      - ab84e37, ``vpr_111``
-     - run 52 with the fitted table from global route on and the base's table for the tree: global route −1.813 ns first, −1.970, −0.033 and +0.125 ns after the three rounds, hold −0.022 ns at fast, no overflow, no antenna violation; detailed route, repair round and ECO stage (``make grade-views``): +0.072 ns routed before repair (runs/release_1.3.rst, Grade builds)
-     - +0.125 (global route, fit), +0.072 (routed, before repair)
+     - development build of the grade: run 52 with the fitted table from global route on and the base's table for the tree, global route −1.813 ns first, −1.970, −0.033 and +0.125 ns after the three rounds, no overflow; ``make grade-views``: +0.072 ns routed before repair, +0.069 ns after the repair round and the ECO stage; ``signoff run signoff/vpr_111.toml --record``: ``SIGNOFF PASS vpr_111`` (30 passed, frozen 4 of 4, DRC with the extra rules) in 43 min, 25.85 GB at peak (runs/release_1.3.rst, Grade builds and Development build)
+     - +0.336 (sign-off)
      - 0.000
-     - +0.113 / −0.022 (global route)
+     - +0.138 / +0.044 (sign-off)
      - 0
-     - 0 (detailed route)
-     - not read
+     - 0
+     - 779,682 (sign-off), 58.9% (sign-off's figure)
    * - 57
      - ab84e37 + a clock step in a scratch settings file, ``vpr_111``
      - a clock balance step in the clock-tree stage (16 flops on trunk nets buffered, 21 late leaf nets and gated branches fed from earlier tree nets): ``clk`` spread 0.288 ns at slow after the tree (run 56: 0.481 ns), setup +0.394 ns; at global route +0.063 ns after the three rounds at 4 threads, and the spread read by global route 0.704 ns (run 56: 0.695 ns); not kept (runs/release_1.3.rst, Clock)
@@ -557,6 +557,7 @@ Records
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
 - `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
 - `repeatable_build.rst`: the clock-tree stage's last mirroring chose between two routes from one placement; without it the clock tree and global route repeat at 8 threads (runs 39 to 41).
+- `release_1.3.rst`: the 111-MHz grade: the first measurement of the base at 9.0 ns (run 51), the global-route calibration (run 53), the grade's builds and clock trials (runs 50, 52 and 54 to 58), and its development build and sign-off (run 56).
 - `release_1.2.rst`: the release build of the three levels (run 47), its timeline and verdicts, its comparison with the earlier builds; two builds of one commit compared stage by stage (runs 42 and 43), the read-back paths between global route and detailed routing and a changed estimate (run 49), revision C's metal-only ECO (runs 44 to 46), and the record (run 48).
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).

@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 adds ``vpr_111``, a 9.0-ns speed grade of the base for the next chip. It is the base's frozen RTL (logic version 0x5650_5201), outline, pins, macro placement, power grid and spare clusters, built from synthesis into build/vpr_111 by the base's stage scripts with ``make grade-TARGET``, its own constraints (constraints/vpr_111_func.sdc and vpr_111_shift.sdc) and its own steps (grade/vpr_111_flow.tcl). The base, revision B and revision C stay 100-MHz layouts and must rebuild byte for byte as release 1.2's.
 
-This record covers the work up to the grade's first development build. The grade has not been routed or signed off yet, and the release build has not been run.
+The grade's development build, run 56, gave ``SIGNOFF PASS vpr_111`` (30 passed) with the kit's extra DRC rules, and recorded the grade's figures. The release build of the four levels has not been run yet.
 
 First measurement
 -----------------
@@ -188,7 +188,7 @@ In run 47 global route read the design 1.5 ns better than extraction at 9.0 ns (
    GR_DB=<run 47>/build/vpr/global_route.odb ROUTE_DB=<run 47>/build/vpr/route.odb WORK_DIR=<folder> \
      openroad -no_init -exit scripts/calibrate_layers.tcl
 
-It writes grade/layer_rc.tcl, which the grade's global route, detailed route and repair stages read in place of the base's table. ``route.odb`` is run 47's global-route placement routed, with fill added and no cell moved, so each net is the same net in both. For each signal net the script takes the length on each layer that the estimator multiplies (it sets each layer to 1e-3 per um in turn and reads the nets back, and checks that these lengths times each table give the estimate's own SPEF), and the extracted capacitance (coupling included) and wire resistance at nominal. A non-negative least-squares fit, weighted by one over each net's length, over the 7,088 signal nets of 100 um or more, gives each layer's figures. Shorter nets are mostly pin access and routing-cell granularity and pulled Metal2 down to 0.089 fF/um. The estimate counts about 23% more vias than the router makes, and charges 20 ohm for each, so the resistance is fitted on wire alone (extracted resistance less the routed vias at the LEF cut resistance). The run takes 2 min 52 s at 4 threads, and a second run from the same extraction wrote the same file byte for byte.
+It writes grade/layer_rc.tcl, which every grade stage from global route on reads in place of the base's table. ``route.odb`` is run 47's global-route placement routed, with fill added and no cell moved, so each net is the same net in both. For each signal net the script takes the length on each layer that the estimator multiplies (it sets each layer to 1e-3 per um in turn and reads the nets back, and checks that these lengths times each table give the estimate's own SPEF), and the extracted capacitance (coupling included) and wire resistance at nominal. A non-negative least-squares fit, weighted by one over each net's length, over the 7,088 signal nets of 100 um or more, gives each layer's figures. Shorter nets are mostly pin access and routing-cell granularity and pulled Metal2 down to 0.089 fF/um. The estimate counts about 23% more vias than the router makes, and charges 20 ohm for each, so the resistance is fitted on wire alone (extracted resistance less the routed vias at the LEF cut resistance). The run takes 2 min 52 s at 4 threads, and a second run from the same extraction wrote the same file byte for byte.
 
 .. list-table:: Per-micron figures at nominal, estimate against extraction
    :header-rows: 1
@@ -379,3 +379,115 @@ The macro taps are derived for 9.0 ns as for 10 ns: the 1024-deep read leaves 9.
    * - ``u_score_mem`` (both ports)
      - 1.014
      - 0.393
+
+Development build
+-----------------
+
+Run 56 is ``make grade-global_route`` and then ``make grade-views`` of commit ab84e37 in /work/main, build/ a link to a folder under /var/cache, at 8 threads. Other work ran beside it (CI, a base build and the trials of runs 57 and 58), so its stage times are longer than alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (GB)
+   * - synthesis to the stitched database, six stages
+     - 147
+     - not measured in run 56
+   * - clock tree
+     - 56
+     - not measured in run 56
+   * - global route, three repair rounds
+     - 371
+     - not measured in run 56
+   * - detailed route
+     - 1,105
+     - 4.06
+   * - repair round, three reroutes
+     - 2,327
+     - 6.73
+   * - ECO stage, one reroute
+     - 608
+     - 5.37
+   * - final database, picture, GDS
+     - 213
+     - 2.35
+   * - views (abstract and three corners)
+     - 83
+     - 0.63
+   * - ``signoff run signoff/vpr_111.toml --record``
+     - 2,580 (07:25:47 to 08:08)
+     - 25.85
+
+The memory column is ``scripts/peak_memory.py`` sampling every 5 s: each tool job's resident memory summed over its processes, so a sign-off run counts with every checker under it.
+
+Global route ended at +0.125 ns (fitted estimate), and the routed database read +0.072 ns before repair, so the fitted estimate was 0.053 ns optimistic on the worst path. The repair round mended 10 slew, 8 capacitance and 24 antenna nets and the fast-corner hold (−0.024 to +0.020 ns) in three reroutes, and the ECO stage buffered 4 pins near their limits.
+
+.. code-block:: text
+
+   pass                setup    hold    hold    hold      TNS  slew   cap fanout  antenna markers
+                        slow    slow typical    fast     slow
+   before repair       0.072   0.116   0.040  -0.024    0.000    10     8      0       24       0
+   after reroute 1     0.068   0.116   0.070   0.020    0.000     5     0      0        2       0
+   after reroute 2     0.069   0.116   0.070   0.020    0.000     0     0      0        2       0
+   after reroute 3     0.069   0.116   0.070   0.020    0.000     0     0      0        0       0
+   (ECO stage)
+   after reroute 1     0.069   0.116   0.069   0.020    0.000     0     0      0        0       0
+
+The sign-off run on its final database, from the tool's own lines:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 128 s
+   PASS  clocks       16 of 16 items passed, 210 s
+   PASS  exceptions   3 of 3 items passed, 213 s
+   PASS  bench        16 of 16 items passed, 236 s
+   PASS  frozen       4 of 4 items passed, 239 s
+   PASS  routing      6 of 6 items passed, 1287 s
+   PASS  drc          3 of 3 items passed, 2260 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vpr_111: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.336 ns at slow and hold +0.044 ns at fast in functional mode (the base's release run: +0.310 and +0.039 ns), port skew 0.301 ns, clock-pin slew 85.6 ps, the ``clk`` arrival figure 2.875 ns at slow, 1.854 ns at typical and 1.289 ns at fast, 20,892 query cycles, 34.89 mW on the workload at 9.0 ns, static drop 2.07 mV (0.173%), 30,848 logic cells and 42,258 placed, 0 router and DRC markers. The DRC check ran 862 KLayout rules, the extra rules included. ``frozen`` found 0 changes to the ports, pins, pin order and outline against the base's final database, and ``exceptions`` asks the project's proof for the two multicycle lines, which the read-back checker gives.
+
+The grade's abstract is the base's byte for byte (``cmp`` of the two vpr.lef files), and ``make compare-pins-grade`` gives ``PINS MATCH`` (205 pins, 298 shapes, 6 obstructions, the same SIZE). ``make grade-check-floorplan`` finds 0 failed rules on its stitched database, and ``make grade-sim-scan-shift SCAN_DB=build/vpr_111/final.odb`` shifts all nine chains with 0 mismatches (``SCAN SHIFT PASS: 9 chains, 5908 flops``).
+
+The grade's final database, timed by path class as in the first measurement (setup at slow, worst ns, grade constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 47 (base) at 9.0 ns
+     - Run 56 (grade)
+   * - popcount into the partial registers
+     - −0.987
+     - +0.069
+   * - partial sum and fold
+     - +0.442
+     - +0.101
+   * - count-times-IDF product
+     - +0.709
+     - +0.699
+   * - sorter offer into the entry registers
+     - +0.845
+     - +0.613
+   * - sorter entry clock-gate enables
+     - +1.698
+     - +1.308
+   * - other clock-gate enables
+     - +0.502
+     - +0.211
+   * - 1024-deep macro reads
+     - +0.638
+     - +0.735
+   * - vocabulary read-back, with the multicycle
+     - +2.571
+     - +3.042
+   * - macro inputs
+     - +1.054
+     - +1.533
+
+The popcount and the fold now share the chain that the partial register splits, with +0.069 and +0.101 ns. The product and the sorter keep over 0.6 ns, so neither is placed by name. As one period the read-back reads −0.022 ns on this layout. Hold at fast is +0.020 ns in the flow's own timing (a ``u_scorer`` endpoint), and sign-off reads +0.044 ns.
+
+The grade's ``clk`` flops on its final database (extracted) arrive at 2.725 to 3.523 ns at slow, a spread of 0.798 ns (run 47's base: 0.725 ns). The widest regions are the right region (2.725 to 3.309 ns) and channel A (3.062 to 3.523 ns).

@@ -1,6 +1,6 @@
 # Rowan-VPR
 
-Rowan-VPR is the loop-closure place recognizer of a warehouse-robot SoC. It takes a keyframe's 256-bit binary features on a 64-bit stream, quantizes each one to a visual word by descending a 1,000-word vocabulary tree, builds a weighted bag of words, and either stores it in an inverted index of up to 182 keyframes or returns the four stored keyframes most similar to it. It is one flat hardened block on IHP SG13G2 at 100 MHz, with 16 SRAM macros and about 31,000 standard cells. Revision B is the same block with the feature stream moved to the west edge, built by an ECO on the routed base. Revision C is revision B with a late logic change made on the metal and via layers alone, with spare cells: an event counter cleared in the cycle of an event keeps that event, and the ID reads 0x5650_5202.
+Rowan-VPR is the loop-closure place recognizer of a warehouse-robot SoC. It takes a keyframe's 256-bit binary features on a 64-bit stream, quantizes each one to a visual word by descending a 1,000-word vocabulary tree, builds a weighted bag of words, and either stores it in an inverted index of up to 182 keyframes or returns the four stored keyframes most similar to it. It is one flat hardened block on IHP SG13G2 at 100 MHz, with 16 SRAM macros and about 31,000 standard cells. Revision B is the same block with the feature stream moved to the west edge, built by an ECO on the routed base. Revision C is revision B with a late logic change made on the metal and via layers alone, with spare cells: an event counter cleared in the cycle of an event keeps that event, and the ID reads 0x5650_5202. The 111-MHz grade `vpr_111` is the base's logic, pins and outline laid out again from synthesis for a 9.0-ns `clk`, for the base's slot.
 
 ![Routed block](runs/route.png)
 
@@ -10,7 +10,18 @@ The picture is the routed base of run 42 in the run table, the first build of re
 
 Revision C's change on run 45's layout (the release build's revision C, run 47, is the same database): the whole block on the left and a window 150 um around the two spare clusters used (right_3 below, right_6 above) on the right, with the changed nets in blue, the 15 spare gates used in red (drawn 4 um larger than the cells), other cells in light grey and macros in grey.
 
+<img src="runs/route_111.png" alt="111-MHz grade, routed" width="58%">
+
+The 111-MHz grade's final database (run 56), drawn as the base above. Its macros, pins and supply straps are the base's, and its cells and wires are its own.
+
 ## Status
+
+Release 1.3, which adds the 111-MHz grade `vpr_111`, is under way and not released. What stands (runs/release_1.3.rst):
+
+- The grade's development build, run 56 (`make grade-global_route` and `make grade-views` of commit ab84e37), gave `SIGNOFF PASS vpr_111` (30 checks passed, the kit's extra DRC rules included, frozen 4 of 4 on ports, pins, pin order and outline against the base) with setup +0.336 ns at slow and hold +0.044 ns at fast at 9.0 ns, and `--record` wrote its figures to runs/signoff.csv. Its LEF abstract is the base's file byte for byte. The flow has not changed since that commit.
+- `make signoff` now builds the four levels, the grade beside the base from the start, and takes each to its verdict. The release build of release 1.3 (a clean checkout beside the locked limits, four levels, `--release`) has not been run, so the released levels are not yet shown to rebuild byte for byte with this flow. A build of the base with this flow in a clean clone matched run 47's databases byte for byte through detailed routing (the rest had not finished when this was written).
+- The older release commits' own CI compares the project with today's lock, which adds the grade's limits file (signoff/vpr_111.limits.toml). Their lock step therefore fails for that reason alone.
+- `bash .ci/run` passed (20 of 20 steps) in a clean clone of commit ab84e37 under `env -i` with only PATH and an empty HOME, in 1,197 s beside a grade build.
 
 Release 1.2 (commit 81213f1, tag `v1.2`) is the current release, signed off. Its figures below come from run 47, the release build of that commit; the record of it and the changes after it are in later commits (runs/release_1.2.rst):
 
@@ -23,21 +34,23 @@ Release 1.2 (commit 81213f1, tag `v1.2`) is the current release, signed off. Its
 
 Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make signoff` does not finish on this 47 GB machine: its two sign-off runs side by side ran out of memory, so its verdicts came from runs made by hand (runs/release_1.1.rst). Its flow does not repeat from the clock tree on, so its revision B cannot be rebuilt exactly, and release 1.2's revision B replaces it as the layout whose base layers the top level freezes, with the same ports, pin shapes and order, and outline (doc/integration.rst, Pins). Release 1.0 (commit d9d8987, tag `v1.0`) came before it. Their figures are in runs/release_1.1.rst and runs/release_1.0.rst. Both commits still pass their own `bash .ci/run` on this machine (synthesis through scan stitching, early sign-off and their project checks): release 1.1 12 of 12 steps in 679 s under `env -i` with PATH and an empty HOME, and release 1.0 12 of 12 in 978 s once PDK_ROOT is given too, since its .ci/run has no default for the kit and stops at synthesis without it. Neither was built to GDS again.
 
-| Target (specification) | Base (run 47, sign-off) | Revision B (run 47, sign-off) | Revision C (run 47, sign-off) |
-|---|---|---|---|
-| 100 MHz at slow with OCV, hold at all corners | setup +0.310 ns, hold +0.039 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) |
-| feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes (revision B's budgets) |
-| 512-feature query within 28,000 cycles | 20,887 cycles | same RTL | 20,887 cycles |
-| word within 48 cycles of the last beat, no contention | 42 cycles for every such feature in eleven runs (`make sim-word-latency`) | same RTL | same quantizer |
-| utilization 56%, 3:2 outline, die at most 6.23 mm² | 55.8% at synthesis, die 3,056.13 x 2,037.42 um (6,226,620 um²), goals pass | same outline | same outline |
-| clock-pin slew, port registers near the mean | pass (121.8 ps, port skew 0.340 ns) | pass (121.6 ps, port skew 0.338 ns) | pass (121.6 ps, port skew 0.338 ns) |
-| slew, capacitance, fanout | pass | pass | pass |
-| routing, antennas, DRC, LVS, parasitics | pass (0 router markers; DRC without the extra rules at release, with them in runs 42 and 48) | pass (as the base) | pass (0 router markers, 0 antenna nets; extra rules in run 45's development run) |
-| static IR drop 3% per rail | 0.174% (2.08 mV), 32.44 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload |
-| bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes | pass on the patched RTL and bench (ID 0x5650_5202, no event lost), frozen passes |
-| record (figures within 2% of runs/signoff.csv) | pass, against release 1.1's figures (the release commit's record; run 48 since recorded release 1.2's) | pass, against release 1.1's figures (as the base) | pass, against run 45's figures |
-| at most 3% of instances changed, clock tree frozen | | 502 of 41,777 (1.20%: 469 added, 31 diodes, 2 moved), clock-tree differences 0, spare cells changed 0 of 450 | 15 of 42,277 (0.04%: 15 spares rewired, nothing added, removed, resized or moved), clock-tree differences 0 |
-| metal-only change: base layers, TopMetal1 and TopVia1 as revision B's | | | 0 changes on ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1; 39 nets rerouted |
+| Target (specification) | Base (run 47, sign-off) | Revision B (run 47, sign-off) | Revision C (run 47, sign-off) | 111-MHz grade (run 56, development sign-off) |
+|---|---|---|---|---|
+| 100 MHz (grade: 111 MHz) at slow with OCV, hold at all corners | setup +0.310 ns, hold +0.039 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) | setup +0.336 ns at 9.0 ns, hold +0.044 ns (fast) |
+| feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes (revision B's budgets) | met at every corner in both modes (the base's budgets) |
+| 512-feature query within 28,000 cycles | 20,887 cycles | same RTL | 20,887 cycles | 20,892 cycles (bench at 9.0 ns) |
+| word within 48 cycles of the last beat, no contention | 42 cycles for every such feature in eleven runs (`make sim-word-latency`) | same RTL | same quantizer | same RTL |
+| utilization 56%, 3:2 outline, die at most 6.23 mm² | 55.8% at synthesis, die 3,056.13 x 2,037.42 um (6,226,620 um²), goals pass | same outline | same outline | same outline, goals pass |
+| clock-pin slew, port registers near the mean | pass (121.8 ps, port skew 0.340 ns) | pass (121.6 ps, port skew 0.338 ns) | pass (121.6 ps, port skew 0.338 ns) | pass (85.6 ps, port skew 0.301 ns) |
+| `clk` spread over its flops at slow, extracted (the plan's aim 0.3 ns) | 0.725 ns (run 47 final) | not measured | not measured | 0.798 ns (run 56 final) |
+| slew, capacitance, fanout | pass | pass | pass | pass |
+| routing, antennas, DRC, LVS, parasitics | pass (0 router markers; DRC without the extra rules at release, with them in runs 42 and 48) | pass (as the base) | pass (0 router markers, 0 antenna nets; extra rules in run 45's development run) | pass (0 router markers, DRC with the extra rules) |
+| static IR drop 3% per rail | 0.174% (2.08 mV), 32.44 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload | 0.173% (2.07 mV), 34.89 mW on the workload at 9.0 ns |
+| cells, sign-off (logic; placed) | 30,848; 41,761 | 30,848; 42,261 | 30,813; 42,261 | 30,848; 42,258 |
+| bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes | pass on the patched RTL and bench (ID 0x5650_5202, no event lost), frozen passes | pass, frozen passes (ports, pins, pin order, outline) |
+| record (figures within 2% of runs/signoff.csv) | pass, against release 1.1's figures (the release commit's record; run 48 since recorded release 1.2's) | pass, against release 1.1's figures (as the base) | pass, against run 45's figures | first row, written by run 56's `--record` |
+| at most 3% of instances changed, clock tree frozen | | 502 of 41,777 (1.20%: 469 added, 31 diodes, 2 moved), clock-tree differences 0, spare cells changed 0 of 450 | 15 of 42,277 (0.04%: 15 spares rewired, nothing added, removed, resized or moved), clock-tree differences 0 | |
+| metal-only change: base layers, TopMetal1 and TopVia1 as revision B's | | | 0 changes on ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1; 39 nets rerouted | |
 
 ## Since release 1.0
 
@@ -61,7 +74,13 @@ The RTL of the base and revision B is unchanged. The flow's stages differ from r
 
 ## Since release 1.2
 
-The RTL, flow and sign-off configurations are release 1.2's. After it:
+The RTL is release 1.2's. The base's, revision B's and revision C's stages take the same commands as in release 1.2, and the grade's differ only by its own settings. After it:
+
+- The 111-MHz grade `vpr_111` (specification, 111-MHz grade; runs/release_1.3.rst). Its design description (grade/vpr_111_design.json), constraints (constraints/vpr_111_func.sdc and vpr_111_shift.sdc, with the read-back multicycle) and sign-off configuration (signoff/vpr_111.toml, the locked grade limits) are its own, and `make grade-TARGET` builds any stage into build/vpr_111 with the base's scripts. Its own steps (grade/vpr_111_flow.tcl) place each slice's partial register beside its popcount after global placement and take the global-route estimate from grade/layer_rc.tcl.
+- The first measurement timed release 1.2's base at 9.0 ns by path class (`scripts/grade_measure.tcl`, run 51): only the popcount into the partial registers (−0.987 ns) and the read-back as one period (−0.831 ns) missed.
+- `scripts/calibrate_layers.tcl` fits every routing layer's estimate to an extraction of the same placement (run 53). On run 47 at 9.0 ns, global route then reads −2.095 ns against −2.051 ns routed, where the base's table read −0.470 ns. The grade's global route ended at +0.125 ns and its routed database read +0.072 ns before repair (run 56).
+- A checker bound into the RTL bench runs (tests/vpr_readback_check.sv, `make sim-word-latency`) holds `vocab_target` still over the read-back's multicycle, and `make sim-readback-bad` sees it fail on a quantizer that loads it one edge late.
+- `scripts/peak_memory.py` records each tool job's peak memory, and `make signoff` builds four levels.
 
 - runs/signoff.csv holds release 1.2's figures for the base and revision B (run 48, `--record` on the release's databases) in place of release 1.1's.
 - `make compare-gds` compares each level's GDS with another build's, record by record, with only the dates of library and cell records left out (scripts/compare_gds.py); `make check-compare-gds-bad`, now among `make signoff`'s project checks, sees it fail on a copy with one coordinate moved by a database unit.
@@ -69,7 +88,7 @@ The RTL, flow and sign-off configurations are release 1.2's. After it:
 
 ## Hand-off views
 
-`make views` writes the base's views into build/vpr/views, `make revb-views` revision B's into build/vpr_revb/views and `make revc-views` revision C's into build/vpr_revc/views. Each folder holds the GDS (`vpr.gds`), the LEF abstract (`vpr.lef`), Liberty models at slow, typical and fast (`vpr_slow.lib`, `vpr_typical.lib`, `vpr_fast.lib`, each from an OpenROAD session of its own and from constraints without a driving cell), SPEF per corner (`vpr_CORNER.spef`), the netlist without and with supply pins (`vpr.v`, `vpr_pg.v`) and the constraints of both modes (`vpr_func.sdc`, `vpr_shift.sdc`). The databases stay in build/vpr/final.odb, build/vpr_revb/final.odb and build/vpr_revc/final.odb. doc/integration.rst is what the top level needs besides.
+`make views` writes the base's views into build/vpr/views, `make revb-views` revision B's into build/vpr_revb/views, `make revc-views` revision C's into build/vpr_revc/views and `make grade-views` the grade's into build/vpr_111/views. Each folder holds the GDS (`vpr.gds`), the LEF abstract (`vpr.lef`), Liberty models at slow, typical and fast (`vpr_slow.lib`, `vpr_typical.lib`, `vpr_fast.lib`, each from an OpenROAD session of its own and from constraints without a driving cell), SPEF per corner (`vpr_CORNER.spef`), the netlist without and with supply pins (`vpr.v`, `vpr_pg.v`) and the constraints of both modes (`vpr_func.sdc`, `vpr_shift.sdc`). The databases stay in build/vpr/final.odb, build/vpr_revb/final.odb, build/vpr_revc/final.odb and build/vpr_111/final.odb. The grade's abstract is the base's file, and its constraints are its own at 9.0 ns. doc/integration.rst is what the top level needs besides.
 
 ## Layout of the repository
 
@@ -79,31 +98,34 @@ The RTL, flow and sign-off configurations are release 1.2's. After it:
 | model/ | reference model (SystemVerilog package), the bench's scoreboard |
 | tb/ | self-checking testbench (twelve runs) |
 | tests/ | the P = 32 capacity bench, the four-state and scan shift benches, and the bad inputs of the project's checks (tests/cases) |
-| constraints/ | SDC for the `func` and `shift` modes, base and revision B |
+| constraints/ | SDC for the `func` and `shift` modes, base, revision B and the 111-MHz grade |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the GDS stream |
 | eco/ | revision B: the ECO script and its disturbance report; revision C: the patches of the register unit, model and bench, their design description, the ECO stage, its early equivalence and its pictures |
 | scripts/ | project checks: floorplan and scan targets, the capacity, four-state, scan shift and revision C register-port simulations, and the build, pin and read-back comparisons |
-| signoff/ | sign-off configurations (base, revision B and revision C), locked limits and pending list |
+| grade/ | the 111-MHz grade: its design description, its flow steps and the fitted global-route estimate (generated by scripts/calibrate_layers.tcl) |
+| signoff/ | sign-off configurations (base, revision B, revision C and the grade), locked limits and pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records, sign-off record and the layout pictures |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is the project's sign-off: only `SIGNOFF PASS` from `signoff run signoff/vpr.toml` (and `signoff/vpr_revb.toml` for revision B, `signoff/vpr_revc.toml` for revision C) signs the block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+The project needs the installed `signoff` command, which is the project's sign-off: only `SIGNOFF PASS` from `signoff run signoff/vpr.toml` (and `signoff/vpr_revb.toml` for revision B, `signoff/vpr_revc.toml` for revision C, `signoff/vpr_111.toml` for the 111-MHz grade) signs the block off. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: locked limits, design, bench, coverage and mutants; the flow through scan stitching; early sign-off on the stitched database; the floorplan and scan check; the scan shift, four-state and capacity simulations; each project check also on its bad input |
+| `bash .ci/run` | the test command of CI: locked limits, design, bench, coverage and mutants; the flow through scan stitching; early sign-off on the stitched database; the grade's bench at 9.0 ns, flow through scan stitching and early sign-off; the floorplan and scan check; the scan shift, four-state and capacity simulations; each project check also on its bad input |
 | `make eco` | the flow into build/vpr: synthesis, floorplan, power grid, placement, scan stitching, clock tree, global and detailed routing, the repair round and the ECO stage on the routed database; a stage reruns only when the content of its inputs changes |
 | `make gds views` | the final database, the GDS and the base's hand-off views |
 | `make revb revb-views` | revision B from the routed base into build/vpr_revb (the pin move, the ECO stage, the final database and GDS), its disturbance report and its hand-off views |
 | `make revc revc-views` | revision C from revision B into build/vpr_revc (the changed RTL's synthesis, the metal-only ECO with its early equivalence, the final database and GDS, the disturbance report, the comparison with revision B and the pictures) and its hand-off views |
-| `make signoff` | the three levels from a clean checkout to GDS and views, `signoff run` on each level as soon as it is built and one at a time, beside the next level's build, and the project's own checks; `SIGNOFF_FLAGS=--release` gives the release bars; fails unless every level gives `SIGNOFF PASS` (hours) |
+| `make grade-TARGET` | any target above for the 111-MHz grade, into build/vpr_111 with its constraints and steps (`make grade-views` builds it to its hand-off views) |
+| `make signoff` | the four levels from a clean checkout to GDS and views, the grade's build beside the base's, `signoff run` on each level as soon as it is built and one at a time, beside the next level's build, and the project's own checks; every level is run to its verdict; `SIGNOFF_FLAGS=--release` gives the release bars; build/signoff/peak_memory.txt gets each job's peak memory; fails unless every level gives `SIGNOFF PASS` (hours) |
 | `make compare-builds SECOND_BUILD=DIR` | compares this build's base and revision B with another build's, cells and wires apart, and names the first stage that differs |
 | `make compare-gds SECOND_BUILD=DIR` | compares each level's GDS with another build's record by record, the dates of library and cell records left out |
 | `make compare-pins` | holds each revision's LEF abstract to its committed pin table (and with `OLDER_BUILD=DIR` to an older build's pin shapes and size) |
+| `make compare-pins-grade` | holds the grade's LEF abstract to the base's pin table and to the base's abstract |
 | `make sim-revc-regport` | revision C's bench on revision C's RTL: smoke and the register-port run, whose same-cycle sweep must lose no event |
 | `make sim-revc-regport-bad` | the same bench on the base register unit, which must lose each counter's event at exactly one offset and fail the ID |
 | `make check-revc-equiv-bad` | the ECO stage's early equivalence on revision B's own netlist against the changed RTL, which must fail at every flop the change reaches |
@@ -113,16 +135,21 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make sim-four-state` | Icarus four-state run of the synthesized netlist from unknown state through both resets: no control output is unknown afterwards |
 | `make sim-word-latency` | the word-latency and idle-macro checkers on the RTL bench runs: every feature without contention has its word within the bound, and the node and leaf macros stay still while idle |
 | `make sim-idle-macros-bad` | the idle-macro checker on a quantizer changed to break both of its rules, which must fail |
+| `make sim-readback-bad` | the read-back checker on a quantizer that loads `vocab_target` one edge late, which must fail on that checker alone |
 
 build/ is not part of the repository. Every result in it is rebuilt from the committed files.
 
 ## Open items
 
 - Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 41 routed clean at global route, but a placement that differs there can overflow again.
-- After detailed routing, setup reads about 2 ns worse than at global route on the vocabulary read-back paths into `u_quantizer.channel_rdata` (−1.994 ns in run 42), and the repair round's first reroute mends it. The cause is the global-route estimate's Metal5 capacitance (0.098 fF/um against 0.254 extracted, mostly coupling) seen through weak drivers, not detours (runs/release_1.2.rst, Read-back paths). A corrected estimate would change the base from global route on, so it waits for a release that may change the base; a registered read-back does not look needed. Run 49 tried Metal5 alone at 2.6 times the flow's estimate on run 42's databases: global route then sees the loss (−2.361 ns against −1.994 ns routed), but its repair ended at −0.481 ns after its three rounds and its antenna repair did not finish in 25 minutes, so the layers are to be calibrated together before the next try.
-- The clock spread over the `clk` flops is 0.573 ns at slow (placement estimate, run 42; 0.558 ns in run 38), above the 0.3 ns the tree should reach. It fell in both feature channels and the right region and rose in the posting channel, where the index row registers see the clock up to 3.254 ns after the pin. No hand-built trunk was tried, and sign-off's `clocks` passes.
+- The release build of release 1.3 has not been run: the four levels from a clean checkout with `make signoff`, the released levels' final databases against run 47's by md5, `make compare-gds` against run 47, and the grade's release run. Until then the grade's figures are its development build's (run 56).
+- The base's global-route estimate still takes the base's table, so after detailed routing setup reads about 2 ns worse than at global route on the vocabulary read-back paths (−1.994 ns in run 42), and the repair round's first reroute mends it (runs/release_1.2.rst, Read-back paths). The fitted table (grade/layer_rc.tcl) fixes that for the grade. Using it for the base would change the released levels, so it waits for a release that may change the base.
+- The fitted estimate still reads the slice partial paths 0.12 to 0.60 ns too well on run 47 (their nets have 70 to 77% coupling), and it comes from the base's placement, not the grade's own.
+- The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 0.725 ns on the base's final database (run 47) and 0.798 ns on the grade's (run 56), at slow, extracted. Two balance steps for the grade (runs 57 and 58) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns), and the second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
+- The grade's popcount and fold share one chain at 9.0 ns, with +0.069 and +0.101 ns in the flow's timing (run 56), and the grade's hold at fast is +0.044 ns at sign-off. Neither has margin for a much different placement.
+- The grade's development build measured the peak memory of detailed routing and the stages after it and of its sign-off run (25.85 GB), not of the stages before detailed routing.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
-- Hold at the fast corner is the thinnest sign-off margin: +0.039 ns on the base of release 1.2 (run 47) and +0.053 ns on revisions B and C, against setup margins of 0.31 to 0.33 ns (release 1.1: +0.036 ns in run 39). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
+- Hold at the fast corner is the thinnest sign-off margin: +0.039 ns on the base of release 1.2 (run 47), +0.053 ns on revisions B and C and +0.044 ns on the grade (run 56), against setup margins of 0.31 to 0.34 ns (release 1.1: +0.036 ns in run 39). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
 - When its incremental global route ends with an overflowed edge, OpenROAD also writes the congestion report to a file in the working folder named after a database handle (run 40, runs/release_1.1.rst). The flow does not remove such files; they are not part of the repository.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
