@@ -850,52 +850,65 @@ The kit's fast view of the macros is characterized at −55 °C, against −40 �
 Budgets at 9.0 ns
 ~~~~~~~~~~~~~~~~~
 
-The figures are at the slow corner with 0.3 ns of setup uncertainty and 5% derate, as in Timing budgets. A path between two registers has 8.0 ns for logic and wire. The measured column times release 1.2's base at 9.0 ns (run 51), on its final database unless marked.
+The figures are at the slow corner with 0.3 ns of setup uncertainty and 5% derate, as in Timing budgets. A path between two registers has 8.0 ns for logic and wire. The measured columns give the worst setup slack of each path class with the grade's constraints, on release 1.2's base timed at 9.0 ns (run 51) and on the grade's own final database (run 56), both in the flow's timing with the hand-off SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Left at 9.0 ns (ns)
-     - Measured on the base layout (ns)
+     - Base layout (ns)
+     - Grade (ns)
    * - 1024-deep macro read to its register, 0.59 to 0.99 from the tap
      - 1.2 to 1.6, of which about 0.3 is the pin buffer
      - +0.638
+     - +0.735
    * - slice XOR and popcount into the partial register
      - about 1.7 after 6.3 of logic
-     - −0.987 (partial register toward the fold)
+     - −0.987
+     - +0.069
    * - partial sum and fold
      - about 3.7 after 0.8 of wire and 3.5 of logic
      - +0.442
+     - +0.101
    * - count times IDF into ``u_bow.stage_value``
      - register to register
-     - +0.709 (+0.365 at global route)
+     - +0.709
+     - +0.699
    * - sorter offer into the entry registers
      - register to register
      - +0.845
+     - +0.613
    * - sorter entry clock-gate enables
      - 7.1
      - +1.698
+     - +1.308
    * - other clock-gate enables
      - 7.1
      - +0.502
+     - +0.211
    * - register to macro inputs
      - 8.1
      - +1.054
+     - +1.533
    * - vocabulary read-back, ``vocab_target`` into ``channel_rdata``
      - three periods (multicycle)
-     - −0.831 as one period, +2.571 with the multicycle
+     - +2.571 (−0.831 as one period)
+     - +3.042 (−0.022 as one period)
    * - feature inputs, 3.5 outside
      - 4.3
      - +2.595
+     - +1.816
    * - candidate outputs, 4.0 outside
      - 3.8
      - +1.247
+     - +2.367
    * - ``rclk``/``clk`` crossings, one 9.0-ns period
      - 9.0
      - +7.306
+     - +6.970
 
-The popcount is the only class that misses on the base layout with the grade's constraints. Its worst paths start at the node feature copies as well as at the row registers, and the global placer leaves the partial register toward the fold, so the popcount cycle carries the long wire.
+On the base layout the popcount misses. Its worst paths start at the node feature copies as well as at the row registers, and the global placer leaves the partial register toward the fold, so the popcount cycle carries the long wire. On the grade the partial register stands beside its popcount, and the popcount and the fold share that chain's margin. The product and the sorter keep over 0.6 ns, so neither is placed by name. Sign-off reads the grade at +0.336 ns of setup at slow and +0.044 ns of hold at fast.
 
 Read-back multicycle
 ~~~~~~~~~~~~~~~~~~~~
@@ -908,3 +921,5 @@ Placement and estimate
 - Each slice's 7-bit partial register is placed, after global placement, at the centre of the cells that drive it within three levels, beside the last adders of its popcount. The wire to the fold, up to 1.15 mm for slices 2 and 3, then falls in the fold's cycle.
 - From global route on, the estimate takes each routing layer's resistance and capacitance from grade/layer_rc.tcl, fitted to extraction over 7,088 nets of run 47 (scripts/calibrate_layers.tcl). Metal5 carries 0.217 fF/um in place of the base table's 0.086, and Metal2 0.104 in place of 0.169. With the base's table global route read the base layout 1.6 ns better than extraction at 9.0 ns, and with the fit 0.04 ns worse.
 - The clock tree is built as in the base, with the base's table. Built with the fitted one, it detoured around the macro rows and spread by 1.7 ns at global route.
+- The macro taps keep their 0.8-ns lead. At 9.0 ns the 1024-deep read then leaves 9.0 − 0.3 − 0.34 − 7.70 + 0.8 = 1.46 ns, and the macro inputs keep over 7 ns. The leads after the grade's clock-tree stage are 0.63 to 1.06 ns at slow and 0.21 to 0.40 ns at fast.
+- The ``clk`` flops spread over 0.798 ns at slow on the grade's final database (2.725 to 3.523 ns after the pin, extracted), above the 0.3 ns aimed at. The late row-register clocks of the slices carry part of the 1024-deep reads' margin, so they cannot be moved earlier alone.

@@ -1,6 +1,7 @@
 # The base's layer table is the reference, so no level's settings are read.
 unset -nocomplain ::env(FLOW_SETTINGS)
 source flow/common.tcl
+source scripts/net_figures.tcl
 if {![info exists layer_rc] || ![info default set_parasitics table default_table] || $default_table ne "layer_rc"} {
   error "calibrate_layers: set_parasitics does not take its table from the global layer_rc"
 }
@@ -200,20 +201,7 @@ proc endpoint_slack {name side scene} {
 
 # Lengths by layer of every net from the router's report, guides or dbWire.
 proc layer_lengths {source csv_file} {
-  set flags [expr {$source eq "guide" ? {1 0} : {0 1}}]
-  file delete -force $csv_file
-  grt::create_wl_report_file $csv_file 1
-  utl::redirectStringBegin
-  set failed [catch {
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      grt::report_net_wire_length $net {*}$flags 1 $csv_file
-    }
-  } message]
-  utl::redirectStringEnd
-  if {$failed} {
-    error "calibrate_layers: $source lengths of every net: $message"
-  }
+  write_net_lengths $source $csv_file calibrate_layers
   set channel [open $csv_file]
   set header [regexp -all -inline {\S+} [gets $channel]]
   set columns {}
@@ -254,42 +242,12 @@ if {$session eq "routed"} {
   set routed_lengths [layer_lengths wire $work_dir/route_lengths.csv]
 
   # Vias of each routed wire, with the cut resistance of the technology LEF
-  # divided by the number of cuts.
+  # divided by the number of cuts, in kohm.
   set routed_vias [dict create]
-  set via_cache [dict create]
-  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-    set resistance 0.0
-    set count 0
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-        set via [$decoder getVia]
-      } else {
-        continue
-      }
-      set key [$via getName]
-      if {![dict exists $via_cache $key]} {
-        set cuts 0
-        foreach box [$via getBoxes] {
-          set layer [$box getTechLayer]
-          if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-            set cut_layer $layer
-            incr cuts
-          }
-        }
-        if {!$cuts} {
-          error "calibrate_layers: via $key has no cut"
-        }
-        dict set via_cache $key [expr {[$cut_layer getResistance] * 1e-3 / $cuts}]
-      }
-      set resistance [expr {$resistance + [dict get $via_cache $key]}]
-      incr count
-    }
-    dict set routed_vias [plain [$net getName]] [list $count $resistance]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    lassign [via_figures $net] counts resistance
+    dict set routed_vias [plain [$net getName]] [list [tcl::mathop::+ 0 {*}[dict values $counts]] [expr {$resistance * 1e-3}]]
   }
 
   set instance_names {}

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/net_figures.tcl
 
 # INPUTS
 foreach name {GR_DB ROUTE_DB REPORT} {
@@ -150,39 +151,6 @@ proc layer_lengths {db_net source} {
   return [dict create total $total layers $lengths]
 }
 
-# Vias of the routed wire by cut layer, each with the cut resistance of the
-# technology LEF divided by its number of cuts.
-proc via_figures {db_net} {
-  set wire [$db_net getWire]
-  set counts [dict create]
-  set resistance 0.0
-  if {$wire eq "NULL"} {
-    return [list $counts $resistance]
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-      set via [$decoder getTechVia]
-    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-      set via [$decoder getVia]
-    } else {
-      continue
-    }
-    set cuts 0
-    foreach box [$via getBoxes] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-        set cut_layer $layer
-        incr cuts
-      }
-    }
-    dict incr counts [$cut_layer getName]
-    set resistance [expr {$resistance + [$cut_layer getResistance] / $cuts}]
-  }
-  return [list $counts $resistance]
-}
-
 proc pin_box_half_perimeter {db_net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs {}
@@ -285,19 +253,7 @@ proc spef_figures {file names} {
 # tenths of their length on one layer, the same for both databases, so that
 # the estimate's per-layer figures can be set against extraction.
 proc layer_capacitance {totals source csv_file} {
-  set flags [expr {$source eq "guide" ? {1 0} : {0 1}}]
-  grt::create_wl_report_file $csv_file 1
-  utl::redirectStringBegin
-  set failed [catch {
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      grt::report_net_wire_length $net {*}$flags 1 $csv_file
-    }
-  } message]
-  utl::redirectStringEnd
-  if {$failed} {
-    error "readback_paths: wire lengths of every net: $message"
-  }
+  write_net_lengths $source $csv_file readback_paths
   set channel [open $csv_file]
   set header [gets $channel]
   set layers [lmap column [lrange $header 5 end] {string map {_wl ""} $column}]
