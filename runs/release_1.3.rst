@@ -434,6 +434,40 @@ Global route ended at +0.125 ns (fitted estimate), and the routed database read 
    (ECO stage)
    after reroute 1     0.069   0.116   0.069   0.020    0.000     0     0      0        0       0
 
+On the grade's own placement the fitted estimate held. ``scripts/readback_paths.tcl`` with the grade's constraints and settings compared the 20 worst routed endpoints of run 56 (``route.odb``, before repair) with the same paths at global route:
+
+.. code-block:: sh
+
+   FUNC_SDC=constraints/vpr_111_func.sdc FLOW_SETTINGS=grade/vpr_111_flow.tcl ENDPOINTS='*' PATH_COUNT=20 \
+     GR_DB=build/vpr_111/global_route.odb ROUTE_DB=build/vpr_111/route.odb REPORT=<file> \
+     openroad -no_init -exit scripts/readback_paths.tcl
+
+.. list-table:: Worst routed paths of run 56, setup at slow (ns)
+   :header-rows: 1
+
+   * - Paths
+     - Global route
+     - Routed
+     - Change
+   * - fold, ``g_leaf_slice[0].partial[4]`` into ``u_bow.word[*]`` (8 paths)
+     - +0.445 to +0.457
+     - +0.072 to +0.086
+     - −0.369 to −0.382
+   * - popcount from the node feature copies into ``g_node_slice[3].partial[*]`` (5 paths)
+     - +0.126 to +0.417
+     - +0.082 to +0.362
+     - −0.042 to −0.078
+   * - popcount from the row registers into ``partial[*]`` (5 paths)
+     - +0.396 to +0.616
+     - +0.188 to +0.380
+     - −0.069 to −0.255
+   * - fold into the leaf best-value gate enable (1 path)
+     - +0.269
+     - +0.198
+     - −0.071
+
+12 of the 20 paths come within 0.3 ns, and the 8 fold paths into ``u_bow.word`` read 0.37 to 0.38 ns too well, of which about 0.26 ns is cell delay and 0.09 ns wire. Nets that run 200 um or more on one layer read 1.1 times the estimate's capacitance once routed on Metal4 and Metal5, 0.98 on Metal3 and 1.3 on Metal2 (19 and 22 nets). The design's worst setup was +0.125 ns at global route and +0.072 ns routed.
+
 The sign-off run on its final database, from the tool's own lines:
 
 .. code-block:: text

@@ -337,7 +337,7 @@ if {$session eq "routed"} {
     error "readback_paths: $spef_file: $warning"
   }
   set ::clock_tree_built 1
-  read_constraints constraints/vpr_func.sdc
+  read_constraints $func_sdc
 
   set path_ends [find_timing_paths -path_delay max -scene slow -group_path_count $path_count \
     -endpoint_path_count 1 -sort_by_slack -to $endpoints]
@@ -390,7 +390,7 @@ set endpoints [endpoint_pins]
 set_parasitics
 set_flow_dont_use
 set ::clock_tree_built 1
-read_constraints constraints/vpr_func.sdc
+read_constraints $func_sdc
 if {![grt::have_routes]} {
   error "readback_paths: GR_DB ($::env(GR_DB)) keeps no global route guides"
 }
@@ -454,7 +454,7 @@ puts $channel "                        estimate_parasitics -global_routing from 
 puts $channel "routed database         $::env(ROUTE_DB)"
 puts $channel "                        extract_parasitics with the kit's rules, capacitance x1.12 at slow"
 puts $channel "endpoints               $endpoint_pattern, the $path_count worst at slow after routing (setup)"
-puts $channel "libraries               the kit's slow and fast Liberty as in flow/common.tcl, func constraints"
+puts $channel "libraries               the kit's slow and fast Liberty as in flow/common.tcl, constraints $func_sdc"
 puts $channel [format "design setup WNS / TNS  global route %.3f / %.3f ns, routed %.3f / %.3f ns" {*}$gr_summary {*}$routed_summary]
 puts $channel ""
 
