@@ -538,6 +538,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - not routed
      - not read
+   * - 59
+     - e7b7d81, ``vpr_111``
+     - run 56's stages from synthesis through global route again in an empty folder (``make grade-global_route GRADE_DIR=...``), with each job's peak memory sampled: every database the same as run 56's, byte for byte; peak memory 0.60 GB (global placement), 0.71 GB (clock tree), 1.29 GB (global route)
+     - +0.125 (global route, fit)
+     - 0.000
+     - +0.113 / −0.022 (global route)
+     - 0
+     - not routed
+     - as run 56
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

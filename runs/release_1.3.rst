@@ -393,13 +393,13 @@ Run 56 is ``make grade-global_route`` and then ``make grade-views`` of commit ab
      - Peak memory (GB)
    * - synthesis to the stitched database, six stages
      - 147
-     - not measured in run 56
+     - 0.60 (run 59)
    * - clock tree
      - 56
-     - not measured in run 56
+     - 0.71 (run 59)
    * - global route, three repair rounds
      - 371
-     - not measured in run 56
+     - 1.29 (run 59)
    * - detailed route
      - 1,105
      - 4.06
@@ -419,7 +419,9 @@ Run 56 is ``make grade-global_route`` and then ``make grade-views`` of commit ab
      - 2,580 (07:25:47 to 08:08)
      - 25.85
 
-The memory column is ``scripts/peak_memory.py`` sampling every 5 s: each tool job's resident memory summed over its processes, so a sign-off run counts with every checker under it.
+The memory column is ``scripts/peak_memory.py`` sampling every 5 s: each tool job's resident memory summed over its processes, so a sign-off run counts with every checker under it. Run 56's stages before detailed routing ran without it, so run 59 built them again from an empty folder (``make grade-global_route GRADE_DIR=<empty folder>`` of commit e7b7d81, the same flow, sampling every 2 s). Every one of its databases, synthesis through global route, is run 56's byte for byte.
+
+A make signoff of the four levels is planned from these figures: the base's sign-off run (about 26 GB, as the grade's) beside revision B's build (under 7 GB) and the end of the grade's build (under 7 GB) stays within the machine's 47 GB, and the grade's sign-off run follows revision C's, so no two sign-off runs are active at once.
 
 Global route ended at +0.125 ns (fitted estimate), and the routed database read +0.072 ns before repair, so the fitted estimate was 0.053 ns optimistic on the worst path. The repair round mended 10 slew, 8 capacitance and 24 antenna nets and the fast-corner hold (−0.024 to +0.020 ns) in three reroutes, and the ECO stage buffered 4 pins near their limits.
 

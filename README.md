@@ -147,7 +147,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - The fitted estimate still reads the slice partial paths 0.12 to 0.60 ns too well on run 47 (their nets have 70 to 77% coupling), and it comes from the base's placement, not the grade's own.
 - The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 0.725 ns on the base's final database (run 47) and 0.798 ns on the grade's (run 56), at slow, extracted. Two balance steps for the grade (runs 57 and 58) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns), and the second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
 - The grade's popcount and fold share one chain at 9.0 ns, with +0.069 and +0.101 ns in the flow's timing (run 56), and the grade's hold at fast is +0.044 ns at sign-off. Neither has margin for a much different placement.
-- The grade's development build measured the peak memory of detailed routing and the stages after it and of its sign-off run (25.85 GB), not of the stages before detailed routing.
+- The grade's peak memory per job comes from two runs: its development build from detailed routing on and its sign-off run (25.85 GB, run 56), and a second build of its earlier stages (run 59, byte for byte run 56's). The four-level `make signoff` has not run, so its overlap rests on these figures.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
 - Hold at the fast corner is the thinnest sign-off margin: +0.039 ns on the base of release 1.2 (run 47), +0.053 ns on revisions B and C and +0.044 ns on the grade (run 56), against setup margins of 0.31 to 0.34 ns (release 1.1: +0.036 ns in run 39). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
 - When its incremental global route ends with an overflowed edge, OpenROAD also writes the congestion report to a file in the working folder named after a database handle (run 40, runs/release_1.1.rst). The flow does not remove such files; they are not part of the repository.
