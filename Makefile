@@ -593,13 +593,14 @@ check-compare-builds-bad:
 # GDS COMPARISON
 # Each level's GDS against another build's, record by record, with only the
 # dates of the library and cell records left out (scripts/compare_gds.py).
-gds_levels := vpr vpr_revb vpr_revc
+# GDS_LEVELS names the levels that both builds hold.
+GDS_LEVELS ?= vpr vpr_revb vpr_revc
 
 compare-gds:
 	@test -n "$(SECOND_BUILD)" || { echo "compare-gds: give SECOND_BUILD, the other build's folder"; exit 1; }
 	@mkdir -p $(COMPARE_DIR)
 	@failed=0; \
-	for name in $(gds_levels); do \
+	for name in $(GDS_LEVELS); do \
 	  echo "$$name:"; \
 	  $(PYTHON_EXE) scripts/compare_gds.py $(FIRST_BUILD)/$$name/final.gds $(SECOND_BUILD)/$$name/final.gds \
 	    > $(COMPARE_DIR)/$$name.gds.rpt 2>&1 || failed=1; \

@@ -547,6 +547,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - not routed
      - as run 56
+   * - 60
+     - ab84e37 and e78f4fa (the same flow files), ``vpr``
+     - the base built with release 1.3's flow at 8 threads, synthesis to the clock tree in the working checkout and the rest in a clean clone of e78f4fa: every stage database and the final database (058a5f0259e0cd0702de64b381b727d1) the same as run 47's, byte for byte, and the GDS the same but for dates (runs/release_1.3.rst, Released levels)
+     - as run 47
+     - as run 47
+     - as run 47
+     - 0
+     - 0
+     - as run 47
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

@@ -527,3 +527,22 @@ The grade's final database, timed by path class as in the first measurement (set
 The popcount and the fold now share the chain that the partial register splits, with +0.069 and +0.101 ns. The product and the sorter keep over 0.6 ns, so neither is placed by name. As one period the read-back reads −0.022 ns on this layout. Hold at fast is +0.020 ns in the flow's own timing (a ``u_scorer`` endpoint), and sign-off reads +0.044 ns.
 
 The grade's ``clk`` flops on its final database (extracted) arrive at 2.725 to 3.523 ns at slow, a spread of 0.798 ns (run 47's base: 0.725 ns). The widest regions are the right region (2.725 to 3.309 ns) and channel A (3.062 to 3.523 ns).
+
+Released levels
+---------------
+
+The release build must give the released levels' final databases byte for byte as release 1.2's. Run 47's, in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - md5 of final.odb (run 47)
+   * - ``vpr``
+     - 058a5f0259e0cd0702de64b381b727d1
+   * - ``vpr_revb``
+     - 1413f72ef14eb709d00deaab6e78184a
+   * - ``vpr_revc``
+     - 76a756eb1f54e4aade2b934363e161ae
+
+Ahead of the release build, run 60 built the base with this flow at 8 threads: synthesis through the clock tree in the working checkout (with the flow files of commit ab84e37), and global route through the GDS in a clean clone of commit e78f4fa, whose stage inputs are the same files, so make took the earlier stages as unchanged. Every stage database from synthesis to the final database is run 47's byte for byte (final 058a5f0259e0cd0702de64b381b727d1), and ``scripts/compare_gds.py`` finds its GDS the same as run 47's in all 6,892,322 records but the 937 dates. It is no release build: it did not start from an empty folder in one clone.
