@@ -123,7 +123,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make grade-TARGET` | any target above for the 111-MHz grade, into build/vpr_111 with its constraints and steps (`make grade-views` builds it to its hand-off views) |
 | `make signoff` | the four levels from a clean checkout to GDS and views, the grade's build beside the base's, `signoff run` on each level as soon as it is built and one at a time, beside the next level's build, and the project's own checks; every level is run to its verdict; `SIGNOFF_FLAGS=--release` gives the release bars; build/signoff/peak_memory.txt gets each job's peak memory; fails unless every level gives `SIGNOFF PASS` (hours) |
 | `make compare-builds SECOND_BUILD=DIR` | compares this build's base and revision B with another build's, cells and wires apart, and names the first stage that differs |
-| `make compare-gds SECOND_BUILD=DIR` | compares each level's GDS with another build's record by record, the dates of library and cell records left out |
+| `make compare-gds SECOND_BUILD=DIR` | compares each level's GDS with another build's record by record, the dates of library and cell records left out (`GDS_LEVELS=` names the levels, by default the base, revision B and revision C) |
 | `make compare-pins` | holds each revision's LEF abstract to its committed pin table (and with `OLDER_BUILD=DIR` to an older build's pin shapes and size) |
 | `make compare-pins-grade` | holds the grade's LEF abstract to the base's pin table and to the base's abstract |
 | `make sim-revc-regport` | revision C's bench on revision C's RTL: smoke and the register-port run, whose same-cycle sweep must lose no event |
