@@ -556,6 +556,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0
      - as run 47
+   * - 61
+     - 83bbfbb + a step in a scratch settings file, ``vpr_111``, scratch folder
+     - a third balance step after the first global route, on run 56's tree: each late slice's row gate and its macro's clock tap moved earlier together, so that the reads keep their margin (six slices by 0.56 to 0.79 ns, four feature gates by 0.11 to 0.27 ns); first-pass setup −1.813 to −2.080 ns, hold −0.574 ns at fast; the stage then stopped on EST-0104 as in run 58; not kept (runs/release_1.3.rst, Clock)
+     - −2.080 (global route, fit, first pass)
+     - not read
+     - −0.933 / −0.574
+     - 0
+     - not routed
+     - not read
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

@@ -349,10 +349,12 @@ Clock
 
 On run 47's final database the widest regions are the right region (2.912 to 3.637 ns) and the posting channel (2.966 to 3.637 ns), whose index registers (``u_index.mask_used``, ``post_write``) are the latest. After the tree, 98% of the grade's flops lie within 0.30 ns (2.710 to 3.013 ns), and the spread comes from a few sinks: six flops hung straight on trunk nets (2.66 to 2.69 ns), two leaf nets of 5 and 6 flops (3.05 and 3.14 ns) and the register unit's gated counters (3.01 to 3.03 ns). The routed clock is later and wider than the estimate, mostly on the gated row-register subtrees of the slices, whose gate the tree builder taps early to make up for the gate and four buffer levels below it.
 
-Two balance steps were tried and not kept:
+Three balance steps were tried and not kept:
 
 - Run 57 balanced the tree in the clock-tree stage. Each flop on a trunk net that arrived over 0.10 ns ahead of the mean got a ``sg13g2_buf_1`` of its own, and each leaf net or gated branch that arrived over 0.10 ns late took its clock from the ungated tree net whose arrival, with its wire, came nearest the wanted one (a net with a free load of its eight). The spread after the tree fell from 0.481 to 0.288 ns (0.225 to 0.105 ns at fast), and setup rose from +0.357 to +0.394 ns. At global route the spread was 0.704 ns against run 56's 0.695 ns, and setup after the three rounds +0.063 against +0.125 ns, so the step fixed only what the placement estimate shows.
 - Run 58 ran the same branch step on the global-route estimate, after the first global route. It moved 17 gated branches, the slices' row and feature gates among them, 0.23 to 0.75 ns earlier. First-pass setup fell from −1.813 to −2.173 ns and hold at fast to −0.269 ns, because the late row clocks were carrying the 1024-deep reads into the row registers, which then lost that margin.
+
+- Run 61 moved each late slice's row gate and its macro's clock tap earlier together, on the global-route estimate, so that the 1024-deep reads keep their margin and only the popcount and the spread should gain. Six slices moved by 0.56 to 0.79 ns (node and leaf slices 3 were early and stayed), and the four feature gates by 0.11 to 0.27 ns. First-pass setup still fell, from −1.813 to −2.080 ns, and the stage then stopped on EST-0104 in its repair, as in run 58, so its later rounds were not seen. Which paths took the loss was not read.
 
 So the grade keeps the base's tree. The spread stays an open item (0.3 ns is the plan's aim, not a locked limit). Moving it closer would need the reads and the popcount balanced together, with the macro taps and the row gates moved as one.
 

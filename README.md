@@ -145,7 +145,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - The release build of release 1.3 has not been run: the four levels from a clean checkout with `make signoff`, the released levels' final databases against run 47's by md5, `make compare-gds` against run 47, and the grade's release run. Until then the grade's figures are its development build's (run 56).
 - The base's global-route estimate still takes the base's table, so after detailed routing setup reads about 2 ns worse than at global route on the vocabulary read-back paths (−1.994 ns in run 42), and the repair round's first reroute mends it (runs/release_1.2.rst, Read-back paths). The fitted table (grade/layer_rc.tcl) fixes that for the grade. Using it for the base would change the released levels, so it waits for a release that may change the base.
 - The fitted estimate still reads the slice partial paths 0.12 to 0.60 ns too well on run 47 (their nets have 70 to 77% coupling), and it comes from the base's placement, not the grade's own.
-- The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 0.725 ns on the base's final database (run 47) and 0.798 ns on the grade's (run 56), at slow, extracted. Two balance steps for the grade (runs 57 and 58) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns), and the second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
+- The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 0.725 ns on the base's final database (run 47) and 0.798 ns on the grade's (run 56), at slow, extracted. Three balance steps for the grade (runs 57, 58 and 61) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns). The second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup, and the third, which moved the slices' macro taps with their row gates, still lost 0.27 ns at the first global route. The spread is the plan's aim and no sign-off item, so it is not on the pending list. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
 - The grade's popcount and fold share one chain at 9.0 ns, with +0.069 and +0.101 ns in the flow's timing (run 56), and the grade's hold at fast is +0.044 ns at sign-off. Neither has margin for a much different placement.
 - The grade's peak memory per job comes from two runs: its development build from detailed routing on and its sign-off run (25.85 GB, run 56), and a second build of its earlier stages (run 59, byte for byte run 56's). The four-level `make signoff` has not run, so its overlap rests on these figures.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
