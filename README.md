@@ -20,7 +20,7 @@ Release 1.3, which adds the 111-MHz grade `vpr_111`, is under way and not releas
 
 - The grade's development build, run 56 (`make grade-global_route` and `make grade-views` of commit ab84e37), gave `SIGNOFF PASS vpr_111` (30 checks passed, the kit's extra DRC rules included, frozen 4 of 4 on ports, pins, pin order and outline against the base) with setup +0.336 ns at slow and hold +0.044 ns at fast at 9.0 ns, and `--record` wrote its figures to runs/signoff.csv. Its LEF abstract is the base's file byte for byte. The flow has not changed since that commit.
 - `make signoff` now builds the four levels, the grade beside the base from the start, and takes each to its verdict. The release build of release 1.3 (a clean checkout beside the locked limits, four levels, `--release`) has not been run, so the released levels are not yet shown to rebuild byte for byte with this flow. A build of the base with this flow (run 60) gave every stage database of run 47 byte for byte, the final database included, and the same GDS but for dates.
-- The older release commits' own CI compares the project with today's lock, which adds the grade's limits file (signoff/vpr_111.limits.toml). Their lock step therefore fails for that reason alone.
+- The older release commits' own CI compares the project with today's lock, which adds the grade's limits file (signoff/vpr_111.limits.toml). Their lock step therefore fails for that reason alone: `signoff lock` on commit 81213f1 (release 1.2) gives `LOCK FAIL` with `1 of 4 locked files are missing or changed: signoff/vpr_111.limits.toml` and nothing else.
 - `bash .ci/run` passed (20 of 20 steps) in a clean clone of commit ab84e37 under `env -i` with only PATH and an empty HOME, in 1,197 s beside a grade build.
 
 Release 1.2 (commit 81213f1, tag `v1.2`) is the current release, signed off. Its figures below come from run 47, the release build of that commit; the record of it and the changes after it are in later commits (runs/release_1.2.rst):
@@ -51,6 +51,7 @@ Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make sign
 | record (figures within 2% of runs/signoff.csv) | pass, against release 1.1's figures (the release commit's record; run 48 since recorded release 1.2's) | pass, against release 1.1's figures (as the base) | pass, against run 45's figures | first row, written by run 56's `--record` |
 | at most 3% of instances changed, clock tree frozen | | 502 of 41,777 (1.20%: 469 added, 31 diodes, 2 moved), clock-tree differences 0, spare cells changed 0 of 450 | 15 of 42,277 (0.04%: 15 spares rewired, nothing added, removed, resized or moved), clock-tree differences 0 | |
 | metal-only change: base layers, TopMetal1 and TopVia1 as revision B's | | | 0 changes on ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1; 39 nets rerouted | |
+| sign-off | `SIGNOFF PASS vpr`, 30 passed (release run) | `SIGNOFF PASS vpr_revb`, 31 passed (release run) | `SIGNOFF PASS vpr_revc`, 31 passed (release run) | `SIGNOFF PASS vpr_111`, 30 passed (development run with the extra DRC rules; no release run yet) |
 
 ## Since release 1.0
 
