@@ -565,6 +565,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - not routed
      - not read
+   * - 62
+     - cc10abf, on run 56's databases
+     - the calibration again on the grade's own placement (run 56's global-route and routed databases, 7,030 nets fitted), outside the flow: capacitance within 6% of run 47's fit on every layer but TopMetal1 (0.109 against 0.126 fF/um); 28 of the 30 worst routed endpoints within 0.3 ns at global route; not adopted (runs/release_1.3.rst, Global-route estimate)
+     - +0.094 (global route, refit), +0.072 routed
+     - 0.000
+     - not read / −0.022
+     - 0
+     - 0
+     - as run 56
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

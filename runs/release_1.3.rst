@@ -266,6 +266,8 @@ The extracted columns are per um over the nets with nine tenths of their length 
 
 On the 30 worst routed endpoints, global route reads on average 1.133 ns better than routed with the base table (2 of 30 within 0.3 ns) and 0.312 ns better with the fit (17 of 30 within 0.3 ns, largest gap 0.603 ns). The paths still read too well are the slice partial paths (0.12 to 0.60 ns). Their nets have 70 to 77% coupling and route at about 0.26 to 0.28 fF/um at slow against 0.22 to 0.24 at global route, which a per-layer figure cannot carry. The fit comes from the base's placement at 10 ns, not from the grade's own.
 
+Run 62 fitted the same way on the grade's own placement (run 56's ``global_route.odb`` and ``route.odb``, 7,030 nets), outside the flow. The figures moved little from run 47's fit: capacitance 0.110, 0.146, 0.150, 0.215 and 0.109 fF/um on Metal2 to TopMetal1 (run 47: 0.104, 0.150, 0.147, 0.217 and 0.126), resistance within 1% on Metal3 to Metal5. With it, 28 of the grade's 30 worst routed endpoints come within 0.3 ns at global route (mean gap +0.110 ns, largest 0.416 ns), and design setup reads +0.094 ns against +0.072 ns routed. The committed table stays run 47's, since a new one would change the grade's databases from global route on.
+
 The fit is used from global route on. The clock tree stage keeps the base's table (``tree_layer_rc`` in flow/common.tcl), because the tree built with the fitted figures was worse once routed (run 54, below).
 
 Grade builds
