@@ -9,6 +9,7 @@ FUNC_SDC ?= constraints/vpr_func.sdc
 SHIFT_SDC ?= constraints/vpr_shift.sdc
 SYNTH_PERIOD_PS ?= 10000
 FLOW_SETTINGS ?=
+FLOW_INPUTS ?= $(FLOW_SETTINGS)
 
 export BUILD_DIR FLOW_THREADS RTL_FILES TOP_PARAMETERS FUNC_SDC SHIFT_SDC SYNTH_PERIOD_PS FLOW_SETTINGS
 
@@ -23,43 +24,43 @@ synth_inputs := $(RTL_FILES) flow/synth.tcl flow/synth_report.tcl flow/common.tc
 synth_settings := $(RTL_FILES) $(TOP_PARAMETERS) $(SYNTH_PERIOD_PS)
 synth_output := $(BUILD_DIR)/synth.v
 
-floorplan_inputs := $(synth_output) flow/common.tcl flow/floorplan.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+floorplan_inputs := $(synth_output) flow/common.tcl flow/floorplan.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 floorplan_output := $(BUILD_DIR)/floorplan.odb
 
-pdn_inputs := $(floorplan_output) flow/common.tcl flow/pdn.tcl $(FLOW_SETTINGS)
+pdn_inputs := $(floorplan_output) flow/common.tcl flow/pdn.tcl $(FLOW_INPUTS)
 pdn_output := $(BUILD_DIR)/pdn.odb
 
-global_place_inputs := $(pdn_output) flow/common.tcl flow/global_place.tcl flow/spares.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+global_place_inputs := $(pdn_output) flow/common.tcl flow/global_place.tcl flow/spares.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 global_place_output := $(BUILD_DIR)/global_place.odb
 
-place_inputs := $(global_place_output) flow/common.tcl flow/place.tcl flow/picture.py $(FUNC_SDC) $(FLOW_SETTINGS)
+place_inputs := $(global_place_output) flow/common.tcl flow/place.tcl flow/picture.py $(FUNC_SDC) $(FLOW_INPUTS)
 place_output := $(BUILD_DIR)/place.odb
 
-scan_inputs := $(place_output) flow/common.tcl flow/scan.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+scan_inputs := $(place_output) flow/common.tcl flow/scan.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 scan_output := $(BUILD_DIR)/scan.odb
 
-cts_inputs := $(scan_output) flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+cts_inputs := $(scan_output) flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 cts_output := $(BUILD_DIR)/cts.odb
 
-global_route_inputs := $(cts_output) flow/common.tcl flow/routing.tcl flow/global_route.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+global_route_inputs := $(cts_output) flow/common.tcl flow/routing.tcl flow/global_route.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 global_route_output := $(BUILD_DIR)/global_route.odb
 
-route_inputs := $(global_route_output) flow/common.tcl flow/routing.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+route_inputs := $(global_route_output) flow/common.tcl flow/routing.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 route_output := $(BUILD_DIR)/route.odb
 
-route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/route_repair.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+route_repair_inputs := $(route_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/route_repair.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 route_repair_output := $(BUILD_DIR)/route_repair.odb
 
-eco_inputs := $(route_repair_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+eco_inputs := $(route_repair_output) flow/common.tcl flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_INPUTS)
 eco_output := $(BUILD_DIR)/eco.odb
 
-final_inputs := $(eco_output) flow/common.tcl flow/final.tcl flow/picture.py $(FUNC_SDC) $(FLOW_SETTINGS)
+final_inputs := $(eco_output) flow/common.tcl flow/final.tcl flow/picture.py $(FUNC_SDC) $(FLOW_INPUTS)
 final_output := $(BUILD_DIR)/final.odb
 
 gds_inputs := $(BUILD_DIR)/final.def flow/stream_gds.py
 gds_output := $(BUILD_DIR)/final.gds
 
-views_inputs := $(final_output) $(gds_output) flow/common.tcl flow/abstract.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS)
+views_inputs := $(final_output) $(gds_output) flow/common.tcl flow/abstract.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_INPUTS)
 views_output := $(BUILD_DIR)/views/vpr_fast.lib
 
 # $(call stage,NAME,COMMAND)
@@ -155,10 +156,11 @@ views: final gds
 # SPEED GRADE
 # vpr_111 is built from synthesis by the base's stage scripts into its own
 # folder, with its own constraints and grade/vpr_111_flow.tcl, whose steps
-# the stages run. Any base target runs for the grade as grade-TARGET.
+# the stages run. That file reads grade/layer_rc.tcl, so both are stage
+# inputs. Any base target runs for the grade as grade-TARGET.
 GRADE_DIR ?= build/vpr_111
 grade_variables := BUILD_DIR=$(GRADE_DIR) FUNC_SDC=constraints/vpr_111_func.sdc SHIFT_SDC=constraints/vpr_111_shift.sdc \
-  SYNTH_PERIOD_PS=9000 FLOW_SETTINGS=grade/vpr_111_flow.tcl
+  SYNTH_PERIOD_PS=9000 FLOW_SETTINGS=grade/vpr_111_flow.tcl FLOW_INPUTS="grade/vpr_111_flow.tcl grade/layer_rc.tcl"
 
 grade-%:
 	$(MAKE) $* $(grade_variables)
