@@ -178,6 +178,22 @@ Two classes miss at 9.0 ns. The read-back is the three-cycle path that the grade
 
 The measurement checks itself: in every session the endpoints must add up to the timer's WNS and TNS, a driver without parasitics must have no load, and a warning in a session fails the run. It was seen to fail on a missing database, an unreadable one, a missing SPEF, an SDC substitution that does not apply, a SPEF with a renamed net or a missing net section, a global-route database without guides, and a missing report section. It did not time the typical corner, setup at fast or shift mode.
 
+Read-back exception
+-------------------
+
+The grade's functional constraints time the vocabulary read-back over three periods:
+
+.. code-block:: tcl
+
+   set_multicycle_path 3 -setup -from [get_cells u_quantizer.vocab_target*] -to [get_pins u_quantizer.channel_rdata*/D]
+   set_multicycle_path 2 -hold -from [get_cells u_quantizer.vocab_target*] -to [get_pins u_quantizer.channel_rdata*/D]
+
+``vocab_target`` loads only on ``vocab_start``, which waits until no ``vocab_stage`` bit and no ``vocab_done`` is set, and ``channel_rdata`` loads on ``vocab_stage[2]``, three edges later. With a setup multiplier of 3 and a hold multiplier of 2, hold stays on the launch edge, so ``vocab_target`` must not change on the two edges between launch and capture. tests/vpr_readback_check.sv checks that in the RTL simulation of every run of the bench, on the ``channel_rdata`` clock-gate enables themselves: for a load on edge E the samples just before E−2, E−1 and E must be equal, a run without a load fails, and the register-port, core-reset and both-resets runs must show read-backs. In the 11 runs it counts 240 to 3,600 loads and 103 to 212 read-backs, and no core reset falls inside a read-back in the bench. A scratch bench that put a core reset, and both resets, at each of the 24 cycles after a read request passed as well (82 loads, 6 cut off by the reset). It is not a project file.
+
+``make sim-readback-bad`` loads ``vocab_target`` on ``vocab_stage[0]``, one edge after ``vocab_start``. The bench itself passes that quantizer, because ``vocab_index`` holds still until the access ends, but the select now changes two edges before the load, and the register-port run fails the checker (``READBACK FAIL 368 errors, loads 374``) and nothing else.
+
+Timed as one period, the read-back misses by 0.831 ns on the base's layout and 0.022 ns on the grade's. With the multicycle it keeps +2.571 and +3.042 ns, and the row registers into ``channel_rdata`` stay one-cycle paths. Sign-off's ``exceptions`` check finds a reason for all 17 exceptions, each matching paths, and names the two multicycle lines as in need of the project's proof, which this checker gives.
+
 Global-route estimate
 ---------------------
 
@@ -308,7 +324,7 @@ Run 50 shows the grade without its own steps. Its worst paths were the popcount 
 
 Run 54 used the fitted table in the clock tree stage as well. The tree builder then put delay buffers on long trunk nets that cross the node and leaf macro rows, where Metal4 to TopMetal1 are closed and the route detours, and global route read ``clk`` arrivals up to 5.35 ns (``delaybuf_50_clk`` drives 0.95 pF across the node rows, 1.85 ns). The same estimate reads run 47's tree, built with the base's table, at 3.20 to 3.88 ns, against 2.91 to 3.64 ns routed. So the tree keeps the base's table, and run 56 uses the fitted one from global route on. Its repair rounds then work on what routing will see, and the third ends at +0.125 ns.
 
-Three trials of the tree builder's own options, from run 52's stitched database with the fitted table (run 55), changed nothing or made it worse: ``-balance_levels`` is obsolete in this OpenROAD, ``-sink_clustering_levels 3``, ``-delay_buffer_derate 1.0`` and ``-obstruction_aware`` built the same tree, and ``-macro_clustering_size 8 -macro_clustering_max_diameter 60`` gave a spread of 0.92 ns at global route and −1.570 ns first-pass setup. A different ABC script in synthesis (``dch -f; map -D 3000`` and ``&syn2; &dch -f; &nf``) gave popcounts of 24 and 22 cells in depth in place of 31, but no shorter path before placement (4.89 and 5.11 ns against 4.79 ns from the row register to the partial register, no wires), so synthesis was left as the base's.
+Trials of the tree builder's own options (run 55, from run 52's and run 54's stitched databases) changed nothing or made it worse: ``-balance_levels`` is obsolete in this OpenROAD, ``-sink_clustering_levels 3``, ``-delay_buffer_derate 1.0`` and ``-obstruction_aware`` built the same tree, and ``-macro_clustering_size 8 -macro_clustering_max_diameter 60`` gave a spread of 0.92 ns at global route and −1.570 ns first-pass setup. A different ABC script in synthesis (``dch -f; map -D 3000`` and ``&syn2; &dch -f; &nf``) gave popcounts of 24 and 22 cells in depth in place of 31, but no shorter path before placement (4.89 and 5.11 ns against 4.79 ns from the row register to the partial register, no wires), so synthesis was left as the base's.
 
 Clock
 -----
