@@ -549,7 +549,7 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - as run 56
    * - 60
      - ab84e37 and e78f4fa (the same flow files), ``vpr``
-     - the base built with release 1.3's flow at 8 threads, synthesis to the clock tree in the working checkout and the rest in a clean clone of e78f4fa: every stage database and the final database (058a5f0259e0cd0702de64b381b727d1) the same as run 47's, byte for byte, and the GDS the same but for dates (runs/release_1.3.rst, Released levels)
+     - the base built with release 1.3's flow at 8 threads, synthesis to the clock tree in the working checkout and the rest in a clean clone of e78f4fa, then revision B and revision C on it (``make revc``): every stage database and the three final databases the same as run 47's, byte for byte, and the three GDS the same but for dates (runs/release_1.3.rst, Released levels)
      - as run 47
      - as run 47
      - as run 47

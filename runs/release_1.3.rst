@@ -565,4 +565,4 @@ The release build must give the released levels' final databases byte for byte a
    * - ``vpr_revc``
      - 76a756eb1f54e4aade2b934363e161ae
 
-Ahead of the release build, run 60 built the base with this flow at 8 threads: synthesis through the clock tree in the working checkout (with the flow files of commit ab84e37), and global route through the GDS in a clean clone of commit e78f4fa, whose stage inputs are the same files, so make took the earlier stages as unchanged. Every stage database from synthesis to the final database is run 47's byte for byte (final 058a5f0259e0cd0702de64b381b727d1), and ``scripts/compare_gds.py`` finds its GDS the same as run 47's in all 6,892,322 records but the 937 dates. It is no release build: it did not start from an empty folder in one clone.
+Ahead of the release build, run 60 built the base with this flow at 8 threads: synthesis through the clock tree in the working checkout (with the flow files of commit ab84e37), and global route through the GDS in a clean clone of commit e78f4fa, whose stage inputs are the same files, so make took the earlier stages as unchanged. Every stage database from synthesis to the final database is run 47's byte for byte (final 058a5f0259e0cd0702de64b381b727d1), and ``scripts/compare_gds.py`` finds its GDS the same as run 47's in all 6,892,322 records but the 937 dates. The same clone then built revision B and revision C on that base (``make revc``, 4,300 s and 854 s beside CI and other work): their final databases are run 47's byte for byte (1413f72ef14eb709d00deaab6e78184a and 76a756eb1f54e4aade2b934363e161ae), revision B's stage databases too, and both GDS are the same but for dates (6,920,226 and 6,924,409 records, 937 dates each). It is no release build: it did not start from an empty folder in one clone, and no sign-off ran on it.
