@@ -19,7 +19,7 @@ The 111-MHz grade's final database (run 56), drawn as the base above. Its macros
 Release 1.3, which adds the 111-MHz grade `vpr_111`, is under way and not released. What stands (runs/release_1.3.rst):
 
 - The grade's development build, run 56 (`make grade-global_route` and `make grade-views` of commit ab84e37), gave `SIGNOFF PASS vpr_111` (30 checks passed, the kit's extra DRC rules included, frozen 4 of 4 on ports, pins, pin order and outline against the base) with setup +0.336 ns at slow and hold +0.044 ns at fast at 9.0 ns, and `--record` wrote its figures to runs/signoff.csv. Its LEF abstract is the base's file byte for byte. The stage scripts, settings and constraints have not changed since that commit; the grade's stage input list has since gained grade/layer_rc.tcl, which changes when a stage reruns, not what it writes.
-- `make signoff` now builds the four levels, the grade beside the base from the start, and takes each to its verdict. The release build of release 1.3 (a clean checkout beside the locked limits, four levels, `--release`) has not been run, so the released levels are not yet shown to rebuild byte for byte with this flow. A build of the base, revision B and revision C with this flow (run 60, not from one empty folder and without sign-off) gave the three final databases of run 47 byte for byte, and the same GDS but for dates.
+- `make signoff` now builds the four levels, the grade beside the base from the start, and takes each to its verdict. The release build of release 1.3 (a clean checkout beside the locked limits, four levels, `--release`) has not been run. Ahead of it, a build of the base, revision B and revision C with this flow (run 60, not from one empty folder and without sign-off) gave the three final databases of run 47 byte for byte, and the same GDS but for dates.
 - The older release commits' own CI compares the project with today's lock, which adds the grade's limits file (signoff/vpr_111.limits.toml). Their lock step therefore fails for that reason alone: `signoff lock` on commit 81213f1 (release 1.2) gives `LOCK FAIL` with `1 of 4 locked files are missing or changed: signoff/vpr_111.limits.toml` and nothing else.
 - `bash .ci/run` passed (20 of 20 steps) in a clean clone of commit 6c1ca4c under `env -i` with only PATH and an empty HOME, in 1,223 s beside a build of revision B (and on ab84e37 in 1,197 s beside a grade build).
 
