@@ -540,7 +540,7 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - not read
    * - 59
      - e7b7d81, ``vpr_111``
-     - run 56's stages from synthesis through global route again in an empty folder (``make grade-global_route GRADE_DIR=...``), with each job's peak memory sampled: every database the same as run 56's, byte for byte; peak memory 0.60 GB (global placement), 0.71 GB (clock tree), 1.29 GB (global route)
+     - run 56's stages from synthesis through global route again in an empty folder (``make grade-global_route GRADE_DIR=...``), with each job's peak memory sampled: every database the same as run 56's, byte for byte; peak memory 0.60 GB (global placement), 0.71 GB (clock tree), 1.29 GB (global route); then at c702e23, whose grade stage inputs include grade/layer_rc.tcl, ``make grade-route`` in the same folder ran every stage again through detailed routing: every database again run 56's, ``route.odb`` included
      - +0.125 (global route, fit)
      - 0.000
      - +0.113 / −0.022 (global route)

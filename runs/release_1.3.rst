@@ -439,7 +439,7 @@ Run 56 is ``make grade-global_route`` and then ``make grade-views`` of commit ab
      - 2,580 (07:25:47 to 08:08)
      - 25.85
 
-The memory column is ``scripts/peak_memory.py`` sampling every 5 s: each tool job's resident memory summed over its processes, so a sign-off run counts with every checker under it. Run 56's stages before detailed routing ran without it, so run 59 built them again from an empty folder (``make grade-global_route GRADE_DIR=<empty folder>`` of commit e7b7d81, the same flow, sampling every 2 s). Every one of its databases, synthesis through global route, is run 56's byte for byte.
+The memory column is ``scripts/peak_memory.py`` sampling every 5 s: each tool job's resident memory summed over its processes, so a sign-off run counts with every checker under it. Run 56's stages before detailed routing ran without it, so run 59 built them again from an empty folder (``make grade-global_route GRADE_DIR=<empty folder>`` of commit e7b7d81, the same flow, sampling every 2 s). Every one of its databases, synthesis through global route, is run 56's byte for byte. Once the grade's stage inputs included grade/layer_rc.tcl (commit c702e23), ``make grade-route`` in the same folder ran every stage again, since the inputs' hash had changed, and gave run 56's databases byte for byte through detailed routing (``route.odb`` md5 d327fb77808a44c1367892ded8c5204b).
 
 A make signoff of the four levels is planned from these figures: the base's sign-off run (about 26 GB, as the grade's) beside revision B's build (under 7 GB) and the end of the grade's build (under 7 GB) stays within the machine's 47 GB, and the grade's sign-off run follows revision C's, so no two sign-off runs are active at once.
 
