@@ -106,6 +106,11 @@ Revision B
 
 Release 1.2's revision B replaces release 1.1's as the layout whose base layers the top level freezes. Release 1.1's flow cannot rebuild its own database, because its clock-tree stage flipped four cells one way or the other from one run to the next, while release 1.2's flow gives the same database from every build. The two layouts have the same ports, pins and outline. ``scripts/compare_pins.py`` holds release 1.2's LEF abstract (run 42; the release build, run 47, wrote the same file byte for byte) to the table above and to release 1.1's abstract (run 39): every one of the 205 signal pins has the same layer, edge, position and order, all 298 pin shapes and the six obstruction shapes are the same, and the SIZE is 3,056.13 x 2,037.42 um in both. The base revision's abstracts compare the same way. The two layouts differ inside, in the clock tree's orientations and every route after it, so the GDS, netlists, SPEF and Liberty views of release 1.2 replace release 1.1's.
 
+Antennas
+~~~~~~~~
+
+The LEF abstract gives no antenna figures for its pins (no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``), so a top-level router that reads it sees no gate behind an input pin. On the base's final database (run 63) each of 121 of the 129 input pins drives one cell and no diode: 70 a ``sg13g2_dlygate4sd3_1`` (gate area 0.109 um² at its input), 49 a ``sg13g2_buf_4`` (0.315 um²) and two a ``sg13g2_buf_2``; four more drive a delay cell with a ``sg13g2_antennanp`` beside it. At the kit's cumulative limit of 200, a 0.109-um² gate takes about 22 um² of metal, about 100 um of a minimum-width wire, counted together with the block's own route to it. The top level should put an ``sg13g2_antennanp`` beside each input pin, or give its router these gate areas, and check its own nets into the block with the kit's antenna deck.
+
 Power
 -----
 
@@ -372,13 +377,13 @@ Software tells the logic versions apart by ID (0x5650_5201 in the base and revis
 
 What stays as in the base:
 
-- The LEF abstract. The grade's vpr.lef is the base's file byte for byte (run 56), so the pins, their shapes and order, the obstructions and the outline (3,056.13 x 2,037.42 um) are the base's, and the pin table of the base revision above applies.
-- The supply straps and the grid, and the static drop well inside the block's share: 2.07 mV (0.173%) on the worst rail at 34.89 mW on the workload at 9.0 ns (run 56, sign-off).
+- The LEF abstract. The grade's vpr.lef is the base's file byte for byte (run 56, and again in the release build, run 63), so the pins, their shapes and order, the obstructions and the outline (3,056.13 x 2,037.42 um) are the base's, and the pin table of the base revision above applies.
+- The supply straps and the grid, and the static drop well inside the block's share: 2.07 mV (0.173%) on the worst rail at 34.89 mW on the workload at 9.0 ns (run 56's sign-off run and the release run, run 63, on the same database).
 - The port budgets of the base (feature inputs 3.5 ns, candidate outputs 4.0 ns, register port 18 ns), ``rclk`` at 25 MHz and scan shift at 25 MHz.
 
 What the top level reloads: the GDS, the netlists, the SPEF and the Liberty models at each corner, and the constraints of both modes, whose ``clk`` period and ``set_max_delay`` bounds are 9.0 ns and whose functional mode carries the read-back multicycle inside the block. The Liberty models are written from those constraints.
 
-Clock and hold figures of the grade, from its development sign-off run (run 56):
+Clock and hold figures of the grade, from its development sign-off run (run 56; its release run, run 63, is on the same database byte for byte):
 
 .. list-table::
    :header-rows: 1

@@ -574,6 +574,24 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0
      - 0
      - as run 56
+   * - 63
+     - ef5d3ba
+     - release build of release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build/ beside the locked limits at 8 threads, the four levels, the grade's build beside the base's: every stage database the same as run 47's (base, revision B, revision C) and run 56's (grade), byte for byte, GDS the same but for dates; every project check and the grade's floorplan, pin and scan checks passed; ``SIGNOFF PASS vpr`` (30 passed), ``vpr_revb`` (31), ``vpr_revc`` (31) and ``vpr_111`` (31, record 17 of 17), the release runs of all four; 3 h 54 min in all; sign-off runs 20.4 to 21.6 GB (runs/release_1.3.rst, Release build)
+     - +0.310 (sign-off), revision B and C +0.326, grade +0.336 at 9.0 ns
+     - 0.000
+     - +0.039 (sign-off, fast), revision B and C +0.053, grade +0.044
+     - 0
+     - 0
+     - 772,689 (sign-off), revision B and C 780,107, grade 779,682
+   * - 64
+     - ef5d3ba, on run 63's GDS
+     - a stricter reading of the kit's antenna deck (a diode or driver counted at a metal level only once the metals up to it join it), outside the flow, on the four final GDS files: one SRAM input gate over the cumulative limit of 200 on the base, revision B and revision C (215.2, ``u_node_mem0``) and two on the grade (244.5 in ``u_node_mem0``, 234.4 in ``u_score_mem``); sign-off's and the flow's antenna checks pass them; not repaired (runs/release_1.3.rst, Antenna probe)
+     - as run 63
+     - as run 63
+     - as run 63
+     - as run 63
+     - as run 63
+     - as run 63
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -593,9 +611,9 @@ Records
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
 - `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
 - `repeatable_build.rst`: the clock-tree stage's last mirroring chose between two routes from one placement; without it the clock tree and global route repeat at 8 threads (runs 39 to 41).
-- `release_1.3.rst`: the 111-MHz grade: the first measurement of the base at 9.0 ns (run 51), the global-route calibration (run 53), the grade's builds and clock trials (runs 50, 52 and 54 to 58), and its development build and sign-off (run 56).
+- `release_1.3.rst`: the 111-MHz grade: the first measurement of the base at 9.0 ns (run 51), the global-route calibration (run 53) and its refit on the grade (run 62), the grade's builds and clock trials (runs 50, 52, 54 to 58 and 61), its development build and sign-off (runs 56 and 59), the released levels rebuilt with its flow (run 60), the release build of the four levels with its timeline and peak memory (run 63), and a stricter antenna reading of the four GDS files (run 64).
 - `release_1.2.rst`: the release build of the three levels (run 47), its timeline and verdicts, its comparison with the earlier builds; two builds of one commit compared stage by stage (runs 42 and 43), the read-back paths between global route and detailed routing and a changed estimate (run 49), revision C's metal-only ECO (runs 44 to 46), and the record (run 48).
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42 (run 47's is the same), with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42 (run 47's is the same), with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `route_111.png` shows the grade's final database of run 56 (run 63's is the same), drawn as `route.png`. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C; run 56 for the grade).

@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 adds ``vpr_111``, a 9.0-ns speed grade of the base for the next chip. It is the base's frozen RTL (logic version 0x5650_5201), outline, pins, macro placement, power grid and spare clusters, built from synthesis into build/vpr_111 by the base's stage scripts with ``make grade-TARGET``, its own constraints (constraints/vpr_111_func.sdc and vpr_111_shift.sdc) and its own steps (grade/vpr_111_flow.tcl). The base, revision B and revision C stay 100-MHz layouts and must rebuild byte for byte as release 1.2's.
 
-The grade's development build, run 56, gave ``SIGNOFF PASS vpr_111`` (30 passed) with the kit's extra DRC rules, and recorded the grade's figures. The release build of the four levels has not been run yet.
+The grade's development build, run 56, gave ``SIGNOFF PASS vpr_111`` (30 passed) with the kit's extra DRC rules, and recorded the grade's figures. The release build, run 63, is ``make signoff SIGNOFF_FLAGS=--release`` of commit ef5d3ba in a fresh clone beside the locked limits, with build/ a link to an empty folder, at 8 threads. It built the four levels and gave ``SIGNOFF PASS`` on each, with every project check passed, in 3 h 54 min. The base, revision B and revision C are release 1.2's databases byte for byte, and the grade is run 56's (Release build, below). Run 64 read the four GDS files with a stricter reading of the kit's antenna rules than sign-off's and found one gate over the limit on the released levels and two on the grade (Antenna probe, below).
 
 First measurement
 -----------------
@@ -441,7 +441,7 @@ Run 56 is ``make grade-global_route`` and then ``make grade-views`` of commit ab
 
 The memory column is ``scripts/peak_memory.py`` sampling every 5 s: each tool job's resident memory summed over its processes, so a sign-off run counts with every checker under it. Run 56's stages before detailed routing ran without it, so run 59 built them again from an empty folder (``make grade-global_route GRADE_DIR=<empty folder>`` of commit e7b7d81, the same flow, sampling every 2 s). Every one of its databases, synthesis through global route, is run 56's byte for byte. Once the grade's stage inputs included grade/layer_rc.tcl (commit c702e23), ``make grade-route`` in the same folder ran every stage again, since the inputs' hash had changed, and gave run 56's databases byte for byte through detailed routing (``route.odb`` md5 d327fb77808a44c1367892ded8c5204b).
 
-A make signoff of the four levels is planned from these figures: the base's sign-off run (about 26 GB, as the grade's) beside revision B's build (under 7 GB) and the end of the grade's build (under 7 GB) stays within the machine's 47 GB, and the grade's sign-off run follows revision C's, so no two sign-off runs are active at once.
+The four-level make signoff was planned from these figures: the base's sign-off run (about 26 GB, as the grade's) beside revision B's build (under 7 GB) and the end of the grade's build (under 7 GB) stays within the machine's 47 GB, and the grade's sign-off run follows revision C's, so no two sign-off runs are active at once. The release build (run 63, below) measured every job.
 
 Global route ended at +0.125 ns (fitted estimate), and the routed database read +0.072 ns before repair, so the fitted estimate was 0.053 ns optimistic on the worst path. The repair round mended 10 slew, 8 capacitance and 24 antenna nets and the fast-corner hold (−0.024 to +0.020 ns) in three reroutes, and the ECO stage buffered 4 pins near their limits.
 
@@ -566,3 +566,266 @@ The release build must give the released levels' final databases byte for byte a
      - 76a756eb1f54e4aade2b934363e161ae
 
 Ahead of the release build, run 60 built the base with this flow at 8 threads: synthesis through the clock tree in the working checkout (with the flow files of commit ab84e37), and global route through the GDS in a clean clone of commit e78f4fa, whose stage inputs are the same files, so make took the earlier stages as unchanged. Every stage database from synthesis to the final database is run 47's byte for byte (final 058a5f0259e0cd0702de64b381b727d1), and ``scripts/compare_gds.py`` finds its GDS the same as run 47's in all 6,892,322 records but the 937 dates. The same clone then built revision B and revision C on that base (``make revc``, 4,300 s and 854 s beside CI and other work): their final databases are run 47's byte for byte (1413f72ef14eb709d00deaab6e78184a and 76a756eb1f54e4aade2b934363e161ae), revision B's stage databases too, and both GDS are the same but for dates (6,920,226 and 6,924,409 records, 937 dates each). It is no release build: it did not start from an empty folder in one clone, and no sign-off ran on it.
+
+Release build
+-------------
+
+Run 63, in a fresh clone of commit ef5d3ba at /work/rel7 (beside the locked limits; ``signoff lock`` gave ``LOCK PASS`` first), build/ a link to an empty folder, 8 threads:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS=--release
+
+Its timeline, from the command's own lines (``signoff run ...: start`` and ``end``), each stage's ``done in`` line and the times its databases were written. The grade's build (``make grade-gds grade-views``) ran beside the base's from the start, 16 threads on 15 cores until 12:08. Other work ran beside it: ``bash .ci/run`` of commit ef5d3ba under ``nice`` (10:38 to 11:17) and run 64's antenna reads under ``nice`` (13:04 to 14:20), so the stage times are longer than alone. Never were two sign-off runs active at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Step
+     - Time (s)
+   * - 10:37:11
+     - 10:41:24
+     - base: synthesis to the clock tree, seven stages
+     - 253
+   * - 10:37:12
+     - 10:41:22
+     - grade: synthesis to the clock tree, seven stages
+     - 250
+   * - 10:41:24
+     - 10:45:14
+     - base: global route
+     - 230
+   * - 10:41:22
+     - 10:49:17
+     - grade: global route, three repair rounds on the fitted estimate
+     - 476
+   * - 10:45:14
+     - 11:04:14
+     - base: detailed route
+     - 1,141
+   * - 10:49:17
+     - 11:08:44
+     - grade: detailed route
+     - 1,168
+   * - 11:04:14
+     - 11:49:29
+     - base: repair round
+     - 2,720
+   * - 11:08:44
+     - 11:51:59
+     - grade: repair round
+     - 2,598
+   * - 11:51:59
+     - 12:03:35
+     - grade: ECO stage
+     - 695
+   * - 12:03:35
+     - 12:08:36
+     - grade: final database, GDS and views
+     - 294
+   * - 11:49:29
+     - 12:21:17
+     - base: ECO stage
+     - 1,907
+   * - 12:21:17
+     - 12:26:28
+     - base: final database, GDS and views
+     - 305
+   * - 12:26:28
+     - 12:45:56
+     - ``signoff run signoff/vpr.toml --release``: ``SIGNOFF PASS vpr: 30 passed``
+     - 1,168
+   * - 12:26:28
+     - 13:37:14
+     - revision B: the pin move and its ECO stage (4,151 s), views (93 s)
+     - 4,246
+   * - 13:37:14
+     - 13:56:02
+     - ``signoff run signoff/vpr_revb.toml --release``: ``SIGNOFF PASS vpr_revb: 31 passed``
+     - 1,128
+   * - 13:37:14
+     - 13:54:32
+     - revision C: synthesis of the changed RTL (22 s), the metal-only ECO stage (929 s), views (85 s)
+     - 1,038
+   * - 13:56:02
+     - 14:13:07
+     - ``signoff run signoff/vpr_revc.toml --release``: ``SIGNOFF PASS vpr_revc: 31 passed``, with the project's checks and the grade's checks beside it
+     - 1,025
+   * - 14:13:07
+     - 14:31:13
+     - ``signoff run signoff/vpr_111.toml --release``: ``SIGNOFF PASS vpr_111: 31 passed``
+     - 1,086
+
+The command exited 0 at 14:31:13, 14,042 s (3 h 54 min) after it started. The grade's build ended at 12:08, 18 minutes ahead of the base's, so it added no time of its own; the grade's sign-off run after revision C's added 18 minutes to release 1.2's three levels.
+
+Verdicts of the release runs (``--release``, so each one is also the release run of its level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision B
+     - Revision C
+     - Grade
+   * - verdict
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - not applicable
+     - frozen, rebuilt, levels, faults
+     - rebuilt, levels, faults
+     - rebuilt, levels, faults
+     - rebuilt, levels, faults
+   * - setup at slow / hold at fast (ns)
+     - +0.310 / +0.039
+     - +0.326 / +0.053
+     - +0.326 / +0.053
+     - +0.336 / +0.044 (9.0-ns ``clk``)
+   * - power on the workload, wire length
+     - 32.44 mW, 3,210,759 um
+     - 32.91 mW, 3,289,469 um
+     - 32.91 mW, 3,297,702 um
+     - 34.89 mW, 3,243,651 um
+   * - static IR drop
+     - 0.174% (2.08 mV)
+     - 0.184% (2.21 mV)
+     - 0.184% (2.21 mV)
+     - 0.173% (2.07 mV)
+   * - ``frozen``
+     -
+     - 4 of 4, against the base
+     - 8 of 8, against revision B
+     - 4 of 4, against the base: ports, pins, pin order, outline
+   * - ``record``
+     - 16 of 16, against run 48's figures
+     - 16 of 16, against run 48's figures
+     - 16 of 16, against run 45's figures
+     - 17 of 17, against run 56's figures
+
+With ``--release`` on a design of over 10,000 cells the command runs the kit's main DRC rules (590 on the grade) and leaves out its extra ones, and says so in a note. The extra rules passed on the same databases, byte for byte: in runs 42 and 48 (base and revision B), in revision C's development run on run 45, and in the grade's development run on run 56 (862 rules).
+
+Every project check passed beside revision C's sign-off run: the floorplan check on both revisions and its failing case, the GDS, supply and disturbance failing cases, the build, GDS and pin comparisons' failing cases, the early equivalence's failing case, the scan shift simulation of the final base netlist and its crossed-chain case, the four-state, capacity and word-latency runs and their failing cases, the idle-macro and read-back checkers' failing cases, and revision C's register-port run and its failing case. The grade's checks followed: ``make grade-check-floorplan`` (0 failed), ``make compare-pins-grade`` (``PINS MATCH``) and the scan shift of the grade's final netlist (``SCAN SHIFT PASS: 9 chains, 5908 flops, 1478 shift cycles``).
+
+The release build repeats the earlier builds exactly. By md5 against run 47 (the released levels) and run 56 (the grade, whose databases run 59 had repeated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Databases compared
+     - md5 of final.odb
+     - Result
+   * - base
+     - floorplan to final, 11 stages, against run 47
+     - 058a5f0259e0cd0702de64b381b727d1
+     - all the same
+   * - revision B
+     - ECO route to final, 4 stages, against run 47
+     - 1413f72ef14eb709d00deaab6e78184a
+     - all the same
+   * - revision C
+     - revision C's route and final, against run 47
+     - 76a756eb1f54e4aade2b934363e161ae
+     - all the same
+   * - grade
+     - floorplan to final, 11 stages, against run 56
+     - 94717e15eed22b4b3493ff4182b25b54
+     - all the same
+
+``make compare-builds SECOND_BUILD=`` run 47's build gives ``BUILDS MATCH`` at the base and revision B (0 cells and 0 wires apart, every stage). ``make compare-gds SECOND_BUILD=`` run 47's build finds the three released GDS files equal in every record but the dates of their 937 library and cell records (6,892,322, 6,920,226 and 6,924,409 records), and with ``GDS_LEVELS=vpr_111`` against run 56's build the grade's GDS the same (6,918,847 records, 937 dates left out). The released levels' hand-off views are run 47's files byte for byte but for the SPEF date lines. The grade's LEF abstract, netlists, constraints and SPEF (but for the date lines) are run 56's byte for byte, and its typical Liberty model too; its slow and fast models hold the same arcs and values, but list the two setup arcs of ``rrst_n`` (from ``rclk`` and from ``clk``) in the other order, so ``write_timing_model`` does not fix the order of a pin's arcs from one session to the next.
+
+Excerpts of run 63's output (the command's last lines, and the summary lines of ``make compare-builds`` and ``make compare-gds``):
+
+.. code-block:: text
+
+   signoff run signoff/vpr_111.toml: end 14:31:13, SIGNOFF PASS vpr_111: 31 passed; not applicable: rebuilt, levels, faults
+   vpr: SIGNOFF PASS vpr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   vpr_revb: SIGNOFF PASS vpr_revb: 31 passed; not applicable: rebuilt, levels, faults
+   vpr_revc: SIGNOFF PASS vpr_revc: 31 passed; not applicable: rebuilt, levels, faults
+   vpr_111: SIGNOFF PASS vpr_111: 31 passed; not applicable: rebuilt, levels, faults
+
+   vpr:      base layers: 239746 instances, 0 differ; wires: 42091 nets, 0 differ (42055 and 42055 routed)
+             first differing stage: none; BUILDS MATCH
+   vpr_revb: base layers: 239804 instances, 0 differ; wires: 42560 nets, 0 differ (42524 and 42524 routed)
+             first differing stage: none; BUILDS MATCH
+
+   vpr:      records: 6892322 compared, 937 dated records with their dates left out, 0 differ; GDS MATCH
+   vpr_revb: records: 6920226 compared, 937 dated records with their dates left out, 0 differ; GDS MATCH
+   vpr_revc: records: 6924409 compared, 937 dated records with their dates left out, 0 differ; GDS MATCH
+   vpr_111:  records: 6918847 compared, 937 dated records with their dates left out, 0 differ; GDS MATCH
+
+Peak memory per job, from ``scripts/peak_memory.py`` (build/signoff/peak_memory.txt, sampled every 5 s). The base and the grade run the same stage scripts, and their jobs are told apart by the time each started against the times their databases were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Base (GB)
+     - Grade (GB)
+   * - synthesis, floorplan, power grid, placement, scan, clock tree
+     - at most 0.71
+     - at most 0.70
+   * - global route
+     - 1.29
+     - 1.28
+   * - detailed route
+     - 4.12
+     - 4.28
+   * - repair round
+     - 8.05
+     - 6.75
+   * - ECO stage
+     - 6.63
+     - 5.24
+   * - final database, GDS, views
+     - at most 2.35
+     - at most 2.33
+   * - ``signoff run --release``
+     - 20.40
+     - 21.45
+
+Revision B's pin move and ECO stage peaked at 6.39 GB and its repair at 5.63 GB, revision C's ECO stage at 3.95 GB, and the sign-off runs of revision B and C at 21.19 and 21.55 GB. The project checks peaked at 3.05 GB (a Verilator build). The largest flow jobs active together were the base's sign-off run and revision B's ECO stage, 26.8 GB by their peaks, of the machine's 47 GB. Without the extra DRC rules a sign-off run needs about 21 GB, against 25.85 GB for the grade's development run with them.
+
+CI: ``bash .ci/run`` passed, 20 of 20 steps, in a clean clone of commit ef5d3ba under ``env -i`` with only PATH and an empty HOME, in 2,342 s, run under ``nice`` beside the release build's first hour.
+
+Antenna probe
+-------------
+
+Run 64 read the final GDS of the four levels from run 63 with a stricter copy of the kit's antenna deck (libs.tech/klayout/tech/drc/rule_decks/antenna.drc). The kit's deck counts a net's diode or driver diffusion at every metal level once the finished net reaches it, so a gate whose driver is joined only through a higher metal is taken as protected while the lower metals are etched. The copy counts a diode at a level only if the metals up to that level join it, and otherwise checks the cumulative ratio against the unprotected limit (Ant.b, 200). It is made at run time from the kit's file:
+
+.. code-block:: sh
+
+   D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+   klayout -b -r strict.drc -rd input=final.gds -rd topcell=vpr -rd report=antenna.lyrdb
+
+Each run took 20 to 25 minutes and 4.4 GB. Findings, by gate (each gate is two poly shapes, and is reported at every level from the first one over the limit up):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate (um), inside
+     - Worst cumulative ratio
+     - Per layer: Metal2, Metal3, Metal4 (ratio)
+   * - base, revision B, revision C
+     - (509.7, 1498 to 1500), ``u_node_mem0``
+     - 215.2 from Metal4 on (210.1 at Metal3)
+     - 64.5, 144.6, 5.2
+   * - grade
+     - (532.6, 1498 to 1500), ``u_node_mem0``
+     - 244.5 from Metal4 on (240.9 at Metal3)
+     - 72.2, 167.8, 3.6
+   * - grade
+     - (2794.7, 1117 to 1119), ``u_score_mem``
+     - 234.4 from Metal4 on
+     - 80.6, 24.7, 128.3
+
+All three gates lie inside SRAM macros, 45 to 48 um from their pin edge, with a gate area of 0.20 um², the macro input pins' ANTENNAGATEAREA (0.20085 um²), so each is the input gate of one macro pin and the metal counted is mostly the block's own route to it. On the grade, the gates stand within 0.4 um of the x of the address pins ``A_ADDR[5]`` of ``u_node_mem0`` and ``B_ADDR[2]`` of ``u_score_mem``, whose nets in the final DEF (net17097: 168.1 um of Metal3, then Metal5 to its driver; net15671: 105.4 um of Metal4) fit the ratios read. These two nets were matched by position and length only, not traced in the GDS, and the base's net was not matched. The flow's antenna check (OpenROAD's, with the technology LEF's cumulative ratio of 200) and sign-off's antenna check passed every level, as the kit's deck does. The deck on the two macros' own GDS wrote no report file, so the macros alone were not judged. The released levels' gate is 7.6% over the limit and the grade's 17% and 22%.
+
+Nothing was changed: a diode on those nets changes the grade's databases and the released levels, which this release keeps. The next release that may change them would run this reading as a project check with its failing case and put a ``sg13g2_antennanp`` beside each macro input whose net breaks it, in the repair round.

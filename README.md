@@ -12,18 +12,20 @@ Revision C's change on run 45's layout (the release build's revision C, run 47, 
 
 <img src="runs/route_111.png" alt="111-MHz grade, routed" width="58%">
 
-The 111-MHz grade's final database (run 56), drawn as the base above. Its macros, pins and supply straps are the base's, and its cells and wires are its own.
+The 111-MHz grade's final database (run 56, which the release build, run 63, repeats byte for byte), drawn as the base above. Its macros, pins and supply straps are the base's, and its cells and wires are its own.
 
 ## Status
 
-Release 1.3, which adds the 111-MHz grade `vpr_111`, is under way and not released. What stands (runs/release_1.3.rst):
+Release 1.3 (commit ef5d3ba, tag `v1.3`) is the current release, signed off. It adds the 111-MHz grade `vpr_111`. Its figures below come from run 63, the release build of that commit; the record of it is in later commits (runs/release_1.3.rst):
 
-- The grade's development build, run 56 (`make grade-global_route` and `make grade-views` of commit ab84e37), gave `SIGNOFF PASS vpr_111` (30 checks passed, the kit's extra DRC rules included, frozen 4 of 4 on ports, pins, pin order and outline against the base) with setup +0.336 ns at slow and hold +0.044 ns at fast at 9.0 ns, and `--record` wrote its figures to runs/signoff.csv. Its LEF abstract is the base's file byte for byte. The stage scripts, settings and constraints have not changed since that commit; the grade's stage input list has since gained grade/layer_rc.tcl, which changes when a stage reruns, not what it writes.
-- `make signoff` now builds the four levels, the grade beside the base from the start, and takes each to its verdict. The release build of release 1.3 (a clean checkout beside the locked limits, four levels, `--release`) has not been run. Ahead of it, a build of the base, revision B and revision C with this flow (run 60, not from one empty folder and without sign-off) gave the three final databases of run 47 byte for byte, and the same GDS but for dates.
+- Run 63, `make signoff SIGNOFF_FLAGS=--release` of ef5d3ba from an empty build/ beside the locked limits at 8 threads, built the four levels, the grade beside the base, passed every project check and the grade's floorplan, pin and scan checks, and gave `SIGNOFF PASS` on `vpr` (30 checks passed), `vpr_revb` (31), `vpr_revc` (31) and `vpr_111` (31, frozen 4 of 4 on ports, pins, pin order and outline against the base, record 17 of 17 against run 56), in 3 h 54 min. Each level's sign-off run, with `--release`, is that level's release run; no two ran at once. The largest jobs were the sign-off runs (20.4 to 21.6 GB) and the base's repair round (8.05 GB).
+- The released levels are release 1.2's: every stage database of the base, revision B and revision C is run 47's byte for byte (final.odb 058a5f0259e0cd0702de64b381b727d1, 1413f72ef14eb709d00deaab6e78184a and 76a756eb1f54e4aade2b934363e161ae), `make compare-builds` finds 0 cells and 0 wires apart, `make compare-gds` finds the three GDS the same but for dates, and their views are the same files but for the SPEF date lines. The grade's databases are its development build's (run 56) byte for byte (final.odb 94717e15eed22b4b3493ff4182b25b54), with the same GDS but for dates; its slow and fast Liberty models list one pin's two arcs in the other order.
+- With `--release`, the command leaves out the kit's extra DRC rules on a design of over 10,000 cells (it says so in a note). They passed on the same databases in the development runs: runs 42 and 48 (base and revision B), 45 (revision C) and 56 (the grade, 862 rules).
+- A stricter reading of the kit's antenna rules than sign-off's, which counts a diode or driver at a metal level only once the metals up to that level join it, finds one SRAM input gate over the unprotected limit of 200 on the base, revision B and revision C (215.2) and two on the grade (244.5 and 234.4), each on the block's route to a macro pin (run 64; runs/release_1.3.rst, Antenna probe). Sign-off's antenna check and the flow's pass them. They are not repaired in this release (Open items).
 - The older release commits' own CI compares the project with today's lock, which adds the grade's limits file (signoff/vpr_111.limits.toml). Their lock step therefore fails for that reason alone: `signoff lock` on commit 81213f1 (release 1.2) gives `LOCK FAIL` with `1 of 4 locked files are missing or changed: signoff/vpr_111.limits.toml` and nothing else.
-- `bash .ci/run` passed (20 of 20 steps) in a clean clone of commit 6c1ca4c under `env -i` with only PATH and an empty HOME, in 1,223 s beside a build of revision B (and on ab84e37 in 1,197 s beside a grade build).
+- `bash .ci/run` passed (20 of 20 steps) in a clean clone of commit ef5d3ba under `env -i` with only PATH and an empty HOME, in 2,342 s, under `nice` beside the release build (and on 6c1ca4c in 1,223 s beside a build of revision B).
 
-Release 1.2 (commit 81213f1, tag `v1.2`) is the current release, signed off. Its figures below come from run 47, the release build of that commit; the record of it and the changes after it are in later commits (runs/release_1.2.rst):
+Release 1.2 (commit 81213f1, tag `v1.2`) is the previous release. Its figures come from run 47, the release build of that commit, whose databases run 63 repeats (runs/release_1.2.rst):
 
 - Run 47, `make signoff SIGNOFF_FLAGS=--release` of 81213f1 from an empty build/ beside the locked limits at 8 threads, built the base, revision B and revision C, passed every project check, and gave `SIGNOFF PASS` on `vpr` (30 checks passed), `vpr_revb` (31, frozen included) and `vpr_revc` (31, frozen 8 of 8), in 3 h 34 min. Each level's sign-off run, with `--release`, ran beside the next level's build and is that level's release run; no sign-off run was made by hand, and no two ran at once.
 - With `--release`, the command leaves out the kit's extra DRC rules on a design of over 10,000 cells (it says so in a note). They passed on the same databases in runs 42 and 48 (base and revision B) and in revision C's development sign-off run (run 45).
@@ -32,9 +34,9 @@ Release 1.2 (commit 81213f1, tag `v1.2`) is the current release, signed off. Its
 - Run 48 recorded the base's and revision B's figures with `--record` on run 42's databases (the same as run 47's), so runs/signoff.csv holds release 1.2's figures from the commit after the release on.
 - `bash .ci/run` passed (16 of 16 steps) in a clean clone of commit 7feb045, the last commit but the README lines that report it, under `env -i` with only PATH (/usr/local/bin:/usr/bin:/bin) and an empty HOME, in 958 s (and on 62255d3 in 1,070 s, beside the release build).
 
-Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make signoff` does not finish on this 47 GB machine: its two sign-off runs side by side ran out of memory, so its verdicts came from runs made by hand (runs/release_1.1.rst). Its flow does not repeat from the clock tree on, so its revision B cannot be rebuilt exactly, and release 1.2's revision B replaces it as the layout whose base layers the top level freezes, with the same ports, pin shapes and order, and outline (doc/integration.rst, Pins). Release 1.0 (commit d9d8987, tag `v1.0`) came before it. Their figures are in runs/release_1.1.rst and runs/release_1.0.rst. Both commits still pass their own `bash .ci/run` on this machine (synthesis through scan stitching, early sign-off and their project checks): release 1.1 12 of 12 steps in 679 s under `env -i` with PATH and an empty HOME, and release 1.0 12 of 12 in 978 s once PDK_ROOT is given too, since its .ci/run has no default for the kit and stops at synthesis without it. Neither was built to GDS again.
+Release 1.1 (commit 861728e, tag `v1.1`) came before it. Its `make signoff` does not finish on this 47 GB machine: its two sign-off runs side by side ran out of memory, so its verdicts came from runs made by hand (runs/release_1.1.rst). Its flow does not repeat from the clock tree on, so its revision B cannot be rebuilt exactly, and release 1.2's revision B replaces it as the layout whose base layers the top level freezes, with the same ports, pin shapes and order, and outline (doc/integration.rst, Pins). Release 1.0 (commit d9d8987, tag `v1.0`) is the oldest. Their figures are in runs/release_1.1.rst and runs/release_1.0.rst. Both commits still pass their own `bash .ci/run` on this machine (synthesis through scan stitching, early sign-off and their project checks): release 1.1 12 of 12 steps in 679 s under `env -i` with PATH and an empty HOME, and release 1.0 12 of 12 in 978 s once PDK_ROOT is given too, since its .ci/run has no default for the kit and stops at synthesis without it. Neither was built to GDS again.
 
-| Target (specification) | Base (run 47, sign-off) | Revision B (run 47, sign-off) | Revision C (run 47, sign-off) | 111-MHz grade (run 56, development sign-off) |
+| Target (specification) | Base (run 63, sign-off; run 47's databases) | Revision B (run 63, sign-off; run 47's databases) | Revision C (run 63, sign-off; run 47's databases) | 111-MHz grade (run 63, sign-off; run 56's databases) |
 |---|---|---|---|---|
 | 100 MHz (grade: 111 MHz) at slow with OCV, hold at all corners | setup +0.310 ns, hold +0.039 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) | setup +0.326 ns, hold +0.053 ns (fast) | setup +0.336 ns at 9.0 ns, hold +0.044 ns (fast) |
 | feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes (revision B's budgets) | met at every corner in both modes (the base's budgets) |
@@ -42,16 +44,16 @@ Release 1.1 (commit 861728e, tag `v1.1`) is the previous release. Its `make sign
 | word within 48 cycles of the last beat, no contention | 42 cycles for every such feature in eleven runs (`make sim-word-latency`) | same RTL | same quantizer | same RTL |
 | utilization 56%, 3:2 outline, die at most 6.23 mm² | 55.8% at synthesis, die 3,056.13 x 2,037.42 um (6,226,620 um²), goals pass | same outline | same outline | same outline, goals pass |
 | clock-pin slew, port registers near the mean | pass (121.8 ps, port skew 0.340 ns) | pass (121.6 ps, port skew 0.338 ns) | pass (121.6 ps, port skew 0.338 ns) | pass (85.6 ps, port skew 0.301 ns) |
-| `clk` spread over its flops at slow, extracted (the plan's aim 0.3 ns) | 0.725 ns (run 47 final) | not measured | not measured | 0.798 ns (run 56 final) |
+| `clk` spread over its flops at slow, extracted (the plan's aim 0.3 ns) | 0.725 ns (run 47's final database) | not measured | not measured | 0.798 ns (run 56's final database) |
 | slew, capacitance, fanout | pass | pass | pass | pass |
-| routing, antennas, DRC, LVS, parasitics | pass (0 router markers; DRC without the extra rules at release, with them in runs 42 and 48) | pass (as the base) | pass (0 router markers, 0 antenna nets; extra rules in run 45's development run) | pass (0 router markers, DRC with the extra rules) |
+| routing, antennas, DRC, LVS, parasitics | pass (0 router markers; DRC without the extra rules at release, with them in runs 42 and 48); one macro input gate at 215.2 against 200 in a stricter antenna reading (run 64) | pass (as the base) | pass (0 router markers, 0 antenna nets; extra rules in run 45's development run); the base's gate at 215.2 in the stricter antenna reading (run 64) | pass (0 router markers; DRC without the extra rules at release, with them in run 56); two macro input gates at 244.5 and 234.4 against 200 in the stricter antenna reading (run 64) |
 | static IR drop 3% per rail | 0.174% (2.08 mV), 32.44 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload | 0.184% (2.21 mV), 32.91 mW on the workload | 0.173% (2.07 mV), 34.89 mW on the workload at 9.0 ns |
 | cells, sign-off (logic; placed) | 30,848; 41,761 | 30,848; 42,261 | 30,813; 42,261 | 30,848; 42,258 |
 | bench, coverage, mutants, gatesim, equivalence, crossings | pass | pass, frozen passes | pass on the patched RTL and bench (ID 0x5650_5202, no event lost), frozen passes | pass, frozen passes (ports, pins, pin order, outline) |
-| record (figures within 2% of runs/signoff.csv) | pass, against release 1.1's figures (the release commit's record; run 48 since recorded release 1.2's) | pass, against release 1.1's figures (as the base) | pass, against run 45's figures | first row, written by run 56's `--record` |
+| record (figures within 2% of runs/signoff.csv) | pass, 16 of 16 against release 1.2's figures (run 48) | pass, 16 of 16 against release 1.2's figures (run 48) | pass, 16 of 16 against run 45's figures | pass, 17 of 17 against run 56's figures (its `--record` wrote the grade's first row) |
 | at most 3% of instances changed, clock tree frozen | | 502 of 41,777 (1.20%: 469 added, 31 diodes, 2 moved), clock-tree differences 0, spare cells changed 0 of 450 | 15 of 42,277 (0.04%: 15 spares rewired, nothing added, removed, resized or moved), clock-tree differences 0 | |
 | metal-only change: base layers, TopMetal1 and TopVia1 as revision B's | | | 0 changes on ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1; 39 nets rerouted | |
-| sign-off | `SIGNOFF PASS vpr`, 30 passed (release run) | `SIGNOFF PASS vpr_revb`, 31 passed (release run) | `SIGNOFF PASS vpr_revc`, 31 passed (release run) | `SIGNOFF PASS vpr_111`, 30 passed (development run with the extra DRC rules; no release run yet) |
+| sign-off | `SIGNOFF PASS vpr`, 30 passed (release run) | `SIGNOFF PASS vpr_revb`, 31 passed (release run) | `SIGNOFF PASS vpr_revc`, 31 passed (release run) | `SIGNOFF PASS vpr_111`, 31 passed (release run; 30 passed in run 56's development run with the extra DRC rules) |
 
 ## Since release 1.0
 
@@ -143,20 +145,20 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 ## Open items
 
 - Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 41 routed clean at global route, but a placement that differs there can overflow again.
-- The release build of release 1.3 has not been run: the four levels from a clean checkout with `make signoff`, the released levels' final databases against run 47's by md5, `make compare-gds` against run 47, and the grade's release run. Until then the grade's figures are its development build's (run 56).
+- Antennas on macro inputs: a stricter reading of the kit's antenna deck, which counts a net's diode or driver at a metal level only once the metals up to that level join it, finds SRAM input gates over the unprotected cumulative limit of 200: one in `u_node_mem0` on the base, revision B and revision C (215.2), and two on the grade (244.5 in `u_node_mem0` and 234.4 in `u_score_mem`, on the nets to `A_ADDR[5]` and `B_ADDR[2]` by position and wire length, not traced). The kit's own deck, sign-off's antenna check and the flow's pass them, because the driver joins each net on a higher metal (run 64; runs/release_1.3.rst, Antenna probe). Not repaired: a diode on these nets changes the released levels and the grade's databases. The next release that may change them should run this reading as a project check, with a failing case, and put an `sg13g2_antennanp` beside each macro input that breaks it in the repair round.
 - The base's global-route estimate still takes the base's table, so after detailed routing setup reads about 2 ns worse than at global route on the vocabulary read-back paths (−1.994 ns in run 42), and the repair round's first reroute mends it (runs/release_1.2.rst, Read-back paths). The fitted table (grade/layer_rc.tcl) fixes that for the grade. Using it for the base would change the released levels, so it waits for a release that may change the base.
 - The fitted estimate still reads the slice partial paths 0.12 to 0.60 ns too well on run 47 (their nets have 70 to 77% coupling), and it comes from the base's placement, not the grade's own.
 - The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 0.725 ns on the base's final database (run 47) and 0.798 ns on the grade's (run 56), at slow, extracted. Three balance steps for the grade (runs 57, 58 and 61) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns). The second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup, and the third, which moved the slices' macro taps with their row gates, still lost 0.27 ns at the first global route. The spread is the plan's aim and no sign-off item, so it is not on the pending list. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
 - The grade's popcount and fold share one chain at 9.0 ns, with +0.069 and +0.101 ns in the flow's timing (run 56), and the grade's hold at fast is +0.044 ns at sign-off. Neither has margin for a much different placement.
-- The grade's peak memory per job comes from two runs: its development build from detailed routing on and its sign-off run (25.85 GB, run 56), and a second build of its earlier stages (run 59, byte for byte run 56's). The four-level `make signoff` has not run, so its overlap rests on these figures.
+- The timing views are compared file by file, but `write_timing_model` does not fix the order of a pin's arcs from one session to the next: the grade's slow and fast Liberty models of run 63 list the two setup arcs of `rrst_n` in the other order than run 56's, with the same arcs and values. A comparison of Liberty views should sort each pin's arcs first.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
-- Hold at the fast corner is the thinnest sign-off margin: +0.039 ns on the base of release 1.2 (run 47), +0.053 ns on revisions B and C and +0.044 ns on the grade (run 56), against setup margins of 0.31 to 0.34 ns (release 1.1: +0.036 ns in run 39). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
+- Hold at the fast corner is the thinnest sign-off margin: +0.039 ns on the base of release 1.2 (run 47), +0.053 ns on revisions B and C and +0.044 ns on the grade (runs 56 and 63), against setup margins of 0.31 to 0.34 ns (release 1.1: +0.036 ns in run 39). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
 - When its incremental global route ends with an overflowed edge, OpenROAD also writes the congestion report to a file in the working folder named after a database handle (run 40, runs/release_1.1.rst). The flow does not remove such files; they are not part of the repository.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
 - Two drawn mutants survive sign-off's mutants check (29 of 30 and 19 of 20 caught, against bars of 26 and 14), and neither can be seen at the ports: mutant 4 moves the leaf address only while the leaf macros are idle, and mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The idle-macro check on the RTL catches both (`make sim-idle-macros-bad`), but it is outside the sign-off bench, whose design check allows no reach inside the design, so sign-off still counts them as survivors.
 - The plan's scan chain limit of 600 flops cannot hold the 5,779 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
-- The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000 cells. They ran on the same databases outside the release runs (runs 42, 48 and 45), not in them.
+- The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000 cells. They ran on the same databases outside the release runs (runs 42, 48, 45 and 56), not in them.
 - Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter. Such long nets broke the cumulative antenna rule on their first routes. The stage now routes the changed nets on Metal2 to Metal4 and gives the detailed router only their guides, which it needs to stay below Metal5, and the unchanged nets keep their wires; the comparison with revision B then finds exactly the 39 changed nets' wires apart. This rests on the router leaving nets without guides alone, which held in runs 44 and 45 but is no documented property of the tool.
 - The ECO stage's own equivalence proves only the flops that the change reaches (six). The whole netlist is proved by sign-off's `equiv` and `rtl` checks.
 - Revision C's register-port run reaches the clock offsets that the handshake's 4:1 clock ratio skips by stretching eight low phases of `rclk` by 10 ns in that run. The other eleven runs keep `rclk` at exactly 40 ns. A saturated counter cleared in the cycle of an event (65,535 to 1) is not swept.
