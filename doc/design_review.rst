@@ -182,4 +182,4 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - 111-MHz grade, machine time. Four levels in ``make signoff`` have no measured schedule or peak memory.
      - minor
      - The grade's development build measures each job's peak memory (scripts/peak_memory.py), which decides the overlap: the grade builds beside the base, and its sign-off run follows revision C's.
-     - the development build's memory table (runs/release_1.3.rst) and the release build's timeline (not yet run)
+     - the development build's memory table and the release build's timeline and peak memory per job (run 63: 3 h 54 min, sign-off runs 20.4 to 21.6 GB, never two at once; runs/release_1.3.rst, Release build)
