@@ -592,6 +592,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - as run 63
      - as run 63
      - as run 63
+   * - 65
+     - e108a8b + scripts/antenna_diode_trial.tcl, on run 63's grade database
+     - trial repair outside the flow: a diode beside a macro input on a copy of the grade's final database, the flow's edit procedures, only the diode's nets rerouted: 0 router markers; the stricter reading loses the ``u_node_mem0`` gate (diode on ``A_ADDR[5]``) but keeps the ``u_score_mem`` gate at 234.4 with a diode on ``B_ADDR[2]`` and then on ``B_ADDR[4]``, whose nets were guesses; not timed, not adopted (runs/release_1.3.rst, Antenna probe)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - as run 63 and two diodes
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -611,7 +620,7 @@ Records
 - `repair_round.rst`: the port nets' parasitics, the slack correlation against sign-off, the repair round's passes and the ECO stage (runs 23 and 24).
 - `closure_by_construction.rst`: the row registers beside their XOR gates, the read-data and scan hop buffers, the global-route repair in rounds, and the probe at 4 threads (runs 34 to 37).
 - `repeatable_build.rst`: the clock-tree stage's last mirroring chose between two routes from one placement; without it the clock tree and global route repeat at 8 threads (runs 39 to 41).
-- `release_1.3.rst`: the 111-MHz grade: the first measurement of the base at 9.0 ns (run 51), the global-route calibration (run 53) and its refit on the grade (run 62), the grade's builds and clock trials (runs 50, 52, 54 to 58 and 61), its development build and sign-off (runs 56 and 59), the released levels rebuilt with its flow (run 60), the release build of the four levels with its timeline and peak memory (run 63), and a stricter antenna reading of the four GDS files (run 64).
+- `release_1.3.rst`: the 111-MHz grade: the first measurement of the base at 9.0 ns (run 51), the global-route calibration (run 53) and its refit on the grade (run 62), the grade's builds and clock trials (runs 50, 52, 54 to 58 and 61), its development build and sign-off (runs 56 and 59), the released levels rebuilt with its flow (run 60), the release build of the four levels with its timeline and peak memory (run 63), and a stricter antenna reading of the four GDS files (run 64) with a trial repair on the grade (run 65).
 - `release_1.2.rst`: the release build of the three levels (run 47), its timeline and verdicts, its comparison with the earlier builds; two builds of one commit compared stage by stage (runs 42 and 43), the read-back paths between global route and detailed routing and a changed estimate (run 49), revision C's metal-only ECO (runs 44 to 46), and the record (run 48).
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).

@@ -826,6 +826,26 @@ Each run took 20 to 25 minutes and 4.4 GB. Findings, by gate (each gate is two p
      - 234.4 from Metal4 on
      - 80.6, 24.7, 128.3
 
-All three gates lie inside SRAM macros, 45 to 48 um from their pin edge, with a gate area of 0.20 um², the macro input pins' ANTENNAGATEAREA (0.20085 um²), so each is the input gate of one macro pin and the metal counted is mostly the block's own route to it. On the grade, the gates stand within 0.4 um of the x of the address pins ``A_ADDR[5]`` of ``u_node_mem0`` and ``B_ADDR[2]`` of ``u_score_mem``, whose nets in the final DEF (net17097: 168.1 um of Metal3, then Metal5 to its driver; net15671: 105.4 um of Metal4) fit the ratios read. These two nets were matched by position and length only, not traced in the GDS, and the base's net was not matched. The flow's antenna check (OpenROAD's, with the technology LEF's cumulative ratio of 200) and sign-off's antenna check passed every level, as the kit's deck does. The deck on the two macros' own GDS wrote no report file, so the macros alone were not judged. The released levels' gate is 7.6% over the limit and the grade's 17% and 22%.
+All three gates lie inside SRAM macros, 45 to 48 um from their pin edge, with a gate area of 0.20 um², the macro input pins' ANTENNAGATEAREA (0.20085 um²), so each is the input gate of one macro pin and the metal counted is mostly the block's own route to it. On the grade, the gate in ``u_node_mem0`` stands within 0.4 um of the x of the pin ``A_ADDR[5]``, whose net in the final DEF (net17097: 2.5 um of Metal2, 168.1 um of Metal3, then Metal5 to its driver) fits the ratios read, and run 65 below confirms it. The gate in ``u_score_mem`` stands 0.04 um from the x of ``B_ADDR[2]``, but a diode on that net, and then on ``B_ADDR[4]``, the best fit by wire length, left it as it was, so its net is not known. The base's gate was matched by wire length alone: the nearest fit is ``A_ADDR[7]`` of ``u_node_mem0`` (net14611), not tried. Matching by position and length is therefore no more than a guess; the nets were not traced in the GDS. The flow's antenna check (OpenROAD's, with the technology LEF's cumulative ratio of 200) and sign-off's antenna check passed every level, as the kit's deck does. The deck on the two macros' own GDS wrote no report file, so the macros alone were not judged. The released levels' gate is 7.6% over the limit and the grade's 17% and 22%.
 
-Nothing was changed: a diode on those nets changes the grade's databases and the released levels, which this release keeps. The next release that may change them would run this reading as a project check with its failing case and put a ``sg13g2_antennanp`` beside each macro input whose net breaks it, in the repair round.
+Nothing in the release was changed: a diode on those nets changes the grade's databases and the released levels, which this release keeps.
+
+Run 65 tried the repair on copies of the grade's final database, outside the flow, with ``scripts/antenna_diode_trial.tcl``: an ``sg13g2_antennanp`` beside each named macro input, placed one row outside the macro's pin edge and legalised with every other cell held, the fill taken out and put back, and only the diodes' nets routed again, by the flow's own edit procedures (flow/edit.tcl). Each edit then went through ``flow/stream_gds.py`` and the stricter reading above, at 8 threads beside no other flow job:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Diodes on
+     - Edit
+     - Router markers, flow's antenna check
+     - Stricter reading
+   * - ``u_node_mem0/A_ADDR[5]`` (net17097), ``u_score_mem/B_ADDR[2]`` (net15671)
+     - 305 s; diodes at (533.28, 1549.80) and (2795.52, 1054.62)
+     - 0; 0 nets
+     - 8 items: the ``u_node_mem0`` gate is gone, the ``u_score_mem`` gate stays at 234.4
+   * - ``u_node_mem0/A_ADDR[5]``, ``u_score_mem/B_ADDR[4]`` (net15302)
+     - 488 s; diodes at (533.28, 1549.80) and (2815.20, 1054.62)
+     - 0; 0 nets
+     - 8 items: the same ``u_score_mem`` gate at 234.4
+
+The committed script, run again on a third copy with the second pair, wrote the same database byte for byte (md5 476f53a3230e4d433097c834fc105ef3) and the same DEF, in 523 s; without pairs in DIODE_PINS it stops with an error. So one diode clears a gate once its net is known: the ``u_node_mem0`` gate went from 244.5 to no item. The ``u_score_mem`` gate needs its net traced in the GDS (for instance by KLayout's netlist extraction of the metals up to Metal4 around it) before a diode can be placed. The edits were not timed, and no sign-off ran on them.
