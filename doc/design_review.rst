@@ -38,7 +38,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - Macro input hold at slow is 1.03 ns on data and mask and 0.89 ns on address. A register clocked 0.5 ns after its macro misses by 0.23 ns, on about 1,900 pins.
      - serious
      - Macro clock pins tapped about 0.8 ns early at slow (0.4 ns at fast), hold timed at both corners from the first placement, and delay cells for the rest (up to 2,000 in the area budget).
-     - placed and routed hold at both corners (not yet run: the placed design still misses hold at the macro inputs before the clock tree)
+     - routed hold at every corner in sign-off's ``slack`` on every level (hold at fast +0.039 ns on the base, +0.053 ns on revisions B and C and +0.044 ns on the grade, run 63); before the clock tree the placed design still misses hold at the macro inputs, as planned
    * - The node group ended 2.4 um below the north edge while the feature pins spanned x 20 to 200, so about 30 of the 68 pins lay over a macro that blocks Metal1 to Metal4.
      - serious
      - Feature pins over the west corridor (x 10 to 115) and a free strip above the node group.
@@ -70,7 +70,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - An asynchronous reset clears the flops driving macro addresses and enables inside the macros' hold window (0.9 to 1.0 ns at slow) while a query reads, which can disturb vocabulary and IDF rows. ``rrst_n`` could start a vocabulary write the same way through the handshake flops.
      - serious
      - Both resets synchronized on assertion as well as release. ``core_stop_n`` forces the memory enables low one cycle before the logic clears.
-     - reset paths to the macro pins timed as ordinary paths (after the clock tree, not yet run), and ``+test=core_reset`` (vocabulary intact after a reset in mid-query)
+     - reset paths to the macro pins timed as ordinary paths in sign-off's ``slack`` on the routed levels (run 63), and ``+test=core_reset`` (vocabulary intact after a reset in mid-query)
    * - A stored keyframe holds words 500 to 563 at weight 4. A query with words 0 to 63 and 500 to 563, four features each and equal IDFs, was cut to its 64 heaviest words, kept 0 to 63 on the tie rule, and scored 0.
      - serious
      - P applies to inserts only. A query weighs and walks all its distinct words.
