@@ -23,7 +23,7 @@ Release 1.3 (commit ef5d3ba, tag `v1.3`) is the current release, signed off. It 
 - With `--release`, the command leaves out the kit's extra DRC rules on a design of over 10,000 cells (it says so in a note). They passed on the same databases in the development runs: runs 42 and 48 (base and revision B), 45 (revision C) and 56 (the grade, 862 rules).
 - A stricter reading of the kit's antenna rules than sign-off's, which counts a diode or driver at a metal level only once the metals up to that level join it, finds one SRAM input gate over the unprotected limit of 200 on the base, revision B and revision C (215.2) and two on the grade (244.5 and 234.4), each on the block's route to a macro pin (run 64; runs/release_1.3.rst, Antenna probe). Sign-off's antenna check and the flow's pass them. They are not repaired in this release (Open items).
 - The older release commits' own CI compares the project with today's lock, which adds the grade's limits file (signoff/vpr_111.limits.toml). Their lock step therefore fails for that reason alone: `signoff lock` on commit 81213f1 (release 1.2) gives `LOCK FAIL` with `1 of 4 locked files are missing or changed: signoff/vpr_111.limits.toml` and nothing else.
-- `bash .ci/run` passed (20 of 20 steps) in a clean clone of commit ef5d3ba under `env -i` with only PATH and an empty HOME, in 2,342 s, under `nice` beside the release build (and on 6c1ca4c in 1,223 s beside a build of revision B).
+- `bash .ci/run` passed (20 of 20 steps) in a clean clone of commit ef5d3ba under `env -i` with only PATH and an empty HOME, in 2,342 s, under `nice` beside the release build, and in a clean clone of commit f1328af (the release record and run 65's trial script) in 1,023 s with nothing beside it.
 
 Release 1.2 (commit 81213f1, tag `v1.2`) is the previous release. Its figures come from run 47, the release build of that commit, whose databases run 63 repeats (runs/release_1.2.rst):
 
