@@ -232,11 +232,18 @@ proc move_load {inst_name pin net_name} {
 }
 
 # Cluster right_3 is the nearest to the register unit, and takes the ID
-# change and the EMPTY_KEYFRAMES multiplexer. Cluster right_6 is the next
-# nearest and takes the other three counters, the first with its
+# change and the DROPPED_FEATURES multiplexer. Cluster right_6 is the next
+# nearest and takes the other three counters, EMPTY_KEYFRAMES with its
 # multiplexer, and the other two from its NAND, NOR, XOR and inverter gates.
 # At clear high every form takes the event, because the base's next state of
 # bit 0 is then 0. At clear low it keeps that next state.
+#
+# Until release 1.3 the two multiplexers were the other way round. On
+# release 1.4's revision B the clock reaches u_regs.count_value[0] 0.56 ns
+# after the event flop empty_keyframe at fast, and the short path through
+# right_3's multiplexer missed hold by 0.216 ns (run 73). Through right_6's,
+# about 400 um away, it held by +0.070 ns, and DROPPED_FEATURES through
+# right_3's by +0.236 ns (run 74 on the same revision B).
 #
 # The changed nets get their guides on Metal3 and Metal4 alone. Their long
 # runs are vertical, between the register unit and the second cluster or the
@@ -290,8 +297,8 @@ proc counter_next_xor {cluster name} {
   set output [use_spare $cluster xor2 [list A [counter $name next] B ${label}_cleared_event] ${label}_next_0]
   move_load [counter $name flop] D $output
 }
-counter_next_mux right_3 EMPTY_KEYFRAMES
-counter_next_mux right_6 DROPPED_FEATURES
+counter_next_mux right_6 EMPTY_KEYFRAMES
+counter_next_mux right_3 DROPPED_FEATURES
 counter_next_nand right_6 REFUSED_INSERTS
 counter_next_xor right_6 SHORT_FEATURES
 
@@ -540,7 +547,7 @@ puts "$dropped_guides guides dropped from unchanged nets, $moved_guides moved do
 # release 1.4's revision B it did so to 45 unchanged nets, clock nets among
 # them, and left two of them (net11091 and net13938) with a long Metal4 piece
 # that reached its driver only through Metal5, against the cumulative antenna
-# rule (run 72). The router reads a wire's type from its paths, so each
+# rule (run 71). The router reads a wire's type from its paths, so each
 # unchanged wire is written again with FIXED paths, then with its own paths
 # after the route, and must come back word for word.
 
