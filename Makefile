@@ -57,7 +57,10 @@ route_repair_output := $(BUILD_DIR)/route_repair.odb
 eco_inputs := $(route_repair_output) $(common) flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC)
 eco_output := $(BUILD_DIR)/eco.odb
 
-final_inputs := $(eco_output) $(common) flow/final.tcl flow/picture.py $(FUNC_SDC)
+eco_diodes_inputs := $(eco_output) $(common) flow/routing.tcl flow/edit.tcl flow/antenna.tcl flow/macro_diodes.tcl
+eco_diodes_output := $(BUILD_DIR)/eco_diodes.odb
+
+final_inputs := $(eco_diodes_output) $(common) flow/final.tcl flow/picture.py $(FUNC_SDC)
 final_output := $(BUILD_DIR)/final.odb
 
 gds_inputs := $(BUILD_DIR)/final.def flow/stream_gds.py
@@ -131,7 +134,7 @@ route_repair: macro_diodes
 
 # HAND-OFF
 # Each view corner has an openroad session of its own.
-.PHONY: eco final gds views
+.PHONY: eco eco_diodes final gds views
 PYTHON_EXE ?= python3
 
 # The ECO stage mends the pins that the repair round left near their slew
@@ -140,7 +143,14 @@ eco: route_repair
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/reports/eco_summary.rpt
 
-final: eco
+# The repair round and the ECO stage reroute nets, so the macro inputs are
+# looked at again on the ECO stage's database.
+eco_diodes: eco
+	$(call stage,eco_diodes,MACRO_DIODES_START=$(eco_output) MACRO_DIODES_OUTPUT=eco_diodes MACRO_DIODES_PREFIX=eco_macro_diode_ \
+	  $(OPENROAD) flow/macro_diodes.tcl)
+	@sed -n '1,/^$$/p' $(BUILD_DIR)/reports/eco_diodes.rpt
+
+final: eco_diodes
 	$(call stage,final,$(OPENROAD) flow/final.tcl && klayout -zz -rd stage=final -r flow/picture.py)
 
 gds: final
@@ -244,6 +254,33 @@ check-antenna-figures-bad:
 	done
 	@echo "the abstract's antenna figures reject ports without a gate or a driver"
 
+# Revision C's router keeps every unchanged wire; a wire moved by one unit
+# must be named.
+.PHONY: check-revc-wires-bad
+check-revc-wires-bad:
+	@mkdir -p $(LOGS)
+	@if $(OPENROAD) tests/cases/revc_wire_moved.tcl > $(LOGS)/revc_wire_moved.log 2>&1; then \
+	  echo "the wire check passed a moved wire"; exit 1; \
+	fi
+	@moved=$$(sed -n 's/^moved one point of //p' $(LOGS)/revc_wire_moved.log); \
+	grep -qF "1 unchanged wires are not as drawn after the route: $$moved" $(LOGS)/revc_wire_moved.log \
+	  || { echo "not caught: the moved wire of $$moved"; exit 1; }
+	@grep "not as drawn" $(LOGS)/revc_wire_moved.log
+	@echo "the wire check names the moved wire"
+
+# A macro input still over the ratio must stop the diode step: with no round
+# allowed, the pins of the routed base that need a diode are left over.
+.PHONY: check-macro-diodes-bad
+check-macro-diodes-bad:
+	@mkdir -p $(LOGS) $(BUILD_DIR)/macro_diodes_bad/reports
+	@ln -f $(route_output) $(BUILD_DIR)/macro_diodes_bad/route.odb
+	@if BUILD_DIR=$(BUILD_DIR)/macro_diodes_bad $(OPENROAD) tests/cases/macro_diodes_over.tcl \
+	    > $(LOGS)/macro_diodes_bad.log 2>&1; then \
+	  echo "the diode step passed macro inputs over the ratio"; exit 1; \
+	fi
+	@grep "macro inputs still over the ratio after 0 rounds" $(LOGS)/macro_diodes_bad.log
+	@echo "the diode step stops on macro inputs over the ratio"
+
 # SIGN-OFF
 # The whole build from a clean checkout to the four levels' GDS, and the
 # sign-off command on each level as soon as it is built, one level at a time:
@@ -257,6 +294,7 @@ check-antenna-figures-bad:
 SIGNOFF_FLAGS ?=
 signoff_levels := vpr vpr_revb vpr_revc vpr_111
 project_checks := check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad check-antenna-figures-bad \
+  check-macro-diodes-bad check-revc-wires-bad \
   check-disturbance-bad check-compare-builds-bad check-compare-gds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
   sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
   sim-readback-bad sim-revc-regport sim-revc-regport-bad
@@ -419,6 +457,8 @@ revb_command = mkdir -p $(REVB_DIR) && cp $(synth_output) $(REVB_DIR)/synth.v \
      MACRO_DIODES_OUTPUT=revb_diodes MACRO_DIODES_PREFIX=revb_macro_diode_ $(OPENROAD) flow/macro_diodes.tcl \
   && BUILD_DIR=$(REVB_DIR) ECO_START=$(REVB_DIR)/revb_diodes.odb ECO_SDC=constraints/vpr_revb_func.sdc ECO_PREFIX=revb_eco_ \
      $(OPENROAD) flow/eco.tcl \
+  && BUILD_DIR=$(REVB_DIR) MACRO_DIODES_START=$(REVB_DIR)/eco.odb MACRO_DIODES_REFERENCE=$(REVB_START) \
+     MACRO_DIODES_OUTPUT=eco_diodes MACRO_DIODES_PREFIX=revb_eco_macro_diode_ $(OPENROAD) flow/macro_diodes.tcl \
   && BUILD_DIR=$(REVB_DIR) $(OPENROAD) eco/revb_final.tcl \
   && BASE_DB=$(REVB_START) REVB_DB=$(REVB_DIR)/final.odb $(OPENROAD) eco/report_disturbance.tcl
 
@@ -505,7 +545,7 @@ revc_synth_output := $(REVC_DIR)/synth.v
 revc_synth_command = BUILD_DIR=$(REVC_DIR) RTL_FILES="$(revc_rtl_files)" yosys -c flow/synth.tcl \
   && BUILD_DIR=$(REVC_DIR) $(OPENROAD) flow/synth_report.tcl
 
-revc_inputs := $(REVC_START) $(revc_synth_output) $(common) flow/edit.tcl flow/routing.tcl flow/extract.tcl \
+revc_inputs := $(REVC_START) $(revc_synth_output) $(common) flow/edit.tcl flow/routing.tcl flow/extract.tcl eco/revc_wires.tcl \
   flow/stream_gds.py eco/revc.tcl eco/revc_equiv.tcl eco/revc_clock_gate.v eco/revc_final.tcl eco/report_disturbance.tcl \
   eco/revc_picture.py scripts/compare_builds.tcl constraints/vpr_func.sdc constraints/vpr_revb_func.sdc
 revc_settings := $(REVC_START) $(REVC_DIR)
@@ -581,8 +621,8 @@ sim-revc-regport-bad: revc-sources
 FIRST_BUILD ?= build
 SECOND_BUILD ?=
 COMPARE_DIR ?= build/compare
-base_stages := floorplan pdn global_place place scan cts global_route route macro_diodes route_repair eco final
-revb_stages := eco_route revb_repair revb_diodes eco final
+base_stages := floorplan pdn global_place place scan cts global_route route macro_diodes route_repair eco eco_diodes final
+revb_stages := eco_route revb_repair revb_diodes eco eco_diodes final
 
 compare-builds:
 	@test -n "$(SECOND_BUILD)" || { echo "compare-builds: give SECOND_BUILD, the other build's folder"; exit 1; }

@@ -743,6 +743,8 @@ Revision C changes two behaviours of the register unit on revision B's routed la
 - Each event counter's bit 0 takes the event, not 0, when the counter is cleared. One multiplexer in front of the bit-0 flip-flop selects, under that counter's clear, between the bit's present next state and the event pulse. The clear also opens the counter's clock gate, so the bit is loaded in that cycle whatever the saturation. The upper bits still clear to 0.
 - ID reads 0x5650_5202. Only the read-data terms of ID bits 0 and 1 change.
 
+The changed nets are routed on Metal2 to Metal4 alone, and every other wire is held FIXED while the router runs and must come back word for word (eco/revc.tcl). Left routed, the unchanged nets were the router's to rip up where a changed net met them: on release 1.4's revision B it rerouted 45 of them, clock nets among them, and left two against the cumulative antenna rule (run 71).
+
 The changed register unit is kept as a patch to the frozen RTL, which make applies to a copy for revision C alone. The base and revision B are built from the frozen RTL and keep their verdicts. Revision C keeps revision B's pins, outline, port budgets and clock tree.
 
 Power
@@ -840,6 +842,8 @@ The crossings between ``rclk`` and ``clk``, and each reset pin to the first stag
 
 Hold at the ports uses a minimum outside delay of 0. An input register clocked up to 0.5 ns after the mean arrival therefore needs about that much delay from its pin at the fast corner (its own hold time is negative), and hold repair adds delay cells where the wire does not give it.
 
+Hold repair keeps 20 ps of margin inside the block, and 50 ps at the block's output ports and at its macros' inputs (flow/edit.tcl), whose hold was the least at the fast corner in run 71: +0.026 ns at ``scan_out[5]`` on the base and +0.037 ns at an input of ``u_post_mem3`` on the grade in sign-off's timing, under release 1.3's +0.039 ns. An output port's delay cell goes after the port's driver, where that driver drives the port alone, and a macro input's in front of the pin; each needs 1 ns of setup slack on its pin.
+
 The kit's fast view of the macros is characterized at −55 °C, against −40 °C for the standard cells. The fast-corner hold figures above come from that view.
 
 Read-back multicycle
@@ -856,6 +860,7 @@ From release 1.4 every level is built by the same stage scripts and is judged at
 - From global route on, the estimate takes each routing layer's resistance and capacitance from flow/layer_rc.tcl, fitted to extraction over 7,088 nets of run 47's routed base (scripts/calibrate_layers.tcl, which writes the file and names the run). Metal5 carries 0.217 fF/um in place of the hand table's 0.086, and Metal2 0.104 in place of 0.169. With the hand table global route read run 47's placement 1.6 ns better than extraction at 9.0 ns (−0.470 against −2.051 ns), and with the fit 0.04 ns worse.
 - The clock tree is built with the hand table (``tree_layer_rc`` in flow/common.tcl). Built with the fitted one, it detoured around the macro rows and spread by 1.7 ns at global route (run 54).
 - Global route repairs slew, capacitance and setup in up to three rounds, each routed from scratch, and leaves hold to the repair round after detailed routing, which times the extracted route. The estimate misjudges the long clock nets that cross a macro row through the column gap: on the base at 10 ns it clocked leaf slice 1's partial registers 0.67 ns later than they came out routed (0.74 pF estimated against 0.56 pF extracted on their clock net). Delay cells put in at global route against that skew, up to ten on one popcount path, cost 0.5 ns of setup once routed (runs 68 to 70). Without them the base read −0.148 ns after detailed routing against +0.122 at global route, and 19 of its 30 worst endpoints came within 0.3 ns of global route (the grade: 28 of 30; run 71).
+- The repair round after detailed routing, and the ECO stage on a setup miss, put a strong buffer (``sg13g2_buf_8``) beside the driver of each stage whose output slew is over 0.5 ns on the paths within 0.1 ns of failing at slow in the flow's timing. repair_timing left such a stage on the grade: a ``sg13g2_nand3_1`` in node slice 3's popcount drove 98 fF at 1.33 ns of slew and took 1.14 ns of the −0.094-ns path into its partial register (run 71).
 
 Antennas
 --------
@@ -891,9 +896,9 @@ A macro input's estimated ratio at a metal level is the pin's own metal up to th
 
 The worst bound, 113.8 um, is on the two-port macro's address pins. Each pin is held to its own figure. The data pins' LEF gives them the same gate area and little metal, but run 64's reading did not flag data nets that this estimate puts up to 415 (``u_leaf_mem3/A_DIN[12]``, 406 um of route), so inside the macro they carry more gate or diffusion than the LEF gives; the step follows the LEF, which is what the abstract and the top level see, and protects them too.
 
-The step (flow/macro_diodes.tcl, stage ``macro_diodes``) runs on the routed base before the repair round. For every macro input whose estimated ratio at any level below the one that joins its driver is over 200 (flow/antenna.tcl), it puts an ``sg13g2_antennanp`` beside the pin, on the pin's net, and routes the change as one incremental edit, as the repair round does with its diodes. The diode then joins the pin's piece on Metal2 or Metal3. A pin that already has a diode on its net within 20 um is skipped, so the step can run again without adding a second one. ``reports/macro_diodes.rpt`` lists each diode with its pin, net, route below the driver's level, bound and ratio, and the same pins after the edit. On run 47's routed base the step put in 14 diodes, 13 on data pins and one on ``u_node_mem0/A_ADDR[7]``, and the reroute left no router marker.
+The step (flow/macro_diodes.tcl) runs on the routed base twice: before the repair round (stage ``macro_diodes``) and after the ECO stage (stage ``eco_diodes``), since both reroute nets. For every macro input whose estimated ratio at any level below the one that joins diffusion is over 200 (flow/antenna.tcl), it puts an ``sg13g2_antennanp`` beside the pin, on the pin's net, and routes the change as one incremental edit, as the repair round does with its diodes. A diode already on the net counts as diffusion at the level where its piece of the net joins the pin's, so a pin that a diode already protects is under the ratio and left alone, and one whose diode joins only above its long run gets one of its own. The edit's reroute can move another macro input's net, so the pins are looked at again on the new routes, up to three rounds, and the step stops the build if a pin is still over 200 after them. ``reports/macro_diodes.rpt`` and ``reports/eco_diodes.rpt`` list each diode with its pin, net, route below the level that joins diffusion, bound and ratio, and the same pins after the edit. On run 47's routed base the step put in 14 diodes, 13 on data pins and one on ``u_node_mem0/A_ADDR[7]``, and the reroute left no router marker.
 
-Revision B runs the same step on its rerouted database before its ECO stage, but only on macro inputs whose net it rerouted or added (the nets whose wire differs from the base's final database), and its diodes count in its 3%. Revision C adds no cell: a net of its 39 that broke the bound would have to be fixed by its route alone, or listed.
+Revision B runs the same step on its rerouted database before its ECO stage and again after it, but only on macro inputs whose net it rerouted or added (the nets whose wire differs from the base's final database), and its diodes count in its 3%. Revision C adds no cell: its router keeps every unchanged wire as drawn (see Revision C), so no macro input's net moves, and a net of its 39 that broke the bound would have to be fixed by its route alone, or listed.
 
 The project keeps no antenna check of its own: sign-off's antenna check is the verdict, and the estimate above only chooses the pins that get a diode.
 

@@ -3,10 +3,11 @@ source flow/edit.tcl
 set edit_name revb_final
 
 # REVISION B: DATABASE, LAYOUT AND REPORTS
-# Reads the revision after the ECO stage, checks its supplies, and writes the
-# final database, the layout, the netlists and the port reports.
+# Reads the revision after the ECO stage and its macro input diodes, checks
+# its supplies, and writes the final database, the layout, the netlists and
+# the port reports.
 read_three_corners
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_diodes.odb
 set_parasitics
 set_flow_dont_use
 set ::clock_tree_built 1

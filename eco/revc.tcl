@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/edit.tcl
+source eco/revc_wires.tcl
 set edit_name revc
 
 # START
@@ -430,70 +431,6 @@ if {[catch {exec env POINTS=$build_dir/revc_points.txt GOLD=$build_dir/synth.v G
 }
 puts [read [open $report_dir/revc_equiv.rpt]]
 
-# WIRE TYPES
-# Decoded form of a net's wire: one item per opcode.
-proc wire_ops {net} {
-  set wire [$net getWire]
-  set ops {}
-  if {$wire eq "NULL"} {
-    return $ops
-  }
-  # The decoder gives a patch's corners only through reference arguments,
-  # so they come from the wire's raw words: opcode 14 and three operands.
-  set rects {}
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    if {([$wire getOpcode $index] & 0x1f) == 14} {
-      lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while 1 {
-    set opcode [$decoder next]
-    switch $opcode {
-      0 { lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
-      4 { lappend ops [list point {*}[lrange [$decoder getPoint] 0 1]] }
-      5 { lappend ops [list point_ext {*}[lrange [$decoder getPoint_ext] 0 2]] }
-      7 { lappend ops [list tech_via [[$decoder getTechVia] getName]] }
-      8 {
-        set rects [lassign $rects rect]
-        lappend ops [list rect {*}$rect]
-      }
-      12 { break }
-      default { error "net [$net getName]: wire opcode $opcode is not handled" }
-    }
-  }
-  if {[llength $rects]} {
-    error "net [$net getName]: [llength $rects] patches not decoded"
-  }
-  return $ops
-}
-proc raw_wire {net} {
-  set wire [$net getWire]
-  return [lmap index [lsearch -all [lrepeat [$wire length] 0] 0] {list [$wire getOpcode $index] [$wire getData $index]}]
-}
-# Writes a wire again from its decoded form, each path with the given type,
-# or with its own type when the type is empty.
-proc write_wire_ops {net ops type} {
-  set tech [[ord::get_db] getTech]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [$net getWire]
-  foreach op $ops {
-    set args [lassign $op kind]
-    switch $kind {
-      path { $encoder newPath [$tech findLayer [lindex $args 0]] [expr {$type eq "" ? [lindex $args 1] : $type}] }
-      point { $encoder addPoint {*}$args }
-      point_ext { $encoder addPoint {*}$args }
-      tech_via { $encoder addTechVia [$tech findVia [lindex $args 0]] }
-      rect { $encoder addRect {*}$args }
-    }
-  }
-  $encoder end
-}
-proc ops_typed {ops type} {
-  return [lmap op $ops {expr {[lindex $op 0] eq "path" ? [lreplace $op 2 2 $type] : $op}}]
-}
 
 # ROUTING
 # Only the changed nets lose their wires, and TopMetal1, TopVia1 and the fill
@@ -551,31 +488,13 @@ puts "$dropped_guides guides dropped from unchanged nets, $moved_guides moved do
 # unchanged wire is written again with FIXED paths, then with its own paths
 # after the route, and must come back word for word.
 
-set fixed_wires [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed_lookup [$net getName]]} continue
-  set ops [wire_ops $net]
-  dict set fixed_wires [$net getName] [list $ops [raw_wire $net]]
-  write_wire_ops $net $ops FIXED
-}
+set fixed_wires [fix_wires [dict keys $changed_lookup]]
 puts "[dict size $fixed_wires] unchanged wires fixed for the route"
 
 detailed_route -output_drc $report_dir/revc_route_drc.rpt -or_seed 1 -verbose 1
 set markers [count_markers $report_dir/revc_route_drc.rpt]
 
-set moved_wires {}
-dict for {name saved} $fixed_wires {
-  lassign $saved ops raw
-  set net [$block findNet $name]
-  if {[wire_ops $net] ne [ops_typed $ops FIXED]} {
-    lappend moved_wires $name
-    continue
-  }
-  write_wire_ops $net $ops ""
-  if {[raw_wire $net] ne $raw} {
-    lappend moved_wires $name
-  }
-}
+set moved_wires [restore_wires $fixed_wires]
 if {[llength $moved_wires]} {
   error "[llength $moved_wires] unchanged wires are not as drawn after the route: [lrange $moved_wires 0 9]"
 }

@@ -4,8 +4,8 @@ source flow/edit.tcl
 # ECO STAGE
 # The last edit on a routed database, for the base after its repair round and
 # for revision B after its pin move. It mends the pins still near their slew
-# or capacitance limits, any antenna or hold miss, and reroutes only what it
-# changed. The start, the constraints and the names of the added cells come
+# or capacitance limits, any antenna or hold miss, and a setup miss by the
+# slow stages on its paths, and reroutes only what it changed. The start, the constraints and the names of the added cells come
 # from the caller.
 set start_db [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$build_dir/route_repair.odb"}]
 set sdc_file [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $func_sdc}]
@@ -49,12 +49,13 @@ for {set pass 1} {1} {incr pass} {
   set near [dict size [near_limit_pins $limit_fraction]]
   lappend near_limit_counts $near
   set hold_open [expr {min($hold_slow, $hold_typical, $hold_fast) < 0}]
+  set setup_open [expr {$setup < 0}]
   if {$pass == 1} {
     report_check_types -max_slew -max_capacitance -max_count 20 -digits 4 > $report_dir/eco_start_electrical.rpt
   }
   set partial_nets [partly_extracted_nets]
   puts "[llength $partial_nets] partly extracted nets [join $partial_nets { }]"
-  if {!($near || $antenna_nets || $hold_open || [llength $partial_nets]) || $pass > $pass_limit} break
+  if {!($near || $antenna_nets || $hold_open || $setup_open || [llength $partial_nets]) || $pass > $pass_limit} break
 
   start_edit
   reroute_nets $partial_nets
@@ -65,6 +66,9 @@ for {set pass 1} {1} {incr pass} {
   if {$hold_open} {
     repair_timing -hold -hold_margin $hold_margin
     add_delay_cells
+  }
+  if {$setup_open} {
+    buffer_slow_stages
   }
   set near_limit_left {}
   buffer_near_limits $limit_fraction
@@ -90,7 +94,7 @@ puts $channel [format "%-17s %7s %7s %7s %7s %8s" "" slow slow typical fast slow
 foreach record $pass_records near $near_limit_counts {
   puts $channel [format "%-17s %7s %7s %7s %7s %8s %5s %5s %6s %8s %7s %6s" {*}$record $near]
 }
-puts $channel "$near_limit_buffers buffers at pins near their limits, $delay_cells delay cells"
+puts $channel "$near_limit_buffers buffers at pins near their limits, $delay_cells delay cells, $driver_buffers buffers at slow stages"
 foreach left $near_limit_left {
   puts $channel "not mended in the last edit: $left"
 }

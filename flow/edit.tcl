@@ -283,21 +283,60 @@ proc split_pin {pin master name} {
 
 # repair_timing can leave a few hold endpoints (RSZ-0064). Each one that has
 # setup slack to spare gets a delay cell in front of its pin.
+#
+# The block's output ports and its macros' inputs take a larger margin,
+# boundary_hold_margin. Their hold is the least in the block at the fast
+# corner and is not shared with a register of the block: run 71 signed off
+# the base at +0.026 ns (scan_out[5], +0.016 in the flow) and the grade at
+# +0.037 ns (a macro input of u_post_mem3), under release 1.3's +0.039. An
+# output port gets its delay cell after the port's driver, where the driver
+# drives the port alone, and a macro input in front of the pin.
+set boundary_hold_margin 0.05
 proc add_delay_cells {} {
-  global hold_margin delay_cells
+  global hold_margin boundary_hold_margin delay_cells block
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-  set pins {}
+  # The path ends are read before any other query: a slack_max query may
+  # search again and leave them dangling.
+  set ends [dict create]
   foreach scene {slow typical fast} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max [expr {max($hold_margin, $boundary_hold_margin)}]] {
       set pin [$path_end pin]
-      if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] in {D SCD}
-          && [get_property $pin slack_max] >= 1.0} {
-        dict set pins [get_full_name $pin] $pin
+      set name [get_full_name $pin]
+      set slack [expr {[$path_end slack] * 1e9}]
+      if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
+        dict set ends $name [list $pin $slack]
       }
     }
   }
-  dict for {name pin} $pins {
-    split_pin [sta::sta_to_db_pin $pin] $master ${::added_prefix}hold_delay_$delay_cells
+  set pins {}
+  dict for {name end} $ends {
+    lassign $end pin slack
+    if {[get_property $pin slack_max] < 1.0} continue
+    if {[$pin is_top_level_port]} {
+      if {$slack >= $boundary_hold_margin} continue
+      set net [[$block findBTerm $name] getNet]
+      set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      if {[llength [$net getITerms]] == 1 && [llength $drivers] == 1 && [llength [$net getBTerms]] == 1} {
+        dict set pins $name [lindex $drivers 0]
+      } else {
+        puts "hold at $name: [format %.3f $slack] ns, its net has other pins, no delay cell"
+      }
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {$slack < $boundary_hold_margin} {
+        dict set pins $name $iterm
+      }
+    } elseif {[get_property $pin lib_pin_name] in {D SCD} && $slack < $hold_margin} {
+      dict set pins $name $iterm
+    }
+  }
+  dict for {name iterm} $pins {
+    puts "hold delay cell at $name"
+    split_pin $iterm $master ${::added_prefix}hold_delay_$delay_cells
     incr delay_cells
   }
 }
@@ -335,6 +374,36 @@ proc buffer_drivers {} {
   }
 }
 set driver_buffers 0
+
+# A weak gate on a setup path that drives a long net is the stage that
+# repair_timing leaves: on run 71's grade a sg13g2_nand3_1 in node slice 3's
+# popcount drove 98 fF at 1.33 ns of slew and took 1.14 ns of the -0.094-ns
+# path into its partial register. Each stage on the paths within
+# setup_slow_slack of failing whose output slew is over setup_slow_slew gets a
+# strong buffer beside its driver, which then drives the buffer's pin alone.
+set setup_slow_slack 0.1
+set setup_slow_slew 0.5
+proc buffer_slow_stages {} {
+  global driver_buffers setup_slow_slack setup_slow_slew block
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  sta::redirect_string_begin
+  report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $setup_slow_slack -fields {slew capacitance fanout} -digits 3
+  set pins {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {![regexp {^\s+\d+\s+[-\d.]+\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+/\S+)\s+\((\S+)\)$} $line -> slew name cell]} continue
+    if {$slew > $setup_slow_slew && $cell ni {sg13g2_buf_8 sg13g2_buf_16}} {
+      dict set pins $name $slew
+    }
+  }
+  dict for {name slew} $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch] || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    puts "slow stage on a setup path: $name, [format %.3f $slew] ns of slew"
+    split_pin $iterm $master ${::added_prefix}driver_buffer_$driver_buffers
+    incr driver_buffers
+  }
+}
 # PINS NEAR THEIR LIMITS
 # repair_design sizes its buffers by Steiner estimates, and on routed nets it
 # left pins at their limits: a buf_8 400 um from a macro's A_WEN (0.654 ns of

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage eco
+open_stage eco_diodes
 set ::clock_tree_built 1
 read_constraints $func_sdc
 

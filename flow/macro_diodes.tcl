@@ -3,42 +3,23 @@ source flow/edit.tcl
 source flow/antenna.tcl
 
 # MACRO INPUT DIODES
-# On the routed database, before the repair round: every macro input whose
-# route below the level at which it joins its driver would carry the pin's
-# gate over the kit's cumulative ratio, by the pin's own LEF figures
-# (flow/antenna.tcl), gets an sg13g2_antennanp beside the pin. The
-# diode is placed and routed as one incremental edit, like the repair
-# round's diodes. A pin that already has a diode on its net within
-# diode_reach of it is skipped, so the step can run again without adding a
-# second one.
-set diode_reach 20.0 ;# um from the pin's centre to the diode's
+# On a routed database: every macro input whose route below the level at
+# which it joins diffusion would carry the pin's gate over the kit's
+# cumulative ratio, by the pin's own LEF figures (flow/antenna.tcl), gets an
+# sg13g2_antennanp beside the pin. A diode already on the net counts as
+# diffusion at the level where its piece of the net joins the pin's, so a pin
+# that a diode already protects is under the ratio and left alone, and a pin
+# whose diode joins only above the long run gets one of its own. The diodes
+# are placed and routed as one incremental edit, like the repair round's,
+# and every pin looked at must be under the ratio after the edit.
 
-# The macro inputs over the limit, each as {route diode}: the diode already
-# beside its pin, or "" where it needs one.
+# The macro inputs over the limit, among the nets given (all when none are).
 proc macro_inputs_over {routes {nets {}}} {
-  global diode_reach
-  set block [ord::get_db_block]
-  set reach [expr {$diode_reach * [$block getDbUnitsPerMicron]}]
   set over {}
   foreach route $routes {
     if {[dict get $route ratio] <= $::antenna_ratio_limit} continue
     if {[llength $nets] && [dict get $route net] ni $nets} continue
-    lassign [split [dict get $route pin] /] inst_name pin_name
-    set pin [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$pin getAvgXY] found x y
-    if {!$found} {
-      error "[dict get $route pin] has no shape"
-    }
-    set diode ""
-    foreach iterm [[$pin getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-      lassign [$iterm getAvgXY] found diode_x diode_y
-      if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
-        set diode [$inst getName]
-      }
-    }
-    lappend over [list $route $diode]
+    lappend over $route
   }
   return $over
 }
@@ -99,8 +80,10 @@ proc wire_text {net} {
 }
 
 # STAGE
-# The base runs it on its detailed route and writes macro_diodes.odb.
-# Revision B runs it on its rerouted database with MACRO_DIODES_REFERENCE set
+# The base runs it on its detailed route, before the repair round, and writes
+# macro_diodes.odb, and again after the ECO stage (eco_diodes.odb), since the
+# repair round and the ECO stage reroute nets. Revision B runs it on its
+# rerouted database and after its ECO stage, with MACRO_DIODES_REFERENCE set
 # to the base's final database: only macro inputs whose net was rerouted, or
 # is new, are looked at, and its diodes take its own names.
 set start_db [expr {[info exists ::env(MACRO_DIODES_START)] ? $::env(MACRO_DIODES_START) : "$build_dir/route.odb"}]
@@ -134,47 +117,65 @@ set block [ord::get_db_block]
 file delete -force $report_dir/${output_stage}_drc.rpt
 puts "start $start_db[expr {$reference_db ne "" ? ", nets rerouted since $reference_db" : ""}]"
 
-set routes [macro_input_routes]
-set nets {}
-if {$reference_db ne ""} {
+# The macro inputs to look at: every one, or with a reference those whose
+# net was rerouted since it, or is new.
+proc nets_to_check {routes} {
+  global reference_db reference_wires block
+  if {$reference_db eq ""} {
+    return {}
+  }
+  set nets {}
   foreach route $routes {
     set name [dict get $route net]
     if {![dict exists $reference_wires $name] || [dict get $reference_wires $name] ne [wire_text [$block findNet $name]]} {
       lappend nets $name
     }
   }
-  set nets [lsort -unique $nets]
-  puts "[llength $nets] macro input nets rerouted or new: [join $nets { }]"
-  if {![llength $nets]} {
-    set routes {}
-  }
+  return [lsort -unique $nets]
 }
-set over [macro_inputs_over $routes $nets]
+
+# Each round puts a diode beside every pin over the ratio and routes them as
+# one edit. The edit's reroute can move another macro input's net (on run 74's
+# grade it lifted u_leaf_mem2/A_DIN[43] over 200), so the pins are looked at
+# again on the new routes, up to three rounds.
+set round_limit 3
 set markers -
-start_edit
 set count 0
-set placed {}
 set entries {}
-foreach entry $over {
-  lassign $entry route diode
-  if {$diode eq ""} {
+set reported_nets 0
+for {set round 1} {1} {incr round} {
+  set routes [macro_input_routes]
+  set nets [nets_to_check $routes]
+  if {$reference_db ne "" && !$reported_nets} {
+    puts "[llength $nets] macro input nets rerouted or new: [join $nets { }]"
+    set reported_nets 1
+  }
+  set over [expr {$reference_db ne "" && ![llength $nets] ? {} : [macro_inputs_over $routes $nets]}]
+  if {![llength $over] || $round > $round_limit} break
+  start_edit
+  foreach route $over {
     set diode $diode_prefix$count
     place_macro_diode $route $diode
     incr count
-    lappend placed [dict get $route pin]
+    lappend entries [list $route $diode]
   }
-  lappend entries [list $route $diode]
+  finish_edit
+  puts "round $round: [llength $over] macro input diodes placed, router markers after the reroute: $markers"
+  # The stages after this one count their own router markers, so the reroute
+  # must leave none.
+  if {$markers ne "-" && $markers > 0} {
+    save_stage ${output_stage}_markers
+    error "the reroute left $markers router markers, see $report_dir/${output_stage}_drc.rpt"
+  }
 }
-finish_edit
-puts "$count macro input diodes placed, router markers after the reroute: $markers"
-# The stages after this one count their own router markers, so the reroute
-# must leave none.
-if {$markers ne "-" && $markers > 0} {
-  save_stage ${output_stage}_markers
-  error "the reroute left $markers router markers, see $report_dir/${output_stage}_drc.rpt"
-}
+puts "$count macro input diodes placed in [expr {$round - 1}] rounds"
 
-# The pins again, on the new routes.
-set after [lmap route [macro_input_routes] {expr {[dict get $route pin] in $placed ? $route : [continue]}}]
+# The protected pins on the last routes.
+set placed [lmap entry $entries {dict get [lindex $entry 0] pin}]
+set after [lmap route $routes {expr {[dict get $route pin] in $placed ? $route : [continue]}}]
 write_macro_diode_report $report_dir/$output_stage.rpt "macro input diodes on [file normalize $start_db]" $entries $after
+if {[llength $over]} {
+  save_stage ${output_stage}_over
+  error "[llength $over] macro inputs still over the ratio after $round_limit rounds: [join [lmap route $over {dict get $route pin}] { }]"
+}
 save_stage $output_stage

@@ -118,6 +118,7 @@ for {set pass 1} {1} {incr pass} {
   buffer_drivers
   if {$pass == 1 || $setup < 0} {
     repair_timing -setup -setup_margin 0.0 -max_passes 10
+    buffer_slow_stages
   }
   repair_timing -hold -hold_margin $hold_margin
   add_delay_cells

@@ -17,5 +17,5 @@ foreach bpin [[$block findBTerm VSS] getBPins] {
 }
 
 file mkdir $build_dir/supply_bad
-write_db $build_dir/supply_bad/eco.odb
+write_db $build_dir/supply_bad/eco_diodes.odb
 write_db $build_dir/supply_bad/final.odb
