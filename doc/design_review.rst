@@ -197,7 +197,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
      - ``make check-antenna-figures-bad``, the abstracts of the development builds against release 1.3's with ``scripts/compare_pins.py`` (run 71)
    * - Release 1.4, a second diode on a rerouted net. A diode step chosen by route length alone adds another diode to each of the base's protected nets when revision B reroutes them, counted in its 3%, and any new cell in revision C fails its metal-only ``frozen`` check.
      - serious
-     - The step judges each pin by the level at which its piece of the net joins diffusion, diodes included, skips a pin with a diode within 20 um, runs in revision B only on the macro inputs whose nets it rerouted, and does not run in revision C (specification, Macro inputs).
+     - The step judges each pin by the level at which its piece of the net joins diffusion, diodes included, so a pin that a diode already protects is left alone; it runs in revision B only on the macro inputs whose nets it rerouted, before and after its ECO stage, and does not run in revision C, whose router keeps every unchanged wire as drawn (specification, Macro inputs; Revision C).
      - run 67 (revision B's step on release 1.3's revision B: 34 nets looked at, one diode), revision B's disturbance count on release 1.4's base (run 71: 19 nets looked at, one diode, 1.12% disturbed) and each level's diode list; revision C's ``frozen`` run is not yet made
    * - Release 1.4, the bound's derivation. 170.5 um of 0.2-um wire plus 45 um of macro wire gives 215, not run 64's 244.5 on the grade's ``A_ADDR[5]``.
      - minor

@@ -175,6 +175,37 @@ Revision B (run 71) on the new base: 19 macro input nets rerouted or new, one ov
 
 Revision C's ECO script on the new revision B stopped in its early equivalence (run 71): the walk from the rewired spares' outputs to the flops they reach met ``ANTENNA_46``, a repair round's diode on one of the reached nets, and took it for a gate with an output (``ANTENNA_46 drives no net``). Release 1.3's revision B had no diode on those nets. The walk now passes diodes by (eco/revc.tcl); nothing else in the script changed.
 
-With that fixed, revision C's stage rewired 15 spare gates of right_3 and right_6 as before, passed its early equivalence, routed the changed nets on Metal2 to Metal4, and then stopped on the flow's antenna check: two changed nets break the cumulative rule at Metal4, ``net11091`` into ``_49145_/B`` (``sg13g2_nand2_1``, 310.9 against 200) and ``net13938`` into ``fanout13925/A`` (``sg13g2_buf_1``). On release 1.3's revision B the same spares' routes passed (run 45). Revision C adds no cell, so the fix has to be in the routes of those two nets (a layer change that breaks the long Metal4 run, or another spare nearer the logic); it has not been made, and revision C of release 1.4 has no layout yet.
+With that fixed, revision C's stage rewired 15 spare gates of right_3 and right_6 as before, passed its early equivalence, routed the changed nets on Metal2 to Metal4, and then stopped on the flow's antenna check: two nets break the cumulative rule at Metal4, ``net11091`` into ``_49145_/B`` (``sg13g2_nand2_1``, 310.9 against 200) and ``net13938`` into ``fanout13925/A`` (``sg13g2_buf_1``). Neither is one of the 39 changed nets: the router had rerouted them (Revision C on release 1.4's revision B, below).
 
 - ``vpr_revb`` (21:30 to 22:09): ``SIGNOFF PASS vpr_revb: 30 passed; not applicable: rebuilt, levels, faults, record``, DRC with 862 rules, frozen 4 of 4 (ports, clock tree, logic and outline against release 1.4's base). Setup +0.334 ns at slow (node slice 3's popcount; release 1.3: +0.326), hold +0.070 ns at fast (release 1.3: +0.053), port skew 0.346 ns, IR drop 0.161% on ``VDD``, 33.72 mW.
+
+Revision C on release 1.4's revision B (runs 73 and 74)
+-------------------------------------------------------
+
+The two nets that broke the antenna rule in run 71 are not among revision C's 39 changed nets. A comparison of every net's wire in run 71's revision B and revision C databases (length and word count of each wire) found 45 unchanged nets rerouted besides the changed ones, four clock nets (``clknet_5_7_0_clk_regs``, ``clknet_leaf_28_clk_regs``, ``clknet_leaf_29_clk_regs``, ``clknet_leaf_40_clk_regs``) among them. The detailed router had ripped them up where the changed nets met them: its first pass left 302 violations, and its search and repair moved the neighbours too. ``net11091`` went from 7.1 um of Metal4 to a 370-um Metal4 run that reaches its driver only through Metal5. Release 1.3's revision C (run 63) had changed 39 wires for its 39 nets.
+
+Revision C's stage now writes every unchanged wire again with FIXED paths before the route, which the router reads as wiring it may not move, and with its own paths after the route; each must come back word for word (eco/revc_wires.tcl, ``make check-revc-wires-bad`` for its failing case). Run 73, the stage on run 71's revision B at 8 threads (1,087 s): 43,179 unchanged wires as drawn after the route, 39 nets changed and 39 wires differing from revision B (``reports/revc_layers.rpt``), 0 router markers, 0 antenna nets, base layers 239,712 instances with 0 differing.
+
+Run 73 then showed a hold miss on the change's own path: ``empty_keyframe`` through right_3's multiplexer into ``u_regs.count_value[0]``, −0.216 ns at fast (−0.154 typical) in the flow's extracted timing. The clock reaches ``count_value[0]`` 0.56 ns after ``empty_keyframe`` there (1.725 against 1.163 ns), 80 um apart; release 1.3's revision B had +0.163 ns on the same path. Revision C adds no cell, so the change must take its delay from its spares and wires. Run 74 ran two versions of the stage on the same revision B, at 4 threads each, beside the base's and the grade's builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Least hold at fast on the change's nets (``reports/revc_change_paths.rpt``)
+     - Block hold at fast
+     - Spares, changed nets
+   * - EMPTY_KEYFRAMES on right_3's multiplexer (run 73)
+     - −0.216 (``empty_keyframe``'s net)
+     - −0.216
+     - 15, 39
+   * - the two multiplexers swapped: EMPTY_KEYFRAMES on right_6's, DROPPED_FEATURES on right_3's
+     - +0.070 (``empty_keyframe``'s net)
+     - +0.049
+     - 15, 39
+   * - the event through right_6's and right_7's spare buffers before right_3's multiplexer
+     - +0.102 (``refused_insert``'s net)
+     - +0.049
+     - 17, 42
+
+Both versions left 0 router markers and 0 antenna nets, and the block's hold at fast at revision B's own +0.049 ns. The swap is taken (eco/revc.tcl): it uses the same spares and nets as before. It is a change to revision C's ECO script, and so a fault in the sense of the plan: the script's choice of cluster for each multiplexer rested on release 1.3's clock tree.

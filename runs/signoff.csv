@@ -1,19 +1,19 @@
 name,figure,value
 vpr,bench_query_cycles,20887
-vpr,cell_area_um2,785481
+vpr,cell_area_um2,783948
 vpr,core_area_um2,6.09451e+06
 vpr,die_area_um2,6.22662e+06
 vpr,excepted_endpoints,458
 vpr,exceptions,17
-vpr,hold_slack_ns,0.025883
+vpr,hold_slack_ns,0.045171
 vpr,max_delays_ns,10
 vpr,multicycles,5
 vpr,period_ns,10
-vpr,power_mw,33.2483
-vpr,setup_slack_ns,0.334353
+vpr,power_mw,33.2042
+vpr,setup_slack_ns,0.348199
 vpr,synth_cells,30859
 vpr,timed_endpoints,26563
-vpr,wire_length_um,3.30737e+06
+vpr,wire_length_um,3.30378e+06
 vpr_111,bench_query_cycles,20892
 vpr_111,cell_area_um2,770206
 vpr_111,core_area_um2,6.09451e+06

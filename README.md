@@ -103,7 +103,9 @@ The RTL, bench, floorplan, macro placement, power grid, spare grid and pins are 
 - One flow for every level: the partial-register step and the fitted global-route estimate (flow/layer_rc.tcl, fitted on run 47) are in the common stages, the grade differs only by its design description, constraints and synthesis period, and with release 1.3's global-route stage the grade's databases came out byte for byte as run 56's through global route (run 68).
 - The base's and revision B's functional constraints carry the read-back multicycle, proved by the read-back checker as for the grade.
 - Global route repairs setup in its rounds and leaves hold to the repair round: its estimate clocked a slice's partial registers up to 0.67 ns late, and hold cells sized on that cost the popcount 0.5 ns once routed (runs 68 to 70).
-- A flow stage after detailed routing (`macro_diodes`) puts an `sg13g2_antennanp` beside every macro input whose route below its driver's layer would carry its gate over the kit's cumulative ratio, by the macro LEF's gate area and pin metal and 0.38 um² of pin excess taken from run 64's three gates (run 66). Revision B runs it on the macro inputs that its ECO reroutes. `scripts/macro_input_routes.tcl` lists every macro input with its route and estimate.
+- A flow step after detailed routing (stage `macro_diodes`) and again after the ECO stage (stage `eco_diodes`) puts an `sg13g2_antennanp` beside every macro input whose route below the level that joins diffusion would carry its gate over the kit's cumulative ratio, by the macro LEF's gate area and pin metal and 0.38 um² of pin excess taken from run 64's three gates (run 66). A diode already on the net counts where it joins; the step repeats up to three rounds, since its own reroute can move another macro net, and stops the build if a pin is left over 200 (`make check-macro-diodes-bad`). Revision B runs it, before and after its ECO stage, on the macro inputs that it reroutes. `scripts/macro_input_routes.tcl` lists every macro input with its route and estimate.
+- Hold repair keeps 50 ps of margin at the output ports and the macro inputs (20 ps elsewhere), and the repair round and the ECO stage put a strong buffer beside each driver with over 0.5 ns of slew on a path within 0.1 ns of failing setup (specification, Timing budgets; Global route and estimate).
+- Revision C's router holds every unchanged wire FIXED and each must come back word for word (`make check-revc-wires-bad`); in run 71 the router had rerouted 45 unchanged nets and left two against the antenna rule. Its EMPTY_KEYFRAMES multiplexer moves to cluster right_6 and DROPPED_FEATURES's to right_3, since release 1.4's clock tree clocks `u_regs.count_value[0]` 0.56 ns after its event flop at fast (runs 73 and 74).
 - Each abstract carries `ANTENNAPARTIALMETALAREA`, `ANTENNADIFFAREA` and `ANTENNAGATEAREA` per layer on every signal pin from its own database, and `make check-antenna-figures-bad` is a project check.
 - `scripts/route_correlation.tcl` sets global route against routed slack endpoint by endpoint, and `scripts/grade_measure.tcl` times a base at its own period (`MEASURE_PERIOD`).
 
