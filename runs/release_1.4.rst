@@ -209,3 +209,51 @@ Run 73 then showed a hold miss on the change's own path: ``empty_keyframe`` thro
      - 17, 42
 
 Both versions left 0 router markers and 0 antenna nets, and the block's hold at fast at revision B's own +0.049 ns. The swap is taken (eco/revc.tcl): it uses the same spares and nets as before. It is a change to revision C's ECO script, and so a fault in the sense of the plan: the script's choice of cluster for each multiplexer rested on release 1.3's clock tree.
+
+Development builds (run 75)
+---------------------------
+
+Run 75 builds the base and the grade again from their detailed routes of run 71 (the stages up to ``route`` have the same inputs) with commit a772435's flow, at 8 threads, side by side: the diode step judged by join level, in up to three rounds, before the repair round and again after the ECO stage (stage ``eco_diodes``); 50 ps of hold margin at the output ports and the macro inputs; and a ``sg13g2_buf_8`` beside each driver with over 0.5 ns of slew on the setup paths within 0.1 ns of failing (specification, Timing budgets; Global route and estimate; Macro inputs). Revision B and revision C follow on the new base. The grade's first try stopped in its diode step: the diodes' reroute had moved ``u_leaf_mem2/A_DIN[43]``'s net, which was then over 200 by the estimate with no diode, so the step now looks again after each edit. The build was started again with that change, from the diode step.
+
+.. list-table:: Flow timing at slow and fast (ns), the kit's Liberty
+   :header-rows: 1
+
+   * - Stage
+     - Base setup / hold fast (run 71)
+     - Base setup / hold fast (run 75)
+     - Grade setup / hold fast (run 71)
+     - Grade setup / hold fast (run 75)
+   * - routed, diodes in, before repair
+     - −0.148 / −0.334
+     - −0.148 / −0.334
+     - −0.049 / −0.117
+     - −0.049 / −0.117
+   * - repair round, after its first reroute
+     - −0.037 / −0.008
+     - +0.131 / −0.011
+     - −0.095 / −0.007
+     - +0.290 / +0.015
+   * - repair round, after its third reroute
+     - +0.015 / +0.012
+     - +0.129 / +0.022
+     - −0.092 / +0.020
+     - +0.296 / +0.020
+   * - ECO stage
+     - +0.009 / +0.016
+     - +0.138 / +0.022
+     - −0.094 / +0.020
+     - +0.327 / +0.020
+
+The slow-stage buffers took the grade's worst path, node slice 3's ``feature_slice[0]`` into ``partial[5]``, from −0.094 to above +0.3 ns in the flow's timing: its ``sg13g2_nand3_1`` (``_24559_``, 1.33 ns of slew on 98 fF) now drives a buffer beside it. The base took three such buffers (at ``_24511_``, ``_24519_`` and ``place10010``, 0.58 to 0.88 ns of slew). Hold delay cells at the boundary: on the base three output ports (``scan_out[1]``, ``[2]``, ``[5]``) and 27 macro inputs; on the grade four (``cand_data[5]``, ``[9]``, ``[21]``, ``[30]``) and 29 macro inputs. The repair round put in 30 and 33 delay cells by hand in all and 9 and 5 driver buffers.
+
+Macro input diodes: the base 6 before the repair round, in one round, and 1 after the ECO stage (``eco_macro_diode_0`` on ``u_leaf_mem2/A_DIN[38]``, 281.5 um below Metal5, the pin left over 200 in run 71); the grade 13 and then 1 in a second round (``u_leaf_mem2/A_DIN[43]``), and 1 after the ECO stage (``u_leaf_mem3/A_DIN[9]``, 505.8 um below Metal4); 0 router markers after each edit, and no macro input over 200 by the estimate on either level's ECO database after its step (``reports/macro_diodes.rpt``, ``reports/eco_diodes.rpt``). Stage times: the diode step 935 and 1,881 s before the repair round (the grade's with two rounds), the repair round 2,810 and 2,472 s, the ECO stage 1,480 and 1,467 s, the second diode step 670 and 724 s.
+
+Abstracts: both PINS MATCH against run 63's abstracts (``scripts/compare_pins.py``; the grade also against the base's pin table). ``clk`` spread over its flops at slow, extracted (``scripts/clock_regions.tcl``): 1.054 ns on the base (2.908 to 3.962 ns) and 0.746 ns on the grade (2.703 to 3.449 ns), as in run 71. Final databases: base 4a26f1b5d911f235d85fc12c5efc89a0, grade 9fb695e889bbad5bea7254f28ed562fa.
+
+Development sign-off runs (run 75)
+----------------------------------
+
+Each level is signed off with ``signoff run signoff/LEVEL.toml --record``, without ``--release``, one level at a time.
+
+- ``vpr`` (01:12 to 01:54, beside revision B's build): ``SIGNOFF PASS vpr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Setup +0.348 ns at slow (release 1.3: +0.310), hold +0.045 ns at fast (``u_quantizer.leaf_compare[3]``; release 1.3: +0.039), port skew 0.351 ns, IR drop 0.128% (1.54 mV), 33.20 mW, 20,887 query cycles, 30,848 logic cells and 42,370 placed.
+- ``vpr_111`` (01:54 to 02:34, beside revision B's and revision C's builds): ``SIGNOFF PASS vpr_111: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 4 of 4 against the base's final database. Setup +0.564 ns at slow at 9.0 ns (leaf slice 0's ``partial[4]`` into ``u_bow.word[4]``, the fold; release 1.3: +0.336, run 71: +0.197), hold +0.050 ns at fast (``u_scorer.g_slot[1].weight[0]``; release 1.3: +0.044), port skew 0.292 ns, IR drop 0.211% (2.54 mV), 34.67 mW, 20,892 query cycles, 41,762 placed cells.

@@ -15,20 +15,20 @@ vpr,synth_cells,30859
 vpr,timed_endpoints,26563
 vpr,wire_length_um,3.30378e+06
 vpr_111,bench_query_cycles,20892
-vpr_111,cell_area_um2,770206
+vpr_111,cell_area_um2,770826
 vpr_111,core_area_um2,6.09451e+06
 vpr_111,die_area_um2,6.22662e+06
 vpr_111,excepted_endpoints,458
 vpr_111,exceptions,17
-vpr_111,hold_slack_ns,0.036523
+vpr_111,hold_slack_ns,0.050105
 vpr_111,max_delays_ns,9
 vpr_111,multicycles,5
 vpr_111,period_ns,9
-vpr_111,power_mw,34.6762
-vpr_111,setup_slack_ns,0.197176
+vpr_111,power_mw,34.6745
+vpr_111,setup_slack_ns,0.564316
 vpr_111,synth_cells,30859
 vpr_111,timed_endpoints,26563
-vpr_111,wire_length_um,3.17536e+06
+vpr_111,wire_length_um,3.17599e+06
 vpr_revb,bench_query_cycles,20887
 vpr_revb,cell_area_um2,792414
 vpr_revb,core_area_um2,6.09451e+06
