@@ -257,3 +257,8 @@ Each level is signed off with ``signoff run signoff/LEVEL.toml --record``, witho
 
 - ``vpr`` (01:12 to 01:54, beside revision B's build): ``SIGNOFF PASS vpr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Setup +0.348 ns at slow (release 1.3: +0.310), hold +0.045 ns at fast (``u_quantizer.leaf_compare[3]``; release 1.3: +0.039), port skew 0.351 ns, IR drop 0.128% (1.54 mV), 33.20 mW, 20,887 query cycles, 30,848 logic cells and 42,370 placed.
 - ``vpr_111`` (01:54 to 02:34, beside revision B's and revision C's builds): ``SIGNOFF PASS vpr_111: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 4 of 4 against the base's final database. Setup +0.564 ns at slow at 9.0 ns (leaf slice 0's ``partial[4]`` into ``u_bow.word[4]``, the fold; release 1.3: +0.336, run 71: +0.197), hold +0.050 ns at fast (``u_scorer.g_slot[1].weight[0]``; release 1.3: +0.044), port skew 0.292 ns, IR drop 0.211% (2.54 mV), 34.67 mW, 20,892 query cycles, 41,762 placed cells.
+- ``vpr_revb`` (02:34 to 03:16, beside revision C's build): ``SIGNOFF PASS vpr_revb: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 4 of 4 against run 75's base. Setup +0.338 ns at slow (leaf slice 0's ``partial[3]`` into ``u_bow.word[1]``; release 1.3: +0.326), hold +0.052 ns at fast (``index_write_data[28]``, +0.009 ns in the flow's timing; release 1.3: +0.053, the plan's floor +0.039), port skew 0.350 ns, IR drop 0.140% (1.68 mV), 33.67 mW, 42,856 placed cells, 443 cells added, 2 moved, 1,612 nets rerouted.
+
+Revision B (run 75) on the new base, 4,656 s: 9 macro input nets rerouted or new, one over 200 (``u_leaf_mem3/A_DIN[23]``, 208.8 um below Metal5) and one diode before its ECO stage, none after it; 0 router markers; disturbance 488 of 42,386 instances (1.15%: 443 cells and buffers and 43 antenna diodes added, 2 moved), clock-tree differences 0, spare cells changed 0 of 450; flow timing +0.128 ns setup and +0.009 ns hold at fast. Its abstract against its pin table and release 1.3's revision B abstract: PINS MATCH. ``clk`` spread 1.063 ns at slow (2.910 to 3.973 ns). Final database d5d261b57a25d41d2eb46e0134f11299.
+
+Revision C (run 75) on that revision B, with the swapped multiplexers, 1,128 s: 15 spares rewired, 39 nets changed and 39 wires differing from revision B, 43,091 unchanged wires as drawn after the route, base layers 239,743 instances with 0 differing, 0 router markers, 0 antenna nets; the change's nets hold by +0.069 ns at least at fast (``empty_keyframe``'s), and the block's figures are revision B's (+0.127 ns setup, +0.009 ns hold at fast in the flow's timing). Final database 6ece713ba533d58ff4714c09f297a50c.

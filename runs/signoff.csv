@@ -30,20 +30,20 @@ vpr_111,synth_cells,30859
 vpr_111,timed_endpoints,26563
 vpr_111,wire_length_um,3.17599e+06
 vpr_revb,bench_query_cycles,20887
-vpr_revb,cell_area_um2,792414
+vpr_revb,cell_area_um2,791038
 vpr_revb,core_area_um2,6.09451e+06
 vpr_revb,die_area_um2,6.22662e+06
 vpr_revb,excepted_endpoints,458
 vpr_revb,exceptions,17
-vpr_revb,hold_slack_ns,0.069707
+vpr_revb,hold_slack_ns,0.05165
 vpr_revb,max_delays_ns,10
 vpr_revb,multicycles,5
 vpr_revb,period_ns,10
-vpr_revb,power_mw,33.7164
-vpr_revb,setup_slack_ns,0.334267
+vpr_revb,power_mw,33.6729
+vpr_revb,setup_slack_ns,0.337931
 vpr_revb,synth_cells,30859
 vpr_revb,timed_endpoints,26563
-vpr_revb,wire_length_um,3.3837e+06
+vpr_revb,wire_length_um,3.38192e+06
 vpr_revc,bench_query_cycles,20887
 vpr_revc,cell_area_um2,780107
 vpr_revc,core_area_um2,6.09451e+06
