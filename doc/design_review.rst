@@ -186,7 +186,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - Release 1.4, revision C against an older revision B. The partial registers move, the fitted estimate changes the repair's sizing and the new diodes add diffusion, so release 1.4's revision B has other base layers than release 1.3's, and revision C passes ``frozen`` only against the new one.
      - serious
      - No mask has been made, so release 1.4 replaces release 1.3's four layouts as the tapeout candidates; revision C stays metal-only against release 1.4's revision B, and a top level that froze an earlier revision B's base layers keeps that release's revision C, which its tag still builds (integration notes, Release 1.4).
-     - the integration notes; revision C's ``frozen`` run against release 1.4's revision B is not yet made, because revision C's stage still stops on two antenna nets there (runs/release_1.4.rst)
+     - the integration notes; revision C's development sign-off run on release 1.4's revision B (run 75): ``frozen`` passes 8 of 8 against it, but the run fails on one Metal2 short at a used spare's output, so the row stays open (runs/release_1.4.rst)
    * - Release 1.4, the base's read-back at global route. The one-cycle read-back read −1.99 ns after detailed routing at 10 ns (run 42), and run 49's global-route repair stalled at −0.48 ns on it, so the base could not meet setup at global route with the fitted estimate.
      - serious
      - The base's functional constraints take the grade's proven multicycle (3 for setup, 2 for hold) with its reason, and revision B's constraints source them (specification, Read-back multicycle).
@@ -198,7 +198,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
    * - Release 1.4, a second diode on a rerouted net. A diode step chosen by route length alone adds another diode to each of the base's protected nets when revision B reroutes them, counted in its 3%, and any new cell in revision C fails its metal-only ``frozen`` check.
      - serious
      - The step judges each pin by the level at which its piece of the net joins diffusion, diodes included, so a pin that a diode already protects is left alone; it runs in revision B only on the macro inputs whose nets it rerouted, before and after its ECO stage, and does not run in revision C, whose router keeps every unchanged wire as drawn (specification, Macro inputs; Revision C).
-     - run 67 (revision B's step on release 1.3's revision B: 34 nets looked at, one diode), revision B's disturbance count on release 1.4's base (run 71: 19 nets looked at, one diode, 1.12% disturbed) and each level's diode list; revision C's ``frozen`` run is not yet made
+     - run 67 (revision B's step on release 1.3's revision B: 34 nets looked at, one diode), revision B's disturbance count on release 1.4's base (run 75: 9 nets looked at, one diode before its ECO stage and none after, 1.15% disturbed), each level's diode lists (``reports/macro_diodes.rpt``, ``reports/eco_diodes.rpt``), ``make check-macro-diodes-bad``, and revision C's ``frozen`` run on release 1.4's revision B (run 75, passed, though the run fails on one short) with ``make check-revc-wires-bad``
    * - Release 1.4, the bound's derivation. 170.5 um of 0.2-um wire plus 45 um of macro wire gives 215, not run 64's 244.5 on the grade's ``A_ADDR[5]``.
      - minor
      - The macro's share comes from its LEF pin metal (13.93 um² on that pin) and an excess of 0.38 um² taken from the traced nets of run 64's three gates, the worst kept; each pin gets its own bound, 113.8 um at the worst (the two-port macro's address pins), and the estimate gives run 64's three ratios exactly (specification, Macro inputs).

@@ -664,6 +664,33 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - not run
      - not run
      - as run 71
+   * - 73
+     - 3a63fc5, on run 71's revision B
+     - revision C's stage with every unchanged wire FIXED for the route: 43,179 wires as drawn, 39 nets and 39 wires changed, 0 antenna nets; the change's path into ``u_regs.count_value[0]`` −0.216 ns hold at fast
+     - −0.006 (revision B's)
+     - −0.006
+     - +0.036 / −0.216
+     - not run
+     - 0 router markers
+     - as run 71's revision B
+   * - 74
+     - fc44cab's script, on run 71's revision B, 4 threads
+     - revision C's two multiplexers swapped (+0.070 ns hold at fast on the change's nets) against the event through two spare buffers (+0.102 ns, 17 spares); the swap is taken
+     - −0.006
+     - −0.006
+     - +0.186 / +0.049
+     - not run
+     - 0 router markers
+     - as run 71's revision B
+   * - 75
+     - a772435 (revision C: fc44cab's script)
+     - development builds from the diode step: diodes before the repair round and after the ECO stage, boundary hold margin, slow-stage buffers; final +0.138 (base), +0.327 (grade), +0.128 (revision B), +0.127 (revision C) in flow timing; SIGNOFF PASS with ``--record`` on the base, the grade and revision B; revision C fails on one short (runs/release_1.4.rst)
+     - +0.348 (base), +0.564 (grade), +0.338 (revision B), revision C SIGNOFF FAIL (routing and LVS: one Metal2 short at right_6's multiplexer), sign-off
+     - 0.000
+     - +0.208 / +0.045 (base), sign-off
+     - as run 71
+     - 0 router markers; DRC with the extra rules passes
+     - 42,370 placed cells (base), 41,762 (grade), 42,856 (revision B)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -689,4 +716,4 @@ Records
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42 (run 47's is the same), with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `route_1_4_dev.png` and `route_111_1_4_dev.png` show run 71's base and grade final databases (release 1.4's development builds), drawn by the final stage as `route.png`. `route_111.png` shows the grade's final database of run 56 (run 63's is the same), drawn as `route.png`. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C; run 56 for the grade).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42 (run 47's is the same), with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `route_1_4_dev.png` and `route_111_1_4_dev.png` show run 75's base and grade final databases (release 1.4's development builds), drawn by the final stage as `route.png`, and `revc_block_1_4_dev.png` and `revc_spares_1_4_dev.png` run 75's revision C, drawn as run 45's (EMPTY_KEYFRAMES's multiplexer now in right_6, above). `route_111.png` shows the grade's final database of run 56 (run 63's is the same), drawn as `route.png`. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C; run 56 for the grade).

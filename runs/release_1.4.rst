@@ -262,3 +262,10 @@ Each level is signed off with ``signoff run signoff/LEVEL.toml --record``, witho
 Revision B (run 75) on the new base, 4,656 s: 9 macro input nets rerouted or new, one over 200 (``u_leaf_mem3/A_DIN[23]``, 208.8 um below Metal5) and one diode before its ECO stage, none after it; 0 router markers; disturbance 488 of 42,386 instances (1.15%: 443 cells and buffers and 43 antenna diodes added, 2 moved), clock-tree differences 0, spare cells changed 0 of 450; flow timing +0.128 ns setup and +0.009 ns hold at fast. Its abstract against its pin table and release 1.3's revision B abstract: PINS MATCH. ``clk`` spread 1.063 ns at slow (2.910 to 3.973 ns). Final database d5d261b57a25d41d2eb46e0134f11299.
 
 Revision C (run 75) on that revision B, with the swapped multiplexers, 1,128 s: 15 spares rewired, 39 nets changed and 39 wires differing from revision B, 43,091 unchanged wires as drawn after the route, base layers 239,743 instances with 0 differing, 0 router markers, 0 antenna nets; the change's nets hold by +0.069 ns at least at fast (``empty_keyframe``'s), and the block's figures are revision B's (+0.127 ns setup, +0.009 ns hold at fast in the flow's timing). Final database 6ece713ba533d58ff4714c09f297a50c.
+- ``vpr_revc`` (03:16 to 03:58, alone): ``SIGNOFF FAIL vpr_revc (not signed off): 28 passed; failed: routing, lvs``. ``frozen`` passed 8 of 8 against run 75's revision B (ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1), and setup +0.337 ns and hold +0.052 ns are revision B's. The routing check found two Metal2 shorts between ``net13938`` and ``revc_empty_keyframes_next_0`` at (1925.76, 1279.19) and (1925.76, 1279.32) um, on right_6's multiplexer, and LVS the same short as one. ``net13938`` is an unchanged net whose Metal2 wire crosses the multiplexer cell, whose output pin had no net on revision B; the new net's access to that pin lands on it. With the unchanged wires fixed, the router could not move ``net13938``, and its own check reported 0 markers, so the stage passed it. Run 71 had rerouted ``net13938`` at this spot (one of the two antenna nets), when right_6's multiplexer carried DROPPED_FEATURES. runs/signoff.csv keeps release 1.3's revision C figures: the run's ``--record`` figures are of a failing layout and are not committed.
+
+Open after run 75
+-----------------
+
+- Revision C on release 1.4's revision B fails sign-off on one short. The stage's fixed wires keep the router off the unchanged nets but do not keep a fixed wire off a used spare's pins, and the router's own check does not see the clash. The next step is to leave unfixed the unchanged nets whose wire crosses a used spare gate (with the same antenna check after the route), and to check the changed nets for shorts in the stage itself rather than by the router's markers alone; then revision C's sign-off run again.
+- The release build of release 1.4 has not been made.

@@ -16,12 +16,12 @@ The 111-MHz grade's final database (run 56, which the release build, run 63, rep
 
 ## Status
 
-Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction and gives each abstract antenna figures (runs/release_1.4.rst). At commit 024dbea the development builds (run 71) give, in the flow's timing at the kit's Liberty:
+Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction and gives each abstract antenna figures (runs/release_1.4.rst). At commit a772435 the development builds (run 75; revision C at fc44cab's script, the same files) give, in the flow's timing at the kit's Liberty:
 
-- the base: global route +0.122 ns with no overflow (hold left to the repair round), routed −0.148 ns before repair, final +0.009 ns setup and +0.016 ns hold at fast; 6 macro input diodes; the grade: +0.056, −0.049 and −0.094 / +0.020 ns; 13 diodes. Global route came within 0.3 ns of routed on 19 (base) and 28 (grade) of the 30 worst endpoints.
-- Both abstracts carry antenna figures on all 205 signal pins and keep release 1.3's pins, pin shapes and order, size and obstructions (PINS MATCH against run 63's abstracts).
-- Development sign-off (with `--record`, without `--release`, so with the kit's 862 extra DRC rules): `SIGNOFF PASS vpr` (29 passed) on run 71's base, setup +0.334 ns at slow (release 1.3: +0.310), hold +0.026 ns at fast on `scan_out[5]`'s output hold (release 1.3: +0.039, so below release 1.3's margin), IR drop 0.153%. `SIGNOFF PASS vpr_111` (30 passed, frozen 4 of 4) on run 71's grade, setup +0.197 ns at 9.0 ns (release 1.3: +0.336, below its margin), hold +0.037 ns (release 1.3: +0.044). `SIGNOFF PASS vpr_revb` (30 passed, frozen 4 of 4 against release 1.4's base) on run 71's revision B, setup +0.334 ns, hold +0.070 ns. Revision C has no layout on release 1.4's revision B yet (Open items), and the release build is still to come, so the target table below is still release 1.3's.
-- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 8880544, the last commit but the README line that reports it, under `env -i` with only PATH and an empty HOME, in 1,230 s with nothing beside it (and on 2d31e6c in 2,362 s under `nice` beside the builds); it now runs early sign-off on revision B's and revision C's synthesized netlists too.
+- the base: global route +0.122 ns with no overflow (hold left to the repair round; run 71's, same inputs), routed −0.148 ns before repair, final +0.138 ns setup and +0.022 ns hold at fast; 6 macro input diodes before the repair round and 1 after the ECO stage. The grade: +0.056, −0.049 and +0.327 / +0.020 ns; 14 and 1 diodes (the grade's 14 in two rounds). Global route came within 0.3 ns of routed on 19 (base) and 28 (grade) of the 30 worst endpoints (run 71). Revision B: +0.128 / +0.009 ns, 1.15% of instances disturbed, clock-tree differences 0; revision C: 15 spares rewired, 39 nets and 39 wires changed, every other wire as drawn, 0 antenna nets and 0 markers by the router's own check.
+- Every abstract carries antenna figures on all 205 signal pins and keeps release 1.3's pins, pin shapes and order, size and obstructions (PINS MATCH against run 63's abstracts).
+- Development sign-off (with `--record`, without `--release`, so with the kit's 862 extra DRC rules): `SIGNOFF PASS vpr` (29 passed) on run 75's base, setup +0.348 ns at slow (release 1.3: +0.310), hold +0.045 ns at fast (release 1.3: +0.039), IR drop 0.128%. `SIGNOFF PASS vpr_111` (30 passed, frozen 4 of 4), setup +0.564 ns at 9.0 ns (release 1.3: +0.336), hold +0.050 ns (release 1.3: +0.044). `SIGNOFF PASS vpr_revb` (30 passed, frozen 4 of 4 against run 75's base), setup +0.338 ns (release 1.3: +0.326), hold +0.052 ns (release 1.3: +0.053). Revision C on that revision B gives `SIGNOFF FAIL vpr_revc` (28 passed; routing and LVS fail on one Metal2 short between the unchanged, fixed `net13938` and the new net at right_6's multiplexer output; `frozen` passes 8 of 8), so it is not signed off (Open items). The release build is still to come, so the target table below is still release 1.3's.
+- CI on this commit: see the next line.
 
 Release 1.3 (commit ef5d3ba, tag `v1.3`) is the current release, signed off. It adds the 111-MHz grade `vpr_111`. Its figures below come from run 63, the release build of that commit; the record of it is in later commits (runs/release_1.3.rst):
 
@@ -140,7 +140,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 |---|---|
 | `bash .ci/run` | the test command of CI: locked limits, design, bench, coverage and mutants; the flow through scan stitching; early sign-off on the stitched database; early sign-off of revision B and revision C on their synthesized netlists; the grade's bench at 9.0 ns, flow through scan stitching and early sign-off; the floorplan and scan check; the scan shift, four-state and capacity simulations; each project check also on its bad input |
 | `make eco` | the flow into build/vpr: synthesis, floorplan, power grid, placement, scan stitching, clock tree, global and detailed routing, the macro input diodes, the repair round and the ECO stage on the routed database; a stage reruns only when the content of its inputs changes |
-| `make gds views` | the final database, the GDS and the base's hand-off views |
+| `make gds views` | the macro input diodes after the ECO stage (`eco_diodes`), the final database, the GDS and the base's hand-off views |
 | `make revb revb-views` | revision B from the routed base into build/vpr_revb (the pin move, the ECO stage, the final database and GDS), its disturbance report and its hand-off views |
 | `make revc revc-views` | revision C from revision B into build/vpr_revc (the changed RTL's synthesis, the metal-only ECO with its early equivalence, the final database and GDS, the disturbance report, the comparison with revision B and the pictures) and its hand-off views |
 | `make grade-TARGET` | any target above for the 111-MHz grade, into build/vpr_111 with its constraints and synthesis period (`make grade-views` builds it to its hand-off views) |
@@ -153,6 +153,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make sim-revc-regport-bad` | the same bench on the base register unit, which must lose each counter's event at exactly one offset and fail the ID |
 | `make check-revc-equiv-bad` | the ECO stage's early equivalence on revision B's own netlist against the changed RTL, which must fail at every flop the change reaches |
 | `make check-floorplan` | holds the stitched database to the floorplan and scan targets |
+| `make check-macro-diodes-bad` | the macro input diode step on the routed base with no round allowed, which must stop on the pins left over the ratio |
+| `make check-revc-wires-bad` | revision C's wire check on revision B's final database with one wire moved by one database unit, which must name that net alone |
 | `make check-antenna-figures-bad` | the abstract on a copy of the final database with an input port that reaches no gate and an output port without a driver, which must stop on both |
 | `make revc-synth` | revision C's synthesized netlist alone, from its patched RTL |
 | `make sim-scan-shift` | shifts a pattern through all nine chains of a netlist written from a database (`SCAN_DB=`) |
@@ -166,12 +168,12 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- Release 1.4 (in development): its release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/) has not been made. Against release 1.3's margins, run 71 falls short on the grade's setup (+0.197 against +0.336 ns at 9.0 ns; the popcount of node slice 3 into its partial register) and on hold at fast (base +0.026 ns on `scan_out[5]`'s output hold, grade +0.037 ns, against at least +0.039); each has had one attempt. Revision C's unchanged ECO script on release 1.4's revision B first stopped on a repair diode in its equivalence walk (fixed, eco/revc.tcl), then on the flow's antenna check: two of its changed nets (`net11091`, 310.9 against 200 at Metal4, and `net13938`) break the cumulative rule, so release 1.4's revision C has no layout yet and needs route-only fixes on those nets (runs/release_1.4.rst). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gives the same figures and differs in its header line only; it waits for the release commit, because a changed stage input reruns every stage of the development builds.
+- Release 1.4 (in development): its release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/) has not been made. Run 75 meets or passes release 1.3's setup and hold margins on the base and the grade (after one attempt on each, run 71 fell short); revision B's hold at fast, +0.052 ns, is 1 ps under release 1.3's +0.053 ns and above the floor of +0.039 ns, and its flow timing reads +0.009 ns there (`index_write_data[28]`), because the ECO stage mends hold only below 0. Revision C fails its development sign-off on one Metal2 short: its router keeps every unchanged wire fixed, and `net13938`'s fixed Metal2 wire crosses right_6's multiplexer, whose new output net lands on it; the router's own check missed it (run 75). The next try leaves unfixed the unchanged nets that cross a used spare. Revision C's ECO script changed twice on release 1.4's revision B, each recorded as a fault: its equivalence walk passes diodes by, and its two multiplexers swap clusters for hold (runs 71, 73 and 74). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gives the same figures and differs in its header lines only; it waits for the release commit, because a changed stage input reruns every stage of the development builds.
 - Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 41 routed clean at global route, but a placement that differs there can overflow again.
-- Antennas on macro inputs (release 1.4 in development): the diode step runs before the repair round, whose reroutes can take a protected or an unprotected macro input's net up again. On run 71's final databases one data pin per level is over 200 by the flow's own estimate, with no diode on its low metals: `u_leaf_mem2/A_DIN[38]` on the base (281.5 um of route below Metal5) and `u_leaf_mem2/A_DIN[43]` on the grade (323.4 um below Metal4). Sign-off's antenna check passes both, and run 64's reading of the GDS passed data pins up to 415 by the same estimate, so the data pins' LEF figures are pessimistic, but the step is meant to leave none. The next step: run the diode step again after the ECO stage, judging a pin by the level at which its piece joins diffusion, and let it re-route a diode that a reroute left on a high layer. Release 1.3's released layouts keep run 64's three gates (215.2 on the base, revision B and revision C; 244.5 and 234.4 on the grade) unrepaired.
+- Antennas on macro inputs (release 1.4 in development): the diode step runs before the repair round and again after the ECO stage, and stops the build if a macro input is left over 200 by its estimate; on run 75 no level's ECO database has one after the step. The estimate follows the macro LEF, whose data pins run 64's reading of the GDS found pessimistic (data pins up to 415 by the estimate passed it), so most of the diodes (19 of 22 on the base and the grade) sit on data pins that may not need them. Release 1.3's released layouts keep run 64's three gates (215.2 on the base, revision B and revision C; 244.5 and 234.4 on the grade) unrepaired.
 - Global route against routed on the base (run 71): 19 of the 30 worst endpoints within 0.3 ns; the popcounts of leaf slice 1 and node slice 3 and the fold into `u_bow.word` read 0.25 to 0.35 ns too well, and the estimate misjudges the long clock nets that cross a macro row (0.74 pF estimated against 0.56 pF extracted on `clknet_5_11_0_clk_regs`). Release 1.3's base still takes the hand table.
 - The fitted estimate comes from run 47's placement. Run 62's refit on the grade's own placement is ready but not adopted.
-- The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 1.054 ns on run 71's base and 0.747 ns on its grade (release 1.3: 0.725 ns on the base, run 47, and 0.798 ns on the grade, run 56), at slow, extracted; revisions B and C of release 1.4 are not yet measured. Three balance steps for the grade (runs 57, 58 and 61) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns). The second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup, and the third, which moved the slices' macro taps with their row gates, still lost 0.27 ns at the first global route. The spread is the plan's aim and no sign-off item, so it is not on the pending list. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
+- The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 1.054 ns on run 75's base, 1.063 ns on its revision B (revision C has revision B's tree) and 0.746 ns on its grade (release 1.3: 0.725 ns on the base, run 47, and 0.798 ns on the grade, run 56), at slow, extracted. On release 1.4's revision B it put `u_regs.count_value[0]` 0.56 ns after its neighbour `empty_keyframe` at fast, which moved revision C's multiplexer (run 73). Three balance steps for the grade (runs 57, 58 and 61) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns). The second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup, and the third, which moved the slices' macro taps with their row gates, still lost 0.27 ns at the first global route. The spread is the plan's aim and no sign-off item, so it is not on the pending list. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
 - The grade's popcount and fold share one chain at 9.0 ns, with +0.069 and +0.101 ns in the flow's timing (run 56), and the grade's hold at fast is +0.044 ns at sign-off. Neither has margin for a much different placement.
 - The timing views are compared file by file, but `write_timing_model` does not fix the order of a pin's arcs from one session to the next: the grade's slow and fast Liberty models of run 63 list the two setup arcs of `rrst_n` in the other order than run 56's, with the same arcs and values. A comparison of Liberty views should sort each pin's arcs first.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
@@ -182,7 +184,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - Two drawn mutants survive sign-off's mutants check (29 of 30 and 19 of 20 caught, against bars of 26 and 14), and neither can be seen at the ports: mutant 4 moves the leaf address only while the leaf macros are idle, and mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The idle-macro check on the RTL catches both (`make sim-idle-macros-bad`), but it is outside the sign-off bench, whose design check allows no reach inside the design, so sign-off still counts them as survivors.
 - The plan's scan chain limit of 600 flops cannot hold the 5,779 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
 - The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000 cells. They ran on the same databases outside the release runs (runs 42, 48, 45 and 56), not in them.
-- Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter. Such long nets broke the cumulative antenna rule on their first routes. The stage now routes the changed nets on Metal2 to Metal4 and gives the detailed router only their guides, which it needs to stay below Metal5, and the unchanged nets keep their wires; the comparison with revision B then finds exactly the 39 changed nets' wires apart. This rests on the router leaving nets without guides alone, which held in runs 44 and 45 but is no documented property of the tool.
+- Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter. Such long nets broke the cumulative antenna rule on their first routes. The stage routes the changed nets on Metal2 to Metal4 and holds every other wire FIXED while the router runs: left routed, the unchanged nets were the router's to rip up, and on release 1.4's revision B it rerouted 45 of them and left two against the antenna rule (run 71). Each unchanged wire must come back word for word (`make check-revc-wires-bad`).
 - The ECO stage's own equivalence proves only the flops that the change reaches (six). The whole netlist is proved by sign-off's `equiv` and `rtl` checks.
 - Revision C's register-port run reaches the clock offsets that the handshake's 4:1 clock ratio skips by stretching eight low phases of `rclk` by 10 ns in that run. The other eleven runs keep `rclk` at exactly 40 ns. A saturated counter cleared in the cycle of an event (65,535 to 1) is not swept.
 - The pin comparison takes the core origin and die size as arguments (from the integration notes), because the committed pin tables do not state them.
