@@ -16,12 +16,12 @@ The 111-MHz grade's final database (run 56, which the release build, run 63, rep
 
 ## Status
 
-Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction and gives each abstract antenna figures (runs/release_1.4.rst). At commit a772435 the development builds (run 75; revision C at fc44cab's script, the same files) give, in the flow's timing at the kit's Liberty:
+Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction and gives each abstract antenna figures (runs/release_1.4.rst). At commit a772435 the development builds (run 75) give, in the flow's timing at the kit's Liberty:
 
 - the base: global route +0.122 ns with no overflow (hold left to the repair round; run 71's, same inputs), routed −0.148 ns before repair, final +0.138 ns setup and +0.022 ns hold at fast; 6 macro input diodes before the repair round and 1 after the ECO stage. The grade: +0.056, −0.049 and +0.327 / +0.020 ns; 14 and 1 diodes (the grade's 14 in two rounds). Global route came within 0.3 ns of routed on 19 (base) and 28 (grade) of the 30 worst endpoints (run 71). Revision B: +0.128 / +0.009 ns, 1.15% of instances disturbed, clock-tree differences 0; revision C: 15 spares rewired, 39 nets and 39 wires changed, every other wire as drawn, 0 antenna nets and 0 markers by the router's own check.
 - Every abstract carries antenna figures on all 205 signal pins and keeps release 1.3's pins, pin shapes and order, size and obstructions (PINS MATCH against run 63's abstracts).
 - Development sign-off (with `--record`, without `--release`, so with the kit's 862 extra DRC rules): `SIGNOFF PASS vpr` (29 passed) on run 75's base, setup +0.348 ns at slow (release 1.3: +0.310), hold +0.045 ns at fast (release 1.3: +0.039), IR drop 0.128%. `SIGNOFF PASS vpr_111` (30 passed, frozen 4 of 4), setup +0.564 ns at 9.0 ns (release 1.3: +0.336), hold +0.050 ns (release 1.3: +0.044). `SIGNOFF PASS vpr_revb` (30 passed, frozen 4 of 4 against run 75's base), setup +0.338 ns (release 1.3: +0.326), hold +0.052 ns (release 1.3: +0.053). Revision C on that revision B gives `SIGNOFF FAIL vpr_revc` (28 passed; routing and LVS fail on one Metal2 short between the unchanged, fixed `net13938` and the new net at right_6's multiplexer output; `frozen` passes 8 of 8), so it is not signed off (Open items). The release build is still to come, so the target table below is still release 1.3's.
-- CI on this commit: see the next line.
+- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 4d4e057, the last commit but the README lines that report it, under `env -i` with only PATH and an empty HOME, in 1,428 s with nothing beside it.
 
 Release 1.3 (commit ef5d3ba, tag `v1.3`) is the current release, signed off. It adds the 111-MHz grade `vpr_111`. Its figures below come from run 63, the release build of that commit; the record of it is in later commits (runs/release_1.3.rst):
 
