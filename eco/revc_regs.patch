@@ -7,7 +7,7 @@ RTL stays as it is for the base and revision B.
 
 --- a/rtl/vpr_regs.sv
 +++ b/rtl/vpr_regs.sv
-@@ -47,7 +47,9 @@
+@@ -48,7 +48,9 @@
  
    localparam int CAPACITY_BY_ROWS = 10240 / POSTINGS_PER_KEYFRAME;
    localparam logic [8:0] CAPACITY = (CAPACITY_BY_ROWS < 256) ? 9'(CAPACITY_BY_ROWS) : 9'd256;
@@ -18,7 +18,7 @@ RTL stays as it is for the base and revision B.
  
    localparam logic [11:0] ADDRESS_ID = 12'h000;
    localparam logic [11:0] ADDRESS_CONTROL = 12'h001;
-@@ -354,7 +356,9 @@
+@@ -360,7 +362,9 @@
        if (!core_rst_n) begin
          count <= 16'd0;
        end else begin

@@ -213,7 +213,7 @@ tb/vpr_tb.sv under build/vpr_revc/tb.
    task automatic test_regport();
      bit [31:0] data;
      bit [31:0] pattern[16];
-@@ -1556,6 +1730,39 @@
+@@ -1591,6 +1765,39 @@
      run_words('{1, 2}, 1'b0);
      check_database_registers();
      check_counters();
@@ -253,7 +253,7 @@ tb/vpr_tb.sv under build/vpr_revc/tb.
    endtask
  
    // Spare IDF entries above word 999, which the quantizer never reads.
-@@ -2258,7 +2465,13 @@
+@@ -2293,7 +2500,13 @@
        forever #(clk_period / 2.0) clk = ~clk;
        begin
          #(rclk_phase);

@@ -113,6 +113,7 @@ module vpr #(
   logic [11:0] request_address;
   logic [31:0] request_data;
   logic        acknowledge;
+  logic        engaged;
   logic [31:0] read_data;
 
   // MEMORY PORTS
@@ -381,6 +382,7 @@ module vpr #(
     .request_address (request_address),
     .request_data    (request_data),
     .acknowledge     (acknowledge),
+    .engaged         (engaged),
     .read_data       (read_data),
     .keyframe_busy   (keyframe_busy),
     .sweep_busy      ({bow_sweep_busy, index_sweep_busy, scorer_sweep_busy}),
@@ -423,6 +425,7 @@ module vpr #(
     .request_address (request_address),
     .request_data    (request_data),
     .acknowledge     (acknowledge),
+    .engaged         (engaged),
     .read_data       (read_data)
   );
 

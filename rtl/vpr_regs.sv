@@ -13,6 +13,7 @@ module vpr_regs #(
   input  logic [11:0] request_address,
   input  logic [31:0] request_data,
   output logic        acknowledge,
+  output logic        engaged,          // from the first sight of a request until the access has ended
   output logic [31:0] read_data,
 
   input  logic        keyframe_busy,
@@ -183,11 +184,16 @@ module vpr_regs #(
     if (!port_rst_n) begin
       state <= ACCESS_IDLE;
       acknowledge <= 1'b0;
+      engaged <= 1'b0;
       vocab_valid <= 1'b0;
       idf_valid <= 1'b0;
       clear_start <= 1'b0;
     end else begin
       clear_start <= 1'b0;
+      // High the cycle after request_sync is first seen, and low again the
+      // cycle after the access has returned to idle with request_sync low: one
+      // cycle before acknowledge can rise and one cycle after it has fallen.
+      engaged <= request_sync | (state != ACCESS_IDLE);
       case (state)
         ACCESS_IDLE: begin
           if (start) begin

@@ -26,8 +26,8 @@ reason = "the chains are stitched by placement after synthesis, and functional m
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["request", "acknowledge"]
-reason = "register-port request into clk and acknowledge into rclk, each through a vpr_sync two-flop synchronizer"
+from = ["request", "acknowledge", "engaged"]
+reason = "register-port request into clk, and acknowledge and engaged into rclk, each through a vpr_sync two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -1311,6 +1311,7 @@ module vpr_tb;
     int words[$];
     int acks_before;
     int unsigned query_done;
+    int withdrawn_accesses = 0;
 
     // reset values and every register
     reg_expect(ADDR_ID, ID_VALUE);
@@ -1553,6 +1554,40 @@ module vpr_tb;
     wait_idle();
     reg_expect(ADDR_VOCAB_INDEX, 32'(LEAF_BASE) + 32'd8);
     reg_expect(ADDR_VOCAB_DATA, tree_leaf[1][31:0]);
+
+    // a plain access withdrawn with reg_ack low, and the next one raised at once: the withdrawn
+    // access is never acknowledged, and the next gets its own acknowledge and data and is performed
+    for (int held = 1; held <= 6; held++)
+      for (int next_write = 0; next_write < 2; next_write++) begin
+        bit acknowledged;
+        reg_write(ADDR_THRESHOLD, 32'h1234);
+        host_active = 1'b1;
+        reg_we <= 1'b0;
+        reg_addr <= next_write ? ADDR_STATUS : ADDR_THRESHOLD;
+        reg_req <= 1'b1;
+        acknowledged = 1'b0;
+        repeat (held) begin
+          @(posedge rclk);
+          acknowledged |= reg_ack === 1'b1;
+        end
+        reg_req <= 1'b0;
+        @(posedge rclk);
+        // an acknowledge raised on the edge of the withdrawal belongs to the access
+        acknowledged |= reg_ack === 1'b1;
+        while (reg_ack === 1'b1)
+          @(posedge rclk);
+        host_active = 1'b0;
+        if (next_write) begin
+          reg_write(ADDR_THRESHOLD, 32'h200 + 32'(held));
+          reg_expect(ADDR_THRESHOLD, 32'h200 + 32'(held));
+        end else
+          reg_expect(ADDR_CAPACITY, {8'h0, 8'(model.postings_per_keyframe), 7'h0, 9'(model.capacity)});
+        if (!acknowledged)
+          withdrawn_accesses++;
+      end
+    if (withdrawn_accesses == 0)
+      fail("no plain access was withdrawn before its acknowledge");
+    reg_write(ADDR_THRESHOLD, 32'h0);
     run_words('{1, 2}, 1'b0);
     check_database_registers();
     check_counters();
