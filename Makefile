@@ -268,6 +268,19 @@ check-revc-wires-bad:
 	@grep "not as drawn" $(LOGS)/revc_wire_moved.log
 	@echo "the wire check names the moved wire"
 
+# Revision C's short check finds no short on a routed net, and names the net
+# of a Metal2 segment drawn over it.
+.PHONY: check-revc-shorts-bad
+check-revc-shorts-bad:
+	@mkdir -p $(LOGS)
+	@if $(OPENROAD) tests/cases/revc_short.tcl > $(LOGS)/revc_short.log 2>&1; then \
+	  echo "the short check passed a drawn short"; exit 1; \
+	fi
+	@grep -q "^short check names .* alone" $(LOGS)/revc_short.log \
+	  || { tail -n 5 $(LOGS)/revc_short.log; echo "not caught alone: the drawn short"; exit 1; }
+	@grep "^shorts of\|^drew\|^short check" $(LOGS)/revc_short.log
+	@echo "the short check names the drawn short"
+
 # A macro input still over the ratio must stop the diode step: with no round
 # allowed, the pins of the routed base that need a diode are left over.
 .PHONY: check-macro-diodes-bad
@@ -294,10 +307,10 @@ check-macro-diodes-bad:
 SIGNOFF_FLAGS ?=
 signoff_levels := vpr vpr_revb vpr_revc vpr_111
 project_checks := check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad check-antenna-figures-bad \
-  check-macro-diodes-bad check-revc-wires-bad \
+  check-macro-diodes-bad check-revc-wires-bad check-revc-shorts-bad \
   check-disturbance-bad check-compare-builds-bad check-compare-gds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
   sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
-  sim-readback-bad sim-revc-regport sim-revc-regport-bad
+  sim-readback-bad sim-revc-regport sim-revc-regport-bad sim-regport-timing sim-regport-timing-bad
 grade_checks := grade-check-floorplan compare-pins-grade
 
 .PHONY: signoff
@@ -343,7 +356,7 @@ clean-flow:
 
 # PROJECT SIMULATIONS
 .PHONY: sim-capacity sim-four-state sim-four-state-bad sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
-  sim-readback-bad
+  sim-readback-bad sim-regport-timing sim-regport-timing-bad
 
 sim-capacity:
 	scripts/sim_capacity.sh
@@ -417,6 +430,35 @@ sim-readback-bad:
 	  build/readback_bad/bad.log || { cat build/readback_bad/bad.log; echo "the run failed for another reason"; exit 1; }
 	@grep "^regport: " build/readback_bad/bad.log
 	@echo "the read-back check rejects the changed quantizer"
+
+sim-regport-timing:
+	scripts/sim_regport_timing.sh
+
+# The register port, register unit and top level of 3c92a1d, before a withdrawn access had its
+# own rule. An acknowledge of the withdrawn access reaches the next request there, so the
+# bench must fail in its withdrawal case and nowhere else.
+regport_old := build/regport_timing_bad
+
+sim-regport-timing-bad:
+	@mkdir -p $(regport_old)
+	@for name in vpr_regport vpr_regs vpr; do \
+	  git show 3c92a1d:rtl/$$name.sv > $(regport_old)/$$name.sv || exit 1; \
+	done
+	@rtl=""; for file in $(RTL_FILES); do \
+	  case $$file in \
+	    rtl/vpr_regport.sv|rtl/vpr_regs.sv|rtl/vpr.sv) rtl="$$rtl $(regport_old)/$${file#rtl/}" ;; \
+	    *) rtl="$$rtl $$file" ;; \
+	  esac; \
+	done; \
+	test "$$(echo $$rtl | tr ' ' '\n' | grep -c "^$(regport_old)/")" = 3 \
+	  || { echo "the RTL list does not hold vpr_regport.sv, vpr_regs.sv and vpr.sv"; exit 1; }; \
+	if SIM_OUT=$(regport_old) SIM_RTL="$$rtl" scripts/sim_regport_timing.sh > $(regport_old)/bad.log 2>&1; then \
+	  cat $(regport_old)/bad.log; echo "the register-port timing bench passed the old register port"; exit 1; \
+	fi
+	@grep -q "^REGPORT TIMING FAIL: withdrawal " $(regport_old)/bad.log \
+	  || { cat $(regport_old)/bad.log; echo "the bench failed on the old register port for another reason"; exit 1; }
+	@grep "^FIGURE\|^REGPORT TIMING FAIL\|^build\|^run" $(regport_old)/bad.log
+	@echo "the register-port timing bench rejects the old register port"
 
 .PHONY: sim-scan-shift sim-scan-shift-bad
 SCAN_DB ?= $(BUILD_DIR)/scan.odb

@@ -488,7 +488,18 @@ puts "$dropped_guides guides dropped from unchanged nets, $moved_guides moved do
 # unchanged wire is written again with FIXED paths, then with its own paths
 # after the route, and must come back word for word.
 
-set fixed_wires [fix_wires [dict keys $changed_lookup]]
+#
+# An unchanged wire with metal on Metal1 to Metal3 over a used spare stays
+# free: fixed, it keeps the router from the spare's pins, and in run 75 the
+# router drew the new net on right_6's multiplexer output onto net13938's
+# fixed Metal2 wire over that cell and reported no marker. The free nets may
+# be routed again; the antenna and short checks below cover them.
+set free_nets [nets_over_cells $used_spares [dict keys $changed_lookup]]
+set channel [open $report_dir/revc_free_nets.txt w]
+puts $channel [join [lmap name $free_nets {string map {\\ {}} $name}] \n]
+close $channel
+puts "[llength $free_nets] unchanged nets over a used spare left free: [join $free_nets {, }]"
+set fixed_wires [fix_wires [concat [dict keys $changed_lookup] $free_nets]]
 puts "[dict size $fixed_wires] unchanged wires fixed for the route"
 
 detailed_route -output_drc $report_dir/revc_route_drc.rpt -or_seed 1 -verbose 1
@@ -499,6 +510,18 @@ if {[llength $moved_wires]} {
   error "[llength $moved_wires] unchanged wires are not as drawn after the route: [lrange $moved_wires 0 9]"
 }
 puts "[dict size $fixed_wires] unchanged wires as drawn after the route"
+
+# The router's own check reported no marker on run 75's short, so the metal
+# of the changed and free nets is held against every other net's here.
+set shorts [wire_shorts [concat [dict keys $changed_lookup] $free_nets]]
+set channel [open $report_dir/revc_shorts.rpt w]
+puts $channel "metal of the changed and free nets touching another net's: [llength $shorts]"
+foreach short $shorts {
+  lassign $short net other layer x y
+  puts $channel [format "  %s %s %s (%.3f, %.3f) um" $net $other $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $channel
+puts [read [open $report_dir/revc_shorts.rpt]]
 set antenna_nets [check_antennas -report_file $report_dir/revc_antenna.rpt]
 global_connect
 save_stage revc_route
@@ -511,6 +534,9 @@ puts $channel [list set route_markers $markers]
 close $channel
 if {$markers ne "-" && $markers > 0} {
   error "$markers router markers left, see $report_dir/revc_route_drc.rpt"
+}
+if {[llength $shorts]} {
+  error "[llength $shorts] shorts between a changed or free net and another net, see $report_dir/revc_shorts.rpt"
 }
 if {$antenna_nets > 0} {
   error "$antenna_nets nets break the antenna rule, see $report_dir/revc_antenna.rpt"

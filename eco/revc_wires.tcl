@@ -99,3 +99,190 @@ proc restore_wires {saved} {
   }
   return $moved
 }
+
+# METAL BOXES
+# A net's wire as metal boxes {layer xMin yMin xMax yMax}: each segment, and
+# each via's metal boxes (cuts aside) placed at the via.
+proc wire_boxes {net} {
+  set wire [$net getWire]
+  set boxes {}
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend boxes {*}[via_boxes $via [$shape xMin] [$shape yMin]]
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A via's metal boxes, cuts aside, for a via whose lower left corner is at
+# x_min y_min.
+proc via_boxes {via x_min y_min} {
+  set via_box [$via getBBox]
+  set x [expr {$x_min - [$via_box xMin]}]
+  set y [expr {$y_min - [$via_box yMin]}]
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                     [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
+# A special net's metal boxes, straps and via stacks alike.
+proc special_boxes {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      lappend boxes {*}[via_boxes $via [$sbox xMin] [$sbox yMin]]
+    }
+  }
+  return $boxes
+}
+
+# Two boxes on one layer that overlap or touch are one piece of metal.
+proc boxes_touch {a b} {
+  lassign $a layer ax0 ay0 ax1 ay1
+  lassign $b other bx0 by0 bx1 by1
+  return [expr {$layer eq $other && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# The nets of the block but the named ones, special nets included, with any
+# metal box that touches one of the regions {layer xMin yMin xMax yMax}: a
+# flat list of net name and that net's boxes. The regions are found through
+# buckets 10 um square.
+proc other_nets_touching {except regions} {
+  set step [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set buckets [dict create]
+  foreach region $regions {
+    lassign $region layer x0 y0 x1 y1
+    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
+      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+        dict lappend buckets "$layer $i $j" $region
+      }
+    }
+  }
+  set skip [dict create]
+  foreach name $except {
+    dict set skip $name 1
+  }
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $skip [$net getName]]} continue
+    set boxes [expr {[$net isSpecial] ? [special_boxes $net] : [wire_boxes $net]}]
+    set touches 0
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step && !$touches} {incr i} {
+        for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step && !$touches} {incr j} {
+          if {![dict exists $buckets "$layer $i $j"]} continue
+          foreach region [dict get $buckets "$layer $i $j"] {
+            if {[boxes_touch $box $region]} {
+              set touches 1
+              break
+            }
+          }
+        }
+      }
+      if {$touches} break
+    }
+    if {$touches} {
+      lappend found [$net getName] $boxes
+    }
+  }
+  return $found
+}
+
+# SPARE CROSSINGS
+# The unchanged, routed nets whose metal on Metal1 to Metal3 lies over one of
+# the named instances. The router reaches a spare's pins from Metal2 and
+# Metal3, so such a wire must stay free to move (run 75: a fixed Metal2 wire
+# over right_6's multiplexer shorted to the new net on its output pin).
+proc nets_over_cells {inst_names except} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach name $inst_names {
+    set box [[$block findInst $name] getBBox]
+    foreach layer {Metal1 Metal2 Metal3} {
+      lappend regions [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set names {}
+  foreach {name boxes} [other_nets_touching $except $regions] {
+    if {![[$block findNet $name] isSpecial]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# SHORTS
+# Each place where a named net's metal touches another net's metal on the
+# same layer, wires and special wires alike: {net other_net layer x y}, x and
+# y in database units at the middle of the overlap. Cell pins and
+# obstructions are left to sign-off's DRC and LVS.
+proc wire_shorts {names} {
+  set block [ord::get_db_block]
+  set own {}
+  foreach name $names {
+    foreach box [wire_boxes [$block findNet $name]] {
+      lappend own [list $name $box]
+    }
+  }
+  set shorts {}
+  # Among the named nets
+  foreach first $own {
+    foreach second $own {
+      lassign $first first_net first_box
+      lassign $second second_net second_box
+      if {[string compare $first_net $second_net] < 0 && [boxes_touch $first_box $second_box]} {
+        lappend shorts [short_entry $first_net $second_net $first_box $second_box]
+      }
+    }
+  }
+  # Against every other net
+  set regions [lmap entry $own {lindex $entry 1}]
+  foreach {other boxes} [other_nets_touching $names $regions] {
+    foreach entry $own {
+      lassign $entry name own_box
+      foreach box $boxes {
+        if {[boxes_touch $own_box $box]} {
+          lappend shorts [short_entry $name $other $own_box $box]
+        }
+      }
+    }
+  }
+  return [lsort -unique $shorts]
+}
+proc short_entry {net other first second} {
+  lassign $first layer ax0 ay0 ax1 ay1
+  lassign $second - bx0 by0 bx1 by1
+  set x [expr {(max($ax0, $bx0) + min($ax1, $bx1)) / 2}]
+  set y [expr {(max($ay0, $by0) + min($ay1, $by1)) / 2}]
+  return [list $net $other $layer $x $y]
+}
