@@ -211,3 +211,7 @@ The architecture was reviewed twice by working concrete cases through it: area a
      - minor
      - The base is judged against its own routed figures: global route against its own extraction before repair, endpoint by endpoint (``scripts/route_correlation.tcl``), and the path classes at 10 ns (``scripts/grade_measure.tcl`` with ``MEASURE_PERIOD=10.0``).
      - runs 70 and 71 (runs/release_1.4.rst)
+   * - Release 1.4, a withdrawn register access. THRESHOLD holds 0x1234; a THRESHOLD read withdrawn three ``rclk`` edges after ``reg_req`` rose, with ``reg_ack`` low, and a CAPACITY read raised on the next edge: ``reg_ack`` rose for the withdrawn read, and the CAPACITY read took that acknowledge with 0x00001234 and was never performed. A THRESHOLD write raised after a withdrawn STATUS read was acknowledged and never performed.
+     - serious
+     - The core side gives ``engaged``, high from its first sight of a request until the access has ended; the ``rclk`` side raises ``reg_ack`` only in its pending state while ``reg_req`` is high at that edge, lowers its request only after ``engaged`` has been seen high, and takes the next request only after ``engaged`` is seen low again (specification, Register handshake).
+     - ``+test=regport`` (withdrawals after 1 to 6 cycles, on every level's RTL and netlists), ``make sim-regport-timing``

@@ -128,7 +128,7 @@ Ports
 Feature stream
 --------------
 
-A keyframe is a sequence of features, and a feature is four beats. The first beat accepted after reset, and the first beat accepted after a keyframe has ended, opens a keyframe, and its ``feat_mode`` selects query (0) or insert (1) for the whole keyframe. ``feat_mode`` on later beats is ignored. ``feat_last`` closes the keyframe.
+A keyframe is a sequence of features, and a feature is four beats. The source holds a beat, with ``feat_valid`` high, until it is accepted. The first beat accepted after reset, and the first beat accepted after a keyframe has ended, opens a keyframe, and its ``feat_mode`` selects query (0) or insert (1) for the whole keyframe. ``feat_mode`` on later beats is ignored. ``feat_last`` closes the keyframe.
 
 - ``feat_last`` on beat 3 closes the keyframe with that feature included.
 - ``feat_last`` on beat 0, 1 or 2 marks a short feature. The incomplete feature is dropped, SHORT_FEATURES counts it, and the keyframe closes with the features before it.
@@ -179,7 +179,7 @@ The score of a stored keyframe is the sum, over the query's weighted words, of t
 Register port
 -------------
 
-The host runs a four-phase handshake on ``rclk``. It raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. ``reg_rdata`` is valid while ``reg_ack`` is high and reads 0 while it is low. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host must wait for ``reg_ack`` low before it raises the next request. The host may withdraw a request by lowering ``reg_req`` before ``reg_ack`` rises. An access that has not been performed by then is dropped, and one that is being performed completes. Neither is acknowledged. An access to a plain register takes about seven ``rclk`` cycles from request to acknowledge low. A memory access (VOCAB_DATA, IDF_DATA, CONTROL.CLEAR) also waits until no keyframe is in progress and no sweep is running.
+The host runs a four-phase handshake on ``rclk``. It raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. ``reg_rdata`` is valid while ``reg_ack`` is high and reads 0 while it is low. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host must wait for ``reg_ack`` low before it raises the next request. The host may withdraw a request by lowering ``reg_req`` before ``reg_ack`` rises. An access that has not been performed by then is dropped, and one that is being performed completes. Neither is acknowledged. ``reg_req`` is sampled on rising ``rclk`` edges, so a request still high on the edge at which ``reg_ack`` rises counts as acknowledged, and the host waits for ``reg_ack`` low. With ``clk`` at 10 ns and ``rclk`` at 40 ns, counting the edges of ``rclk`` from the edge after which the host changes ``reg_req``: for a plain register with the port idle, ``reg_ack`` rises 5 ``rclk`` cycles after ``reg_req`` rises (6 when a ``clk`` edge meets the ``rclk`` edge) and falls 2 cycles after ``reg_req`` falls. The block takes a request only once the core has ended the previous access, so a request raised as soon as ``reg_ack`` is low is acknowledged 6 to 8 cycles after it rises, and the first request after a withdrawal, which waits until the core has ended or dropped the withdrawn access, 5 to 11 cycles after it rises. A memory access (VOCAB_DATA, IDF_DATA, CONTROL.CLEAR) also waits until no keyframe is in progress and no sweep is running.
 
 All registers are 32 bits wide. Unused bits read 0. A read of an unmapped address returns 0, and a write to an unmapped or read-only address is acknowledged and ignored, except where the table says that a write clears a counter.
 
@@ -280,7 +280,7 @@ Ordering
 --------
 
 - A register access is performed in the core, one at a time, in the order of the handshake.
-- A memory access (VOCAB_DATA, IDF_DATA, CONTROL with CLEAR set) waits while a keyframe is in progress or a sweep is running. While it waits, a new keyframe's first beat is held off, so the access is performed before the next keyframe. If the access and a keyframe's first beat become possible in the same ``clk`` cycle, the keyframe goes first.
+- A memory access (VOCAB_DATA, IDF_DATA, CONTROL with CLEAR set) waits while a keyframe is in progress or a sweep is running. While it waits, a new keyframe's first beat is held off, so the access is performed before the next keyframe. An access raised at least 4 ``rclk`` cycles before a keyframe's last result beat is accepted, with no earlier access still ending (Register port), is performed before the next keyframe. If the access and a keyframe's first beat become possible in the same ``clk`` cycle, the keyframe goes first.
 - A clear is acknowledged when it starts. SWEEP reads 1 until it has finished, and no keyframe starts before then.
 - THRESHOLD is read when the best-four scan of a query starts. A write acknowledged before the query's first beat is accepted applies to that query. A write during a query may or may not apply to it.
 - A counter that is cleared by a write in the same ``clk`` cycle as it counts an event ends at 0 in the base and revision B, and that event is lost. In revision C it ends at 1, so the event is counted.
@@ -339,7 +339,7 @@ Both resets are asynchronous inputs that are synchronized, on assertion and on r
      - ``reg_ack``, a waiting access (dropped, never performed), THRESHOLD, VOCAB_INDEX, IDF_INDEX
      - everything in the core, the database and any keyframe in progress
 
-- During a core reset and its sweep ``feat_ready`` and ``cand_valid`` are low. A register access waits and is performed after the sweep, exactly once.
+- During a core reset and its sweep ``feat_ready`` and ``cand_valid`` are low. A register access waits and is performed after the sweep, exactly once. ``feat_ready`` rises on the 1,029th or 1,030th ``clk`` edge after ``rst_n`` rises, unless a memory access is waiting.
 - After a core reset, the first beat accepted opens a new keyframe as beat 0 of its first feature. A stream that resumes in the middle of a keyframe is therefore parsed from that beat. Its trailing partial feature, if any, counts as a short feature. The integration notes give the resulting rule for the feature extractor's reset.
-- During a register-port reset ``reg_ack`` is low and ``reg_req`` is ignored. A request raised in the first ``rclk`` cycle after ``rrst_n`` rises is performed once the synchronizers release.
+- During a register-port reset ``reg_ack`` is low and ``reg_req`` is ignored. ``reg_req`` must be low when ``rrst_n`` rises. A request raised in the first ``rclk`` cycle after ``rrst_n`` rises is performed once the synchronizers release.
 - A register-port reset during a memory access that has already been performed in the core, but not yet acknowledged to the host, loses only the acknowledge. The access is not repeated, and its auto-increment has happened.

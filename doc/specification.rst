@@ -32,7 +32,7 @@ The weights of a list of words (w1 ... wn) with values v1 ... vn are formed by c
 Because S ≤ 130,560 < 2^23, Q(S) = 255 exactly, so the weights of a non-empty keyframe sum to 255, and each lies between 0 and 255. A word whose weight is 0 is left out. Unlike a per-word rounding with a minimum of 1, this cannot give weight to words whose IDF is 0 or push the sum past 255.
 
 - **Query.** The list is the whole distinct list in its own order. Every distinct word is scored, so a query is never cut to its heaviest words.
-- **Insert.** The list is the P heaviest words with v > 0, ordered by falling v with the lower word first among equal v (P = ``POSTINGS_PER_KEYFRAME``). Their weights become the keyframe's postings. 8-bit weights that sum to 255 carry at most 255 non-zero words, and P is at most 96, so the cut is needed for inserts.
+- **Insert.** The list is the first P words with v > 0 in the order of falling v, with the lower word first among equal v (P = ``POSTINGS_PER_KEYFRAME``). Their weights become the keyframe's postings. 8-bit weights that sum to 255 carry at most 255 non-zero words, and P is at most 96, so the cut is needed for inserts.
 
 Scoring
 ~~~~~~~
@@ -201,6 +201,8 @@ One case of the result latency is exact. With no keyframe stored (KEYFRAMES is 0
 - n + 9 for pass 1 and 32 for the reciprocal,
 - n + 12 for pass 2 up to its end item,
 - 4 in the scorer.
+
+When n is 6 or less and the last word of the distinct list has weight 0, ``cand_valid`` rises one edge earlier, 103 + 2n edges after the last beat.
 
 This is the only case in which the timing of features that meet contention is specified. Larger queries, and queries against a stored database, are held only to the throughput above.
 
@@ -382,6 +384,11 @@ The memory enables therefore fall one cycle before the core logic is cleared, an
 After ``core_rst_n`` releases, the bag-of-words unit writes 0 to all 1,024 count rows, the index writes 0 to bits [23:0] of all 1,024 index entries through the bit mask, and the scorer writes 0 to all 256 score rows. The sweep takes 1,024 cycles, and ``feat_ready`` stays low until it ends. Macro contents are random at power-up, so nothing is read before the sweep. A clear (CONTROL.CLEAR) repeats the index part of the sweep and resets KEYFRAMES and FREE_ROW.
 
 The core side of the register handshake is reset by ``port_rst_n``, not by ``rst_n``, so a core reset alone neither repeats nor loses an access that the host has already seen acknowledged. VOCAB_INDEX and IDF_INDEX are in the same domain and are updated on the same edge as the memory access and the core's done flag. A vocabulary write waiting across a core reset therefore lands at the index that the host set. The holding flops of address, data and write enable have no reset.
+
+Register handshake
+------------------
+
+The two sides of the handshake exchange three levels, each through a two-flop synchronizer: ``request`` into ``clk``, and ``acknowledge`` and ``engaged`` into ``rclk``. ``engaged`` is a flop of the core side that is high from the cycle after the synchronized request is first seen until the cycle after the access has returned to idle with the request low, so it rises at least one ``clk`` cycle before ``acknowledge`` and falls one cycle after it. The ``rclk`` side has four states: idle, pending, answered and drain. It takes a request (the pin register and ``reg_req`` both high) only in idle, with ``engaged`` and ``acknowledge`` seen low, and loads the holding flops. In pending it raises ``reg_ack`` when the synchronized ``acknowledge`` is high and ``reg_req`` is high at the same edge, and it goes to drain without an acknowledge when it samples ``reg_req`` low. In answered it lowers ``reg_ack`` when the pin register is low. It lowers ``request`` only once ``engaged`` has been seen high for the access, and it returns from drain to idle when ``engaged`` is seen low again. Each access therefore has its own high and low of ``engaged``, and no acknowledge of one access answers another.
 
 Floorplan
 ---------
