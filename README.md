@@ -98,14 +98,16 @@ The RTL is release 1.2's. The base's, revision B's and revision C's stages take 
 
 ## Since release 1.3
 
-The RTL, bench, floorplan, macro placement, power grid, spare grid and pins are release 1.3's. After it (runs/release_1.4.rst; specification, Global route and estimate, Read-back multicycle and Antennas):
+The floorplan, macro placement, power grid, spare grid and pins are release 1.3's. After it (runs/release_1.4.rst; specification, Global route and estimate, Read-back multicycle, Antennas and Register handshake):
+
+- The register port (specification, Register handshake; interface description, Register port). A request that the host withdrew with `reg_ack` low could be acknowledged a little later, and the next request then took that acknowledge with the withdrawn access's data and was never performed. The core side now gives `engaged`, high from its first sight of a request until the access has ended, and the `rclk` side raises `reg_ack` only for a request still high at that edge, lowers its request to the core only once `engaged` has been seen high, and takes the next one only once `engaged` is low again. The bench is the locked one, whose `+test=regport` holds the case; `make sim-regport-timing` holds the port's figures over every phase of the two clocks, and `make sim-regport-timing-bad` sees it fail on the port before the change. Every level carries the change and was laid out again from synthesis (run 76).
 
 - One flow for every level: the partial-register step and the fitted global-route estimate (flow/layer_rc.tcl, fitted on run 47) are in the common stages, the grade differs only by its design description, constraints and synthesis period, and with release 1.3's global-route stage the grade's databases came out byte for byte as run 56's through global route (run 68).
 - The base's and revision B's functional constraints carry the read-back multicycle, proved by the read-back checker as for the grade.
 - Global route repairs setup in its rounds and leaves hold to the repair round: its estimate clocked a slice's partial registers up to 0.67 ns late, and hold cells sized on that cost the popcount 0.5 ns once routed (runs 68 to 70).
 - A flow step after detailed routing (stage `macro_diodes`) and again after the ECO stage (stage `eco_diodes`) puts an `sg13g2_antennanp` beside every macro input whose route below the level that joins diffusion would carry its gate over the kit's cumulative ratio, by the macro LEF's gate area and pin metal and 0.38 um² of pin excess taken from run 64's three gates (run 66). A diode already on the net counts where it joins; the step repeats up to three rounds, since its own reroute can move another macro net, and stops the build if a pin is left over 200 (`make check-macro-diodes-bad`). Revision B runs it, before and after its ECO stage, on the macro inputs that it reroutes. `scripts/macro_input_routes.tcl` lists every macro input with its route and estimate.
 - Hold repair keeps 50 ps of margin at the output ports and the macro inputs (20 ps elsewhere), and the repair round and the ECO stage put a strong buffer beside each driver with over 0.5 ns of slew on a path within 0.1 ns of failing setup (specification, Timing budgets; Global route and estimate).
-- Revision C's router holds every unchanged wire FIXED and each must come back word for word (`make check-revc-wires-bad`); in run 71 the router had rerouted 45 unchanged nets and left two against the antenna rule. Its EMPTY_KEYFRAMES multiplexer moves to cluster right_6 and DROPPED_FEATURES's to right_3, since release 1.4's clock tree clocks `u_regs.count_value[0]` 0.56 ns after its event flop at fast (runs 73 and 74).
+- Revision C's router holds every unchanged wire FIXED and each must come back word for word (`make check-revc-wires-bad`), but for the wires with metal on Metal1 to Metal3 over a used spare, which stay free; after the route the stage stops on any changed or free net whose metal touches another net's (`make check-revc-shorts-bad`). In run 71 the router had rerouted 45 unchanged nets and left two against the antenna rule, and in run 75 a fixed wire over right_6's multiplexer took the new output net's pin access, a short that the router's own check did not report. Its EMPTY_KEYFRAMES multiplexer moves to cluster right_6 and DROPPED_FEATURES's to right_3, since release 1.4's clock tree clocks `u_regs.count_value[0]` 0.56 ns after its event flop at fast (runs 73 and 74).
 - Each abstract carries `ANTENNAPARTIALMETALAREA`, `ANTENNADIFFAREA` and `ANTENNAGATEAREA` per layer on every signal pin from its own database, and `make check-antenna-figures-bad` is a project check.
 - `scripts/route_correlation.tcl` sets global route against routed slack endpoint by endpoint, and `scripts/grade_measure.tcl` times a base at its own period (`MEASURE_PERIOD`).
 
@@ -120,7 +122,7 @@ The RTL, bench, floorplan, macro placement, power grid, spare grid and pins are 
 | rtl/ | SystemVerilog of the block, one module per file; top `vpr` |
 | model/ | reference model (SystemVerilog package), the bench's scoreboard |
 | tb/ | self-checking testbench (twelve runs) |
-| tests/ | the P = 32 capacity bench, the four-state and scan shift benches, and the bad inputs of the project's checks (tests/cases) |
+| tests/ | the P = 32 capacity bench, the four-state, scan shift and register-port timing benches, and the bad inputs of the project's checks (tests/cases) |
 | constraints/ | SDC for the `func` and `shift` modes, base, revision B and the 111-MHz grade |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the fitted global-route estimate (flow/layer_rc.tcl, generated by scripts/calibrate_layers.tcl), the antenna figures of routed nets (flow/antenna.tcl) and the GDS stream |
 | eco/ | revision B: the ECO script and its disturbance report; revision C: the patches of the register unit, model and bench, their design description, the ECO stage, its early equivalence and its pictures |
@@ -155,6 +157,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make check-floorplan` | holds the stitched database to the floorplan and scan targets |
 | `make check-macro-diodes-bad` | the macro input diode step on the routed base with no round allowed, which must stop on the pins left over the ratio |
 | `make check-revc-wires-bad` | revision C's wire check on revision B's final database with one wire moved by one database unit, which must name that net alone |
+| `make check-revc-shorts-bad` | revision C's short check on revision B's final database, which must find no short for a routed net and name the net of a Metal2 segment drawn over it |
 | `make check-antenna-figures-bad` | the abstract on a copy of the final database with an input port that reaches no gate and an output port without a driver, which must stop on both |
 | `make revc-synth` | revision C's synthesized netlist alone, from its patched RTL |
 | `make sim-scan-shift` | shifts a pattern through all nine chains of a netlist written from a database (`SCAN_DB=`) |
@@ -163,6 +166,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make sim-word-latency` | the word-latency and idle-macro checkers on the RTL bench runs: every feature without contention has its word within the bound, and the node and leaf macros stay still while idle |
 | `make sim-idle-macros-bad` | the idle-macro checker on a quantizer changed to break both of its rules, which must fail |
 | `make sim-readback-bad` | the read-back checker on a quantizer that loads `vocab_target` one edge late, which must fail on that checker alone |
+| `make sim-regport-timing` | the register-port timing bench on the RTL over every phase of `rclk` against `clk` at 40.00 and 39.85 ns: acknowledge rise and fall, the wait after an access and after a withdrawal, the first `feat_ready` after a core reset, the least lead of a memory access over a keyframe's last result beat |
+| `make sim-regport-timing-bad` | the same bench on the register port before the withdrawal rule (commit 3c92a1d), which must fail on a withdrawn access |
 
 build/ is not part of the repository. Every result in it is rebuilt from the committed files.
 
