@@ -54,7 +54,7 @@ macro_diodes_output := $(BUILD_DIR)/macro_diodes.odb
 route_repair_inputs := $(macro_diodes_output) $(common) flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/route_repair.tcl $(FUNC_SDC)
 route_repair_output := $(BUILD_DIR)/route_repair.odb
 
-eco_inputs := $(route_repair_output) $(common) flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC)
+eco_inputs := $(route_repair_output) $(common) flow/routing.tcl flow/edit.tcl flow/clock_edit.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC)
 eco_output := $(BUILD_DIR)/eco.odb
 
 eco_diodes_inputs := $(eco_output) $(common) flow/routing.tcl flow/edit.tcl flow/antenna.tcl flow/macro_diodes.tcl
@@ -488,7 +488,7 @@ sim-scan-shift-bad:
 REVB_DIR ?= build/vpr_revb
 REVB_START ?= $(BUILD_DIR)/final.odb
 
-revb_inputs := $(REVB_START) $(synth_output) $(common) flow/routing.tcl flow/edit.tcl flow/extract.tcl flow/eco.tcl \
+revb_inputs := $(REVB_START) $(synth_output) $(common) flow/routing.tcl flow/edit.tcl flow/clock_edit.tcl flow/extract.tcl flow/eco.tcl \
   flow/antenna.tcl flow/macro_diodes.tcl \
   flow/stream_gds.py eco/revb.tcl eco/revb_final.tcl eco/report_disturbance.tcl constraints/vpr_func.sdc constraints/vpr_revb_func.sdc
 revb_settings := $(REVB_START) $(REVB_DIR)

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/edit.tcl
+source flow/clock_edit.tcl
 
 # ECO STAGE
 # The last edit on a routed database, for the base after its repair round and
@@ -31,6 +32,10 @@ set_routing_resources
 # The 5% margin covers the reroute of the nets that the stage changes.
 set limit_fraction 0.95
 set pass_records {}
+set clock_splits 0
+# Revision B keeps the base's clock tree, which its frozen check compares, so
+# only the base's and the grade's stages edit the tree.
+set clock_edits [expr {![info exists ::env(ECO_START)]}]
 set markers -
 file delete -force $report_dir/eco_drc.rpt
 
@@ -55,10 +60,35 @@ for {set pass 1} {1} {incr pass} {
   }
   set partial_nets [partly_extracted_nets]
   puts "[llength $partial_nets] partly extracted nets [join $partial_nets { }]"
-  if {!($near || $antenna_nets || $hold_open || $setup_open || [llength $partial_nets]) || $pass > $pass_limit} break
+  set late_groups 0
+  foreach group [port_register_groups] {
+    lassign $group gate offset count
+    puts [format "port registers behind %s: %d, %+.3f ns from the clk register mean at slow" \
+            [expr {$gate eq "" ? "the ungated tree" : $gate}] $count $offset]
+    if {$clock_edits && $offset > $port_late_limit && $gate ne ""} {
+      incr late_groups
+    }
+  }
+  set clock_fanouts [expr {$clock_edits ? $fanouts : 0}]
+  if {!($near || $antenna_nets || $hold_open || $setup_open || $clock_fanouts || $late_groups || [llength $partial_nets])
+      || $pass > $pass_limit} break
 
   start_edit
   reroute_nets $partial_nets
+  # Clock edits come first, on the tree as built, which the repair below
+  # leaves alone.
+  if {$clock_fanouts || $late_groups} {
+    foreach object $clock_network {
+      $object setDoNotTouch 0
+    }
+    if {$clock_fanouts} {
+      split_clock_fanouts 8
+    }
+    if {$late_groups} {
+      advance_late_port_gates
+    }
+    collect_clock_network
+  }
   if {$antenna_nets} {
     repair_antennas sg13g2_antennanp -diode_only
   }
