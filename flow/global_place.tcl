@@ -176,6 +176,35 @@ proc place_partial_registers {} {
   puts "$moved partial registers moved to their popcount adders"
 }
 place_partial_registers
+
+# SYNCHRONIZERS
+# The global placer can set a synchronizer's two stages far apart: run 76
+# put u_regs.u_request_sync's 610 um apart, with a scan hop buffer on the
+# first stage's output. Each first stage moves onto its second stage, so the
+# wire between them stays short, and legalization sets them side by side.
+proc place_synchronizers {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *.first_stage [$inst getName]]} continue
+    set second ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq ""} {
+      error "[$inst getName] drives no second stage"
+    }
+    $inst setLocation {*}[$second getLocation]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {!$moved} {
+    error "no synchronizer found"
+  }
+  puts "$moved synchronizer first stages moved onto their second stages"
+}
+place_synchronizers
 global_connect
 
 require_constrained $report_dir/global_place_setup.rpt

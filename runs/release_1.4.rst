@@ -269,3 +269,25 @@ Open after run 75
 
 - Revision C on release 1.4's revision B fails sign-off on one short. The stage's fixed wires keep the router off the unchanged nets but do not keep a fixed wire off a used spare's pins, and the router's own check does not see the clash. The next step is to leave unfixed the unchanged nets whose wire crosses a used spare gate (with the same antenna check after the route), and to check the changed nets for shorts in the stage itself rather than by the router's markers alone; then revision C's sign-off run again.
 - The release build of release 1.4 has not been made.
+
+The register port mended (run 76)
+---------------------------------
+
+The register port could acknowledge an access that the host had withdrawn with ``reg_ack`` low, and the next access then took that acknowledge with the withdrawn access's data and was never performed (design review, the withdrawn register access). The locked bench's ``+test=regport`` holds the case and failed on release 1.4's RTL with ``read of register 005 returned 00001234, expected 003800b6``. Commit 5b9e8be mends it (specification, Register handshake): all twelve bench runs then pass (``signoff run signoff/vpr.toml --only lock,design,bench``, 164 s, 20,900 query cycles), and ``make sim-regport-timing`` holds the port's figures over every phase of ``rclk`` against ``clk``, which the interface description now gives. On release 1.4's RTL the same bench fails on a withdrawal after two cycles: ``reg_ack seen 4 edges after the next request, before an access of its own can be answered (6): the withdrawn access was acknowledged`` (``make sim-regport-timing-bad``).
+
+Run 76 lays every level out again from synthesis with commit 5b9e8be, at 8 threads, the base and the grade side by side (``make signoff SIGNOFF_FLAGS=--record`` in /work's checkout, build/ empty). Synthesis: 30,947 cells (30,931 standard cells and 16 macros; release 1.3: 30,848 logic cells at sign-off). Stage times, base and grade: global place 101 and 102 s, clock tree 73 and 71 s, global route 543 and 485 s, detailed route 1,624 and 1,569 s, macro input diodes 819 and 1,692 s, repair round 3,261 and 3,158 s, ECO stage 2,479 and 845 s.
+
+- Global route: the base +0.065 ns of setup at slow with no overflow (run 75's inputs: +0.122); the grade −0.110 ns after its third round (run 75: +0.056).
+- Detailed route: 0 router markers on both; before repair −0.180 ns (base) and −0.340 ns (grade).
+- Macro input diodes: 17 on the base in one round and 13 on the grade in two (12 and 1), 0 router markers after each reroute; after the ECO stage no macro input is over 200 by the estimate on either.
+- Repair round and ECO stage, flow timing at the kit's Liberty: the base +0.166 ns setup and +0.020 ns hold at fast, the grade +0.150 ns at 9.0 ns and +0.020 ns; both with one fanout violation left in the flow's own count.
+
+``signoff run signoff/vpr.toml --record`` on the base (14:02 to 14:48, beside revision B's build): ``SIGNOFF FAIL vpr (not signed off): 27 passed; failed: clocks, electrical``. Setup +0.519 ns at slow, hold +0.053 ns at fast, 32.19 mW, DRC with the extra rules, LVS and routing pass. The two failures:
+
+- electrical, ``fanout`` at every corner in both modes: ``clkbuf_0_rclk_regs/X`` drives 16 leaf buffers against Liberty's limit of 8. The tree builder gave the ``rclk`` tree's 136 registers one level of 16 clusters below its root. The grade's tree has the same root. The flow's own fanout count had shown it at every stage, and no stage mended it.
+- clocks, ``port_skew``: the 66 feature registers behind ``u_ingest.u_input_gate`` come 0.673 ns after the mean ``clk`` register arrival at slow (0.559 ns at typical) against 0.5 ns. The gate's clock runs from ``clkbuf_leaf_1_clk`` 300 um through ``delaybuf_25_clk``, a delay buffer of the tree, and the leaf drives 0.48 pF at 0.81 ns. Placement's estimate at the clock-tree stage had the group at +0.38 ns, so no earlier stage would have seen it at 0.5 ns. On the grade the same group is at +0.214 ns once routed.
+
+The failed run's ``--record`` figures are not committed. Revision B's build on this base was stopped, and revision C's and the grade's sign-off runs were not made.
+
+Mutant 108 of sign-off's mutants check survives: ``engaged_seen <= 1'b0`` set to 1 on a take (rtl/vpr_regport.sv), so the port could lower its request before it has seen ``engaged``. The check passed its bar with it among the survivors. At the specified clocks the request still lasts at least one ``rclk`` cycle, which the core's synchronizer always sees, so the mutant gives no functional error; ``make sim-regport-timing`` on it fails on its figures alone (``withdrawal_next_rise 39.85: min 6 max 9, expected min 6 max 11``, 51 s after an 812-s build), since it lowers a withdrawn access's request before it has seen ``engaged``, and the next request waits less.
+
