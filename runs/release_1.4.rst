@@ -291,3 +291,11 @@ The failed run's ``--record`` figures are not committed. Revision B's build on t
 
 Mutant 108 of sign-off's mutants check survives: ``engaged_seen <= 1'b0`` set to 1 on a take (rtl/vpr_regport.sv), so the port could lower its request before it has seen ``engaged``. The check passed its bar with it among the survivors. At the specified clocks the request still lasts at least one ``rclk`` cycle, which the core's synchronizer always sees, so the mutant gives no functional error; ``make sim-regport-timing`` on it fails on its figures alone (``withdrawal_next_rise 39.85: min 6 max 9, expected min 6 max 11``, 51 s after an 812-s build), since it lowers a withdrawn access's request before it has seen ``engaged``, and the next request waits less.
 
+Clock edits in the ECO stage (run 77)
+-------------------------------------
+
+Run 77 reruns the ECO stage of run 76's base and grade from their repaired databases with commit a1f9b2f, which splits each clock net over the fanout limit and takes out the tree's delay buffer nearest a clock gate whose port registers are over 0.3 ns late at slow, extracted (flow/clock_edit.tcl), at 8 threads, side by side; the stages before it are run 76's files.
+
+- The base (2,506 s): the ``rclk`` root's 16 loads split into two groups of 8 (``eco_clock_split_0`` and ``_1``), and ``delaybuf_25_clk`` taken out above ``u_ingest.u_input_gate``, whose 66 port registers went from +0.687 to +0.302 ns after the ``clk`` register mean at slow; the other gates' groups are at −0.354 to −0.398 ns. The first pass's reroute left one net against the antenna rule (``net12609`` into ``feature_data[117]/D``, 410.9 against 200 on Metal3, after a buffer at ``place12609/X`` for its capacitance); the second pass's diode did not clear it and the third's did. End: setup +0.162 ns at slow, hold +0.020 ns at fast, no slew, capacitance, fanout or antenna miss, 0 router markers; no macro input over 200 after the stage.
+- The grade (801 s): the ``rclk`` root split the same way; its port register groups read −0.101 to +0.177 ns and needed no edit. End: +0.150 ns at 9.0 ns and +0.020 ns, no miss.
+
