@@ -70,9 +70,10 @@ proc split_clock_fanouts {limit} {
 # clk register arrival. Run 76's base clocked its feature registers up to
 # 0.67 ns late at slow once routed, where placement's estimate had 0.38: the
 # clock of their gate came through a delay buffer of the tree 300 um from its
-# leaf. The mean arrival of each gate's port registers at slow, extracted, is
-# held against the mean of all clk registers.
-set port_late_limit 0.3
+# leaf; and one register of the scorer's skid (skid_valid) came 0.53 ns early.
+# Each port register's arrival at slow, extracted, is held against the mean
+# of all clk registers, with port_skew_limit of the 0.5 ns.
+set port_skew_limit 0.4
 proc finite_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   return [expr {$arrival eq "" || $arrival < -1e6 || $arrival > 1e6 ? "" : $arrival}]
@@ -137,9 +138,10 @@ proc port_registers {patterns} {
   }
   return $registers
 }
-# Each gate's port registers: {gate offset count}, the offset of their mean
-# arrival in ns after the mean of all clk registers, at slow.
-proc port_register_groups {} {
+# The mean arrival of all clk registers at slow, and each port register as
+# {name gate offset}: its clock gate ("" for the ungated tree) and its
+# arrival after that mean, in ns.
+proc port_register_clocks {} {
   set registers [port_registers {feat_valid feat_data* feat_last feat_mode cand_ready feat_ready cand_valid cand_data*}]
   set sum 0
   set count 0
@@ -154,33 +156,73 @@ proc port_register_groups {} {
     error "no clk register with a clock arrival"
   }
   set mean [expr {$sum / $count}]
-  set groups [dict create]
+  set result {}
   foreach name [dict keys $registers] {
     foreach pin [get_pins -quiet -of_objects [sta::find_instance $name] -filter "direction == input"] {
       if {![get_property $pin is_clock]} continue
       set arrival [finite_arrival $pin]
       if {$arrival eq ""} continue
       set gate [gate_above [sta::sta_to_db_pin $pin]]
-      dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] $arrival
+      lappend result [list $name [expr {$gate eq "" ? "" : [$gate getName]}] [expr {$arrival - $mean}]]
     }
   }
-  set result {}
-  dict for {gate arrivals} $groups {
-    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    lappend result [list $gate $offset [llength $arrivals]]
-  }
   return $result
+}
+# Per gate: its port registers' count and their earliest and latest offsets.
+proc report_port_clocks {registers} {
+  set groups [dict create]
+  foreach register $registers {
+    lassign $register name gate offset
+    dict lappend groups $gate $offset
+  }
+  dict for {gate offsets} $groups {
+    set sorted [lsort -real $offsets]
+    puts [format "port registers behind %s: %d, %+.3f to %+.3f ns from the clk register mean at slow" \
+            [expr {$gate eq "" ? "the ungated tree" : $gate}] [llength $offsets] [lindex $sorted 0] [lindex $sorted end]]
+  }
+}
+# The gates with a port register over the limit late, and the registers over
+# it early.
+proc late_port_gates {registers} {
+  global port_skew_limit
+  set gates [dict create]
+  foreach register $registers {
+    lassign $register name gate offset
+    if {$offset > $port_skew_limit && $gate ne ""} {
+      dict set gates $gate 1
+    }
+  }
+  return [dict keys $gates]
+}
+proc early_port_registers {registers} {
+  global port_skew_limit
+  return [lmap register $registers {expr {[lindex $register 2] < -$port_skew_limit ? $register : [continue]}}]
+}
+# An early register gets a delay cell in front of its clock pin: a
+# sg13g2_dlygate4sd1_1 when it is more than 0.15 ns past the limit, a
+# sg13g2_buf_2 otherwise. The next pass measures again.
+proc delay_early_registers {registers} {
+  global block clock_delays
+  foreach register $registers {
+    lassign $register name gate offset
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set master [expr {-$offset - $::port_skew_limit > 0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set cell ${::added_prefix}clock_delay_$clock_delays
+    incr clock_delays
+    split_pin $clock_pin [[ord::get_db] findMaster $master] $cell
+    [$clock_pin getNet] setSigType CLOCK
+    puts [format "  %s %+.3f ns: %s %s in front of its clock pin" $name $offset $master $cell]
+  }
+  return [llength $registers]
 }
 # The delay buffer of the tree nearest a late group's gate is taken out, and
 # the gate's clock pin joins that buffer's input net. One buffer per gate and
 # pass; the next pass measures again.
-proc advance_late_port_gates {} {
-  global port_late_limit block
+proc advance_late_port_gates {gates} {
+  global block
   set advanced 0
-  foreach group [port_register_groups] {
-    lassign $group gate offset count
-    puts "port registers behind [expr {$gate eq "" ? "the root" : $gate}]: $count, [format %+.3f $offset] ns from the clk register mean at slow"
-    if {$offset <= $port_late_limit || $gate eq ""} continue
+  foreach gate $gates {
     set iterm [[$block findInst $gate] findITerm CLK]
     set found ""
     while {$found eq ""} {

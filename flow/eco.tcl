@@ -33,6 +33,7 @@ set_routing_resources
 set limit_fraction 0.95
 set pass_records {}
 set clock_splits 0
+set clock_delays 0
 # Revision B keeps the base's clock tree, which its frozen check compares, so
 # only the base's and the grade's stages edit the tree.
 set clock_edits [expr {![info exists ::env(ECO_START)]}]
@@ -60,33 +61,32 @@ for {set pass 1} {1} {incr pass} {
   }
   set partial_nets [partly_extracted_nets]
   puts "[llength $partial_nets] partly extracted nets [join $partial_nets { }]"
-  set late_groups 0
-  foreach group [port_register_groups] {
-    lassign $group gate offset count
-    puts [format "port registers behind %s: %d, %+.3f ns from the clk register mean at slow" \
-            [expr {$gate eq "" ? "the ungated tree" : $gate}] $count $offset]
-    if {$clock_edits && $offset > $port_late_limit && $gate ne ""} {
-      incr late_groups
-    }
+  set port_clocks [port_register_clocks]
+  report_port_clocks $port_clocks
+  set late_gates {}
+  set early_registers {}
+  if {$clock_edits} {
+    set late_gates [late_port_gates $port_clocks]
+    set early_registers [early_port_registers $port_clocks]
   }
   set clock_fanouts [expr {$clock_edits ? $fanouts : 0}]
-  if {!($near || $antenna_nets || $hold_open || $setup_open || $clock_fanouts || $late_groups || [llength $partial_nets])
+  set clock_open [expr {$clock_fanouts || [llength $late_gates] || [llength $early_registers]}]
+  if {!($near || $antenna_nets || $hold_open || $setup_open || $clock_open || [llength $partial_nets])
       || $pass > $pass_limit} break
 
   start_edit
   reroute_nets $partial_nets
   # Clock edits come first, on the tree as built, which the repair below
   # leaves alone.
-  if {$clock_fanouts || $late_groups} {
+  if {$clock_open} {
     foreach object $clock_network {
       $object setDoNotTouch 0
     }
     if {$clock_fanouts} {
       split_clock_fanouts 8
     }
-    if {$late_groups} {
-      advance_late_port_gates
-    }
+    advance_late_port_gates $late_gates
+    delay_early_registers $early_registers
     collect_clock_network
   }
   if {$antenna_nets} {
