@@ -359,7 +359,7 @@ Every flop of the block is a scan flop, stitched into nine chains, except the 60
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
    * - 8
      - ``rclk``
-     - 129 flops
+     - 136 flops
      - ``scan_in[8]``, ``scan_out[8]``
 
 - In functional use ``scan_en`` and ``scan_mode`` must be held low.

@@ -567,7 +567,7 @@ Every enabled register bank of 8 bits or more is clocked through ``vpr_clock_gat
 rclk
 ~~~~
 
-``rclk`` clocks only the ``rclk`` side of the register port and its reset synchronizer, 129 flops, through a small tree of its own from its south pin. It has no phase relation to ``clk``, so the two trees are not balanced against each other. The paths between them are bounded (see Timing budgets).
+``rclk`` clocks only the ``rclk`` side of the register port and its reset synchronizer, 136 flops, through a small tree of its own from its south pin. It has no phase relation to ``clk``, so the two trees are not balanced against each other. The paths between them are bounded (see Timing budgets).
 
 In shift mode both clocks run at 40 ns from their own pins.
 
@@ -587,10 +587,10 @@ Every flop is replaced by ``sg13g2_sdfrbpq_1`` for full scan. The scan flop is 6
      - at most 730 flops each (722 or 723 as stitched)
    * - 8
      - ``rclk``
-     - 129 flops
+     - 136 flops
 
 - No chain mixes the two clocks, so no chain needs a lockup latch.
-- The synthesized block has 5,779 ``clk`` flops at P = 56, so eight chains need up to 723 flops each. The planned ceiling of 600 a chain (4,800 flops) was set before the sorter's 1,500 flops were counted. We keep the nine scan ports and take 730 as the chain limit, which costs 5 us more per full load at 25 MHz and nothing in function or area.
+- The synthesized block has 5,778 ``clk`` flops at P = 56, so eight chains need up to 723 flops each. The planned ceiling of 600 a chain (4,800 flops) was set before the sorter's 1,500 flops were counted. We keep the nine scan ports and take 730 as the chain limit, which costs 5 us more per full load at 25 MHz and nothing in function or area.
 - Chains are stitched by placement after global placement and start and end near their pins on the south edge.
 - No chain ends on the first stage of a synchronizer. That flop would then drive a scan output directly, and the crossing would lose its two-flop structure.
 - The memory wrappers hold every macro enable low while ``scan_en`` is high, so shifting never reads or writes a macro and the vocabulary and IDF survive a scan load.
@@ -868,6 +868,8 @@ From release 1.4 every level is built by the same stage scripts and is judged at
 - The clock tree is built with the hand table (``tree_layer_rc`` in flow/common.tcl). Built with the fitted one, it detoured around the macro rows and spread by 1.7 ns at global route (run 54).
 - Global route repairs slew, capacitance and setup in up to three rounds, each routed from scratch, and leaves hold to the repair round after detailed routing, which times the extracted route. The estimate misjudges the long clock nets that cross a macro row through the column gap: on the base at 10 ns it clocked leaf slice 1's partial registers 0.67 ns later than they came out routed (0.74 pF estimated against 0.56 pF extracted on their clock net). Delay cells put in at global route against that skew, up to ten on one popcount path, cost 0.5 ns of setup once routed (runs 68 to 70). Without them the base read −0.148 ns after detailed routing against +0.122 at global route, and 19 of its 30 worst endpoints came within 0.3 ns of global route (the grade: 28 of 30; run 71).
 - The repair round after detailed routing, and the ECO stage on a setup miss, put a strong buffer (``sg13g2_buf_8``) beside the driver of each stage whose output slew is over 0.5 ns on the paths within 0.1 ns of failing at slow in the flow's timing. repair_timing left such a stage on the grade: a ``sg13g2_nand3_1`` in node slice 3's popcount drove 98 fF at 1.33 ns of slew and took 1.14 ns of the −0.094-ns path into its partial register (run 71).
+- After global placement each synchronizer's first stage is moved onto its second stage, and legalization sets the two side by side, so that no scan hop buffer loads a first stage.
+- The ECO stage of the base and the grade splits a clock net with more than eight loads into groups of at most eight, each behind a copy of its driver at the group's centre, and holds each port register's clock arrival at slow, extracted, within 0.4 ns of the mean ``clk`` register arrival (sign-off's limit is 0.5 ns): a clock gate with a port register over the limit late loses the tree's delay buffer nearest it, and a register over it early gets a delay cell in front of its clock pin (``sg13g2_dlygate4sd1_1``, or ``sg13g2_buf_2`` within 0.15 ns of the limit). Placement's estimate can misjudge that arrival by 0.3 ns. Revision B keeps the base's tree.
 
 Antennas
 --------

@@ -700,6 +700,15 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0 (base and grade)
      - 0 router markers; DRC with the extra rules passes (base)
      - 42,910 placed cells (base)
+   * - 77
+     - a1f9b2f
+     - the ECO stage again on run 76's repaired base and grade with the clock edits (the ``rclk`` root split, ``delaybuf_25_clk`` taken out above the feature registers): final +0.162 (base) and +0.150 (grade) in flow timing; SIGNOFF PASS ``vpr_111`` with ``--record``; the base fails on one early port register, ``u_scorer.skid_valid`` at −0.531 ns (runs/release_1.4.rst)
+     - +0.514 (base, SIGNOFF FAIL), +0.463 (grade at 9.0 ns), sign-off
+     - 0.000
+     - +0.220 / +0.051 (base), — / +0.053 (grade), sign-off
+     - as run 76
+     - 0 router markers; DRC with the extra rules passes on both
+     - 42,911 placed cells (base), 41,917 (grade)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 

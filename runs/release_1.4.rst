@@ -299,3 +299,17 @@ Run 77 reruns the ECO stage of run 76's base and grade from their repaired datab
 - The base (2,506 s): the ``rclk`` root's 16 loads split into two groups of 8 (``eco_clock_split_0`` and ``_1``), and ``delaybuf_25_clk`` taken out above ``u_ingest.u_input_gate``, whose 66 port registers went from +0.687 to +0.302 ns after the ``clk`` register mean at slow; the other gates' groups are at −0.354 to −0.398 ns. The first pass's reroute left one net against the antenna rule (``net12609`` into ``feature_data[117]/D``, 410.9 against 200 on Metal3, after a buffer at ``place12609/X`` for its capacitance); the second pass's diode did not clear it and the third's did. End: setup +0.162 ns at slow, hold +0.020 ns at fast, no slew, capacitance, fanout or antenna miss, 0 router markers; no macro input over 200 after the stage.
 - The grade (801 s): the ``rclk`` root split the same way; its port register groups read −0.101 to +0.177 ns and needed no edit. End: +0.150 ns at 9.0 ns and +0.020 ns, no miss.
 
+Development sign-off of run 77, ``--record``, without ``--release`` (the kit's extra DRC rules run), one level at a time, beside run 78's build:
+
+- ``vpr_111`` (15:29 to 16:11): ``SIGNOFF PASS vpr_111: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 4 of 4 against run 77's base. Setup +0.463 ns at slow at 9.0 ns (run 75: +0.564), hold +0.053 ns at fast (run 75: +0.050), port skew 0.242 ns, ``electrical`` 19 of 19, IR drop 0.117% (1.40 mV), 34.29 mW, 20,905 query cycles, 30,931 synthesized and 41,917 placed cells. Its figures are in runs/signoff.csv. Its layout keeps run 76's placement, with ``u_regs.u_request_sync``'s stages 623 um apart (below).
+- ``vpr`` (16:11 to 16:50): ``SIGNOFF FAIL vpr (not signed off): 28 passed; failed: clocks``. ``electrical`` passes at every corner with the ``rclk`` root split, and the feature registers are within 0.5 ns. ``port_skew`` at slow is 0.531 ns: ``u_scorer.skid_valid``, a port register on the ungated tree, is clocked at 2.726 ns against the mean of 3.257 ns (1 of 118 port registers). The ECO stage had held only each gate's mean and only the late side, where this register's group read −0.398 ns. Setup +0.514 ns at slow, hold +0.051 ns at fast, IR drop 0.147% (1.77 mV), 32.14 mW, 20,900 query cycles, 42,911 placed cells; DRC with the extra rules, LVS and routing pass. The failing run's figures are not committed. Commit e1475d5 now holds each port register in both directions, within 0.4 ns. Tried on this final base without the reroute, ``skid_valid`` (−0.566 ns in the flow's extraction) took a ``sg13g2_dlygate4sd1_1`` and ``result_done`` and ``cand_valid`` (−0.453 ns) a ``sg13g2_buf_2`` each, and the five registers then read −0.357 to −0.258 ns by the placement estimate of the new nets. Run 77 was not repeated with it, because its placement has the long synchronizer hop (below).
+
+Revision B's build on run 77's base was started and stopped: its make target builds the base first, and with commit aa0eaa0's placement change (below) that would have placed the base again under the running sign-off runs. Revision B and revision C on the mended register port come with run 78.
+
+Synchronizer stages (run 78)
+----------------------------
+
+Run 76's global placer set ``u_regs.u_request_sync``'s two stages 610 um apart on the base and 623 um apart on the grade, and the scan stitcher put a hop buffer on the first stage's output. The project's floorplan and scan check fails on that (``synchronizer first stages feed only their second stage (u_regs.u_request_sync.first_stage)``, CI on commit 03c0472); sign-off's ``crossings`` passed. The global placement stage now moves every first stage onto its second stage before legalization (commit aa0eaa0). From run 76's power grid database, in a folder of its own, the placed timing is unchanged (+1.059 ns setup and −0.599 ns hold at slow) and the check passes with the six first stages feeding only their second stage; CI on aa0eaa0 passes all 22 steps (1,378 s, beside run 77). Run 77's layouts keep run 76's placement, and so the long synchronizer hop.
+
+Run 78 is ``make signoff SIGNOFF_FLAGS=--record`` of commit aa0eaa0 in a clean clone beside the locked limits, build/ empty, at 8 threads and at lower priority than run 77's sign-off runs. Run 78's ECO stages take commit e1475d5's flow/clock_edit.tcl and flow/eco.tcl, pulled into the clone before they started; the inputs of its earlier stages are the same in both commits. When this record was written it had reached the base's repair round and the grade's macro input diodes, and no level of it was built.
+

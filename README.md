@@ -16,12 +16,16 @@ The 111-MHz grade's final database (run 56, which the release build, run 63, rep
 
 ## Status
 
-Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction and gives each abstract antenna figures (runs/release_1.4.rst). At commit a772435 the development builds (run 75) give, in the flow's timing at the kit's Liberty:
+Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction, gives each abstract antenna figures (runs/release_1.4.rst), and mends the register port: an access that the host withdraws with `reg_ack` low is never acknowledged, and the access after it is performed and answered with its own data (specification, Register handshake). The change reopens the RTL, so every level is being laid out again; no level of the mended design is signed off yet.
 
-- the base: global route +0.122 ns with no overflow (hold left to the repair round; run 71's, same inputs), routed −0.148 ns before repair, final +0.138 ns setup and +0.022 ns hold at fast; 6 macro input diodes before the repair round and 1 after the ECO stage. The grade: +0.056, −0.049 and +0.327 / +0.020 ns; 14 and 1 diodes (the grade's 14 in two rounds). Global route came within 0.3 ns of routed on 19 (base) and 28 (grade) of the 30 worst endpoints (run 71). Revision B: +0.128 / +0.009 ns, 1.15% of instances disturbed, clock-tree differences 0; revision C: 15 spares rewired, 39 nets and 39 wires changed, every other wire as drawn, 0 antenna nets and 0 markers by the router's own check.
-- Every abstract carries antenna figures on all 205 signal pins and keeps release 1.3's pins, pin shapes and order, size and obstructions (PINS MATCH against run 63's abstracts).
-- Development sign-off (with `--record`, without `--release`, so with the kit's 862 extra DRC rules): `SIGNOFF PASS vpr` (29 passed) on run 75's base, setup +0.348 ns at slow (release 1.3: +0.310), hold +0.045 ns at fast (release 1.3: +0.039), IR drop 0.128%. `SIGNOFF PASS vpr_111` (30 passed, frozen 4 of 4), setup +0.564 ns at 9.0 ns (release 1.3: +0.336), hold +0.050 ns (release 1.3: +0.044). `SIGNOFF PASS vpr_revb` (30 passed, frozen 4 of 4 against run 75's base), setup +0.338 ns (release 1.3: +0.326), hold +0.052 ns (release 1.3: +0.053). Revision C on that revision B gives `SIGNOFF FAIL vpr_revc` (28 passed; routing and LVS fail on one Metal2 short between the unchanged, fixed `net13938` and the new net at right_6's multiplexer output; `frozen` passes 8 of 8), so it is not signed off (Open items). The release build is still to come, so the target table below is still release 1.3's.
-- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 4d4e057, the last commit but the README lines that report it, under `env -i` with only PATH and an empty HOME, in 1,428 s with nothing beside it.
+- RTL and bench (commit 5b9e8be): the locked bench's twelve runs pass, `+test=regport` with its withdrawals among them (query 20,900 cycles); `make sim-regport-timing` holds the port's figures that the interface description gives, and fails on the port before the change (`make sim-regport-timing-bad`).
+- Run 76 (commit 5b9e8be) laid out the base and the grade from synthesis. The base's development sign-off (`--record`, extra DRC rules) gave `SIGNOFF FAIL vpr` (27 passed; failed: clocks, electrical): the `rclk` tree's root drove 16 leaf buffers against the fanout limit of 8, and the feature registers came 0.673 ns after the mean `clk` arrival against 0.5 ns. Setup +0.519 ns, hold +0.053 ns, DRC, LVS and routing passed.
+- Run 77 (commit a1f9b2f) reran the ECO stage on run 76's repaired base and grade, which now splits a clock net over the fanout limit and advances a late port-register gate: `SIGNOFF PASS vpr_111` on the grade (30 passed, frozen 4 of 4; setup +0.463 ns at 9.0 ns, hold +0.053 ns at fast, port skew 0.242 ns, IR drop 0.117%); and `SIGNOFF FAIL vpr` on the base (28 passed; failed: clocks). The fanout and the feature registers pass, but `u_scorer.skid_valid` is clocked 0.531 ns before the mean against 0.5 ns. Setup +0.514 ns, hold +0.051 ns. The ECO stage now holds each port register in both directions (commit e1475d5).
+- Run 76's placement set one synchronizer's two stages 610 um apart with a scan hop buffer on its first stage, which the project's floorplan and scan check rejects; run 77's layouts keep it, so they are not hand-off layouts whatever their sign-off verdict. Global placement now moves each first stage onto its second (commit aa0eaa0). Run 78, `make signoff SIGNOFF_FLAGS=--record` of aa0eaa0 from a clean clone with e1475d5's ECO stage, builds all four levels with every fix; it had not finished when this README was written, so revision B and revision C of the mended design have no layout yet.
+- Revision C's stage now leaves the unchanged wires over a used spare free for the router and stops on any short of the changed and free nets (`make check-revc-shorts-bad`); it has not yet run on a layout (run 75's revision C failed sign-off on such a short).
+- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit aa0eaa0 under `env -i` with only PATH and an empty HOME, in 1,378 s, beside run 77's ECO stages and run 78.
+
+The target table below is release 1.3's.
 
 Release 1.3 (commit ef5d3ba, tag `v1.3`) is the current release, signed off. It adds the 111-MHz grade `vpr_111`. Its figures below come from run 63, the release build of that commit; the record of it is in later commits (runs/release_1.3.rst):
 
@@ -108,6 +112,8 @@ The floorplan, macro placement, power grid, spare grid and pins are release 1.3'
 - A flow step after detailed routing (stage `macro_diodes`) and again after the ECO stage (stage `eco_diodes`) puts an `sg13g2_antennanp` beside every macro input whose route below the level that joins diffusion would carry its gate over the kit's cumulative ratio, by the macro LEF's gate area and pin metal and 0.38 um² of pin excess taken from run 64's three gates (run 66). A diode already on the net counts where it joins; the step repeats up to three rounds, since its own reroute can move another macro net, and stops the build if a pin is left over 200 (`make check-macro-diodes-bad`). Revision B runs it, before and after its ECO stage, on the macro inputs that it reroutes. `scripts/macro_input_routes.tcl` lists every macro input with its route and estimate.
 - Hold repair keeps 50 ps of margin at the output ports and the macro inputs (20 ps elsewhere), and the repair round and the ECO stage put a strong buffer beside each driver with over 0.5 ns of slew on a path within 0.1 ns of failing setup (specification, Timing budgets; Global route and estimate).
 - Revision C's router holds every unchanged wire FIXED and each must come back word for word (`make check-revc-wires-bad`), but for the wires with metal on Metal1 to Metal3 over a used spare, which stay free; after the route the stage stops on any changed or free net whose metal touches another net's (`make check-revc-shorts-bad`). In run 71 the router had rerouted 45 unchanged nets and left two against the antenna rule, and in run 75 a fixed wire over right_6's multiplexer took the new output net's pin access, a short that the router's own check did not report. Its EMPTY_KEYFRAMES multiplexer moves to cluster right_6 and DROPPED_FEATURES's to right_3, since release 1.4's clock tree clocks `u_regs.count_value[0]` 0.56 ns after its event flop at fast (runs 73 and 74).
+- The ECO stage of the base and the grade splits a clock net over Liberty's fanout limit into groups of at most eight behind copies of its driver, and takes out the tree's delay buffer nearest a clock gate whose port registers are over 0.3 ns late at slow, extracted (flow/clock_edit.tcl, run 77); revision B keeps the base's tree.
+- Global placement moves each synchronizer's first stage onto its second stage, so that the two stay side by side and no scan hop buffer loads the first stage (commit aa0eaa0).
 - Each abstract carries `ANTENNAPARTIALMETALAREA`, `ANTENNADIFFAREA` and `ANTENNAGATEAREA` per layer on every signal pin from its own database, and `make check-antenna-figures-bad` is a project check.
 - `scripts/route_correlation.tcl` sets global route against routed slack endpoint by endpoint, and `scripts/grade_measure.tcl` times a base at its own period (`MEASURE_PERIOD`).
 
@@ -173,7 +179,10 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- Release 1.4 (in development): its release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/) has not been made. Run 75 meets or passes release 1.3's setup and hold margins on the base and the grade (after one attempt on each, run 71 fell short); revision B's hold at fast, +0.052 ns, is 1 ps under release 1.3's +0.053 ns and above the floor of +0.039 ns, and its flow timing reads +0.009 ns there (`index_write_data[28]`), because the ECO stage mends hold only below 0. Revision C fails its development sign-off on one Metal2 short: its router keeps every unchanged wire fixed, and `net13938`'s fixed Metal2 wire crosses right_6's multiplexer, whose new output net lands on it; the router's own check missed it (run 75). The next try leaves unfixed the unchanged nets that cross a used spare. Revision C's ECO script changed twice on release 1.4's revision B, each recorded as a fault: its equivalence walk passes diodes by, and its two multiplexers swap clusters for hold (runs 71, 73 and 74). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gives the same figures and differs in its header lines only; it waits for the release commit, because a changed stage input reruns every stage of the development builds.
+- Release 1.4 (in development): no level of the mended register port is signed off. Run 78 (`make signoff SIGNOFF_FLAGS=--record` of commit aa0eaa0 from a clean clone) is the build that carries every fix: the register port, the synchronizer placement, the ECO stage's clock edits and revision C's free wires and short check; it had not finished here. After it, the release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/) is still to be made. Revision B of run 75 held +0.052 ns at fast at sign-off with +0.009 ns in the flow's timing (`index_write_data[28]`), because the ECO stage mends hold only below 0. Revision C's ECO script changed on release 1.4's revision B, each change recorded as a fault: its equivalence walk passes diodes by, its two multiplexers swap clusters for hold (runs 71, 73 and 74), and the wires over a used spare stay free with a short check after the route (run 75's short). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gives the same figures and differs in its header lines only; it waits for the release commit, because a changed stage input reruns every stage.
+- The clock-tree stage's estimate put run 76's feature registers 0.38 ns after the `clk` register mean where the routed base had 0.67 ns; only the ECO stage, on extraction, sees the port skew that sign-off holds to 0.5 ns, and it can only take out a delay buffer of the tree (run 77: +0.687 to +0.302 ns). A late group with no such buffer above its gate is reported and left.
+- The locked bench drives `reg_req` and the host inputs with non-blocking assignments inside its tasks, which Verilator 5.046 runs as blocking (warning INITIALDLY), so the design can sample a change on the edge after which the bench makes it. The register-port timing bench drives its inputs 1 ps after the edge, and its counts are one edge longer than they would be with the locked bench's drive (tests/vpr_regport_timing_tb.sv).
+- Mutant 108 of sign-off's mutants check (the port's `engaged_seen` set on a take) survives the sign-off bench, which passes its bar with it; at the specified clocks it gives no functional error, and `make sim-regport-timing` fails on it by its figures alone (runs/release_1.4.rst, run 76).
 - Global routing in channel B at the column gap is crowded on Metal4 and Metal5, the only clock layers. Run 35, a placement without the spare cells, overflowed there by 10 on a slot feature bank's gated clock net after its first repair round. Runs 36 to 41 routed clean at global route, but a placement that differs there can overflow again.
 - Antennas on macro inputs (release 1.4 in development): the diode step runs before the repair round and again after the ECO stage, and stops the build if a macro input is left over 200 by its estimate; on run 75 no level's ECO database has one after the step. The estimate follows the macro LEF, whose data pins run 64's reading of the GDS found pessimistic (data pins up to 415 by the estimate passed it), so most of the diodes (19 of 22 on the base and the grade) sit on data pins that may not need them. Release 1.3's released layouts keep run 64's three gates (215.2 on the base, revision B and revision C; 244.5 and 234.4 on the grade) unrepaired.
 - Global route against routed on the base (run 71): 19 of the 30 worst endpoints within 0.3 ns; the popcounts of leaf slice 1 and node slice 3 and the fold into `u_bow.word` read 0.25 to 0.35 ns too well, and the estimate misjudges the long clock nets that cross a macro row (0.74 pF estimated against 0.56 pF extracted on `clknet_5_11_0_clk_regs`). Release 1.3's base still takes the hand table.
@@ -187,9 +196,9 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
 - Two drawn mutants survive sign-off's mutants check (29 of 30 and 19 of 20 caught, against bars of 26 and 14), and neither can be seen at the ports: mutant 4 moves the leaf address only while the leaf macros are idle, and mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The idle-macro check on the RTL catches both (`make sim-idle-macros-bad`), but it is outside the sign-off bench, whose design check allows no reach inside the design, so sign-off still counts them as survivors.
-- The plan's scan chain limit of 600 flops cannot hold the 5,779 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
+- The plan's scan chain limit of 600 flops cannot hold the 5,778 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
 - The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000 cells. They ran on the same databases outside the release runs (runs 42, 48, 45 and 56), not in them.
-- Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter. Such long nets broke the cumulative antenna rule on their first routes. The stage routes the changed nets on Metal2 to Metal4 and holds every other wire FIXED while the router runs: left routed, the unchanged nets were the router's to rip up, and on release 1.4's revision B it rerouted 45 of them and left two against the antenna rule (run 71). Each unchanged wire must come back word for word (`make check-revc-wires-bad`).
+- Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter. Such long nets broke the cumulative antenna rule on their first routes. The stage routes the changed nets on Metal2 to Metal4 and holds every other wire FIXED while the router runs: left routed, the unchanged nets were the router's to rip up, and on release 1.4's revision B it rerouted 45 of them and left two against the antenna rule (run 71). Each unchanged wire must come back word for word (`make check-revc-wires-bad`), but for those over a used spare, which stay free because a fixed wire there took the new output net's pin access (run 75); the stage's short check covers the changed and free nets' wires against every other net's, but not cell pins or obstructions, which are left to sign-off (`make check-revc-shorts-bad`).
 - The ECO stage's own equivalence proves only the flops that the change reaches (six). The whole netlist is proved by sign-off's `equiv` and `rtl` checks.
 - Revision C's register-port run reaches the clock offsets that the handshake's 4:1 clock ratio skips by stretching eight low phases of `rclk` by 10 ns in that run. The other eleven runs keep `rclk` at exactly 40 ns. A saturated counter cleared in the cycle of an event (65,535 to 1) is not swept.
 - The pin comparison takes the core origin and die size as arguments (from the integration notes), because the committed pin tables do not state them.
