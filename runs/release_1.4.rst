@@ -313,3 +313,12 @@ Run 76's global placer set ``u_regs.u_request_sync``'s two stages 610 um apart o
 
 Run 78 is ``make signoff SIGNOFF_FLAGS=--record`` of commit aa0eaa0 in a clean clone beside the locked limits, build/ empty, at 8 threads and at lower priority than run 77's sign-off runs. Run 78's ECO stages take commit e1475d5's flow/clock_edit.tcl and flow/eco.tcl, pulled into the clone before they started; the inputs of its earlier stages are the same in both commits. When this record was written it had reached the base's repair round and the grade's macro input diodes, and no level of it was built.
 
+Run 78's base and its sign-off
+------------------------------
+
+Run 78's base (stage times: global route 509 s, detailed route 2,004 s, macro input diodes 811 s, repair round 3,045 s, ECO stage 1,474 s): global route +0.230 ns of setup at slow; detailed route 0 markers; the repair round +0.145 ns setup and +0.018 ns hold at fast. The ECO stage split the ``rclk`` root (16 loads into two groups of 8), took ``delaybuf_25_clk`` out above the feature registers (+0.671 to +0.708 ns, then +0.286 to +0.323 ns), and put a ``sg13g2_buf_2`` in front of ``u_scorer.skid_valid``'s clock pin (−0.473 ns, then the ungated tree's port registers at −0.355 to −0.128 ns). Its first reroute left one antenna net, which the second pass's diode cleared. End: +0.138 ns setup and +0.018 ns hold in the flow's timing, no slew, capacitance, fanout or antenna miss. The final database's md5 is ffa82276d90c7997d58964083dc38083.
+
+- ``vpr`` (17:28 to 18:04, beside run 78's revision B build): ``SIGNOFF PASS vpr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, DRC with the kit's extra rules. Setup +0.495 ns at slow (run 75: +0.348), hold +0.046 ns at fast (run 75: +0.045), port skew 0.355 ns, IR drop 0.151% (1.82 mV), 32.12 mW, 20,900 query cycles, 30,931 synthesized and 42,652 placed cells. Its figures are in runs/signoff.csv.
+
+This is the first level of the mended register port signed off with every fix. The grade's, revision B's and revision C's builds and sign-off runs of run 78 had not finished when this record was written, and run 78's project checks had not run.
+

@@ -1,19 +1,19 @@
 name,figure,value
-vpr,bench_query_cycles,20887
-vpr,cell_area_um2,783948
+vpr,bench_query_cycles,20900
+vpr,cell_area_um2,788609
 vpr,core_area_um2,6.09451e+06
 vpr,die_area_um2,6.22662e+06
-vpr,excepted_endpoints,458
+vpr,excepted_endpoints,462
 vpr,exceptions,17
-vpr,hold_slack_ns,0.045171
+vpr,hold_slack_ns,0.045951
 vpr,max_delays_ns,10
 vpr,multicycles,5
 vpr,period_ns,10
-vpr,power_mw,33.2042
-vpr,setup_slack_ns,0.348199
-vpr,synth_cells,30859
-vpr,timed_endpoints,26563
-vpr,wire_length_um,3.30378e+06
+vpr,power_mw,32.1227
+vpr,setup_slack_ns,0.495197
+vpr,synth_cells,30931
+vpr,timed_endpoints,26593
+vpr,wire_length_um,3.30776e+06
 vpr_111,bench_query_cycles,20905
 vpr_111,cell_area_um2,774275
 vpr_111,core_area_um2,6.09451e+06
