@@ -320,5 +320,7 @@ Run 78's base (stage times: global route 509 s, detailed route 2,004 s, macro in
 
 - ``vpr`` (17:28 to 18:04, beside run 78's revision B build): ``SIGNOFF PASS vpr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, DRC with the kit's extra rules. Setup +0.495 ns at slow (run 75: +0.348), hold +0.046 ns at fast (run 75: +0.045), port skew 0.355 ns, IR drop 0.151% (1.82 mV), 32.12 mW, 20,900 query cycles, 30,931 synthesized and 42,652 placed cells. Its figures are in runs/signoff.csv.
 
-This is the first level of the mended register port signed off with every fix. The grade's, revision B's and revision C's builds and sign-off runs of run 78 had not finished when this record was written, and run 78's project checks had not run.
+- ``vpr_111`` (18:12 to 18:50, started by hand into build/signoff/vpr_111_manual once the base's run had ended, beside revision B's build): ``SIGNOFF PASS vpr_111: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen against run 78's base. Setup +0.308 ns at slow at 9.0 ns (run 77: +0.463), hold +0.043 ns at fast (run 77: +0.053), port skew 0.277 ns, IR drop 0.116% (1.39 mV), 34.28 mW, 20,905 query cycles, 41,965 placed cells; final database md5 5e2c13c9ccfd4b915c517153dbc6a6e8. Its figures are in runs/signoff.csv.
+
+The base and the grade are the first levels of the mended register port signed off with every fix. Revision B's and revision C's builds and sign-off runs of run 78 had not finished when this record was written, and run 78's project checks had not run.
 

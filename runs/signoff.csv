@@ -15,20 +15,20 @@ vpr,synth_cells,30931
 vpr,timed_endpoints,26593
 vpr,wire_length_um,3.30776e+06
 vpr_111,bench_query_cycles,20905
-vpr_111,cell_area_um2,774275
+vpr_111,cell_area_um2,775482
 vpr_111,core_area_um2,6.09451e+06
 vpr_111,die_area_um2,6.22662e+06
 vpr_111,excepted_endpoints,462
 vpr_111,exceptions,17
-vpr_111,hold_slack_ns,0.053259
+vpr_111,hold_slack_ns,0.043131
 vpr_111,max_delays_ns,9
 vpr_111,multicycles,5
 vpr_111,period_ns,9
-vpr_111,power_mw,34.2917
-vpr_111,setup_slack_ns,0.462604
+vpr_111,power_mw,34.2838
+vpr_111,setup_slack_ns,0.307775
 vpr_111,synth_cells,30931
 vpr_111,timed_endpoints,26593
-vpr_111,wire_length_um,3.28404e+06
+vpr_111,wire_length_um,3.27959e+06
 vpr_revb,bench_query_cycles,20887
 vpr_revb,cell_area_um2,791038
 vpr_revb,core_area_um2,6.09451e+06

@@ -16,12 +16,12 @@ The 111-MHz grade's final database (run 56, which the release build, run 63, rep
 
 ## Status
 
-Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction, gives each abstract antenna figures (runs/release_1.4.rst), and mends the register port: an access that the host withdraws with `reg_ack` low is never acknowledged, and the access after it is performed and answered with its own data (specification, Register handshake). The change reopens the RTL, so every level is being laid out again; of the mended design only run 78's base is signed off so far.
+Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction, gives each abstract antenna figures (runs/release_1.4.rst), and mends the register port: an access that the host withdraws with `reg_ack` low is never acknowledged, and the access after it is performed and answered with its own data (specification, Register handshake). The change reopens the RTL, so every level is being laid out again; of the mended design only run 78's base and grade are signed off so far.
 
 - RTL and bench (commit 5b9e8be): the locked bench's twelve runs pass, `+test=regport` with its withdrawals among them (query 20,900 cycles); `make sim-regport-timing` holds the port's figures that the interface description gives, and fails on the port before the change (`make sim-regport-timing-bad`).
 - Run 76 (commit 5b9e8be) laid out the base and the grade from synthesis. The base's development sign-off (`--record`, extra DRC rules) gave `SIGNOFF FAIL vpr` (27 passed; failed: clocks, electrical): the `rclk` tree's root drove 16 leaf buffers against the fanout limit of 8, and the feature registers came 0.673 ns after the mean `clk` arrival against 0.5 ns. Setup +0.519 ns, hold +0.053 ns, DRC, LVS and routing passed.
 - Run 77 (commit a1f9b2f) reran the ECO stage on run 76's repaired base and grade, which now splits a clock net over the fanout limit and advances a late port-register gate: `SIGNOFF PASS vpr_111` on the grade (30 passed, frozen 4 of 4; setup +0.463 ns at 9.0 ns, hold +0.053 ns at fast, port skew 0.242 ns, IR drop 0.117%); and `SIGNOFF FAIL vpr` on the base (28 passed; failed: clocks). The fanout and the feature registers pass, but `u_scorer.skid_valid` is clocked 0.531 ns before the mean against 0.5 ns. Setup +0.514 ns, hold +0.051 ns. The ECO stage now holds each port register in both directions (commit e1475d5).
-- Run 76's placement set one synchronizer's two stages 610 um apart with a scan hop buffer on its first stage, which the project's floorplan and scan check rejects; run 77's layouts keep it, so they are not hand-off layouts whatever their sign-off verdict. Global placement now moves each first stage onto its second (commit aa0eaa0). Run 78, `make signoff SIGNOFF_FLAGS=--record` of aa0eaa0 from a clean clone with e1475d5's ECO stage, builds all four levels with every fix; its base gives `SIGNOFF PASS vpr` (29 passed; setup +0.495 ns, hold +0.046 ns at fast, port skew 0.355 ns, IR drop 0.151%), the first level of the mended design signed off. Its grade, revision B and revision C had not finished when this README was written, so revision B and revision C of the mended design have no signed-off layout yet.
+- Run 76's placement set one synchronizer's two stages 610 um apart with a scan hop buffer on its first stage, which the project's floorplan and scan check rejects; run 77's layouts keep it, so they are not hand-off layouts whatever their sign-off verdict. Global placement now moves each first stage onto its second (commit aa0eaa0). Run 78, `make signoff SIGNOFF_FLAGS=--record` of aa0eaa0 from a clean clone with e1475d5's ECO stage, builds all four levels with every fix; its base gives `SIGNOFF PASS vpr` (29 passed; setup +0.495 ns, hold +0.046 ns at fast, port skew 0.355 ns, IR drop 0.151%) and its grade `SIGNOFF PASS vpr_111` (30 passed; setup +0.308 ns at 9.0 ns, hold +0.043 ns, port skew 0.277 ns), the first levels of the mended design signed off. Its revision B and revision C had not finished when this README was written, so revision B and revision C of the mended design have no signed-off layout yet.
 - Revision C's stage now leaves the unchanged wires over a used spare free for the router and stops on any short of the changed and free nets (`make check-revc-shorts-bad`); it has not yet run on a layout (run 75's revision C failed sign-off on such a short).
 - `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 8579188, the last commit but the README lines that report it, under `env -i` with only PATH and an empty HOME, in 1,213 s beside run 78's build (and on aa0eaa0 in 1,378 s).
 
@@ -179,7 +179,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- Release 1.4 (in development): of the mended register port only run 78's base is signed off (`SIGNOFF PASS vpr`). Run 78 (`make signoff SIGNOFF_FLAGS=--record` of commit aa0eaa0 from a clean clone) is the build that carries every fix: the register port, the synchronizer placement, the ECO stage's clock edits and revision C's free wires and short check; its grade, revision B and revision C had not finished here, nor its project checks. After it, the release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/) is still to be made. Revision B of run 75 held +0.052 ns at fast at sign-off with +0.009 ns in the flow's timing (`index_write_data[28]`), because the ECO stage mends hold only below 0. Revision C's ECO script changed on release 1.4's revision B, each change recorded as a fault: its equivalence walk passes diodes by, its two multiplexers swap clusters for hold (runs 71, 73 and 74), and the wires over a used spare stay free with a short check after the route (run 75's short). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gives the same figures and differs in its header lines only; it waits for the release commit, because a changed stage input reruns every stage.
+- Release 1.4 (in development): of the mended register port only run 78's base and grade are signed off (`SIGNOFF PASS vpr`, `SIGNOFF PASS vpr_111`). Run 78 (`make signoff SIGNOFF_FLAGS=--record` of commit aa0eaa0 from a clean clone) is the build that carries every fix: the register port, the synchronizer placement, the ECO stage's clock edits and revision C's free wires and short check; its revision B and revision C had not finished here, nor its project checks. After it, the release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/) is still to be made. Revision B of run 75 held +0.052 ns at fast at sign-off with +0.009 ns in the flow's timing (`index_write_data[28]`), because the ECO stage mends hold only below 0. Revision C's ECO script changed on release 1.4's revision B, each change recorded as a fault: its equivalence walk passes diodes by, its two multiplexers swap clusters for hold (runs 71, 73 and 74), and the wires over a used spare stay free with a short check after the route (run 75's short). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gives the same figures and differs in its header lines only; it waits for the release commit, because a changed stage input reruns every stage.
 - The clock-tree stage's estimate put run 76's feature registers 0.38 ns after the `clk` register mean where the routed base had 0.67 ns; only the ECO stage, on extraction, sees the port skew that sign-off holds to 0.5 ns, and it can only take out a delay buffer of the tree (run 77: +0.687 to +0.302 ns). A late group with no such buffer above its gate is reported and left.
 - The locked bench drives `reg_req` and the host inputs with non-blocking assignments inside its tasks, which Verilator 5.046 runs as blocking (warning INITIALDLY), so the design can sample a change on the edge after which the bench makes it. The register-port timing bench drives its inputs 1 ps after the edge, and its counts are one edge longer than they would be with the locked bench's drive (tests/vpr_regport_timing_tb.sv).
 - Mutant 108 of sign-off's mutants check (the port's `engaged_seen` set on a take) survives the sign-off bench, which passes its bar with it; at the specified clocks it gives no functional error, and `make sim-regport-timing` fails on it by its figures alone (runs/release_1.4.rst, run 76).
