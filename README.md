@@ -23,7 +23,7 @@ Release 1.4 is in development and not signed off; release 1.3 stays current. Rel
 - Run 77 (commit a1f9b2f) reran the ECO stage on run 76's repaired base and grade, which now splits a clock net over the fanout limit and advances a late port-register gate: `SIGNOFF PASS vpr_111` on the grade (30 passed, frozen 4 of 4; setup +0.463 ns at 9.0 ns, hold +0.053 ns at fast, port skew 0.242 ns, IR drop 0.117%); and `SIGNOFF FAIL vpr` on the base (28 passed; failed: clocks). The fanout and the feature registers pass, but `u_scorer.skid_valid` is clocked 0.531 ns before the mean against 0.5 ns. Setup +0.514 ns, hold +0.051 ns. The ECO stage now holds each port register in both directions (commit e1475d5).
 - Run 76's placement set one synchronizer's two stages 610 um apart with a scan hop buffer on its first stage, which the project's floorplan and scan check rejects; run 77's layouts keep it, so they are not hand-off layouts whatever their sign-off verdict. Global placement now moves each first stage onto its second (commit aa0eaa0). Run 78, `make signoff SIGNOFF_FLAGS=--record` of aa0eaa0 from a clean clone with e1475d5's ECO stage, builds all four levels with every fix; its base gives `SIGNOFF PASS vpr` (29 passed; setup +0.495 ns, hold +0.046 ns at fast, port skew 0.355 ns, IR drop 0.151%) and its grade `SIGNOFF PASS vpr_111` (30 passed; setup +0.308 ns at 9.0 ns, hold +0.043 ns, port skew 0.277 ns), the first levels of the mended design signed off. Its revision B and revision C had not finished when this README was written, so revision B and revision C of the mended design have no signed-off layout yet.
 - Revision C's stage now leaves the unchanged wires over a used spare free for the router and stops on any short of the changed and free nets (`make check-revc-shorts-bad`); it has not yet run on a layout (run 75's revision C failed sign-off on such a short).
-- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 8579188, the last commit but the README lines that report it, under `env -i` with only PATH and an empty HOME, in 1,213 s beside run 78's build (and on aa0eaa0 in 1,378 s).
+- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 8579188 (the later commits change only the README, the run records, runs/signoff.csv and the pictures), under `env -i` with only PATH and an empty HOME, in 1,213 s beside run 78's build (and on aa0eaa0 in 1,378 s).
 
 The target table below is release 1.3's.
 
