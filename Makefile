@@ -281,6 +281,19 @@ check-revc-shorts-bad:
 	@grep "^shorts of\|^drew\|^short check" $(LOGS)/revc_short.log
 	@echo "the short check names the drawn short"
 
+# Revision C's function check must pass the two decoder nets that the ID
+# select takes and stop on each of three wrong nets.
+.PHONY: check-revc-function-bad
+check-revc-function-bad:
+	@mkdir -p $(LOGS)
+	@if $(OPENROAD) tests/cases/revc_function_bad.tcl > $(LOGS)/revc_function.log 2>&1; then \
+	  echo "the function check case ended without an error"; exit 1; \
+	fi
+	@grep "net, " $(LOGS)/revc_function.log
+	@grep -q "^function check stopped on all 3 wrong nets and passed both right nets" $(LOGS)/revc_function.log \
+	  || { tail -n 3 $(LOGS)/revc_function.log; echo "the function check missed a case"; exit 1; }
+	@echo "the function check stops on each wrong net"
+
 # A macro input still over the ratio must stop the diode step: with no round
 # allowed, the pins of the routed base that need a diode are left over.
 .PHONY: check-macro-diodes-bad
@@ -307,7 +320,7 @@ check-macro-diodes-bad:
 SIGNOFF_FLAGS ?=
 signoff_levels := vpr vpr_revb vpr_revc vpr_111
 project_checks := check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad check-antenna-figures-bad \
-  check-macro-diodes-bad check-revc-wires-bad check-revc-shorts-bad \
+  check-macro-diodes-bad check-revc-wires-bad check-revc-shorts-bad check-revc-function-bad \
   check-disturbance-bad check-compare-builds-bad check-compare-gds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
   sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
   sim-readback-bad sim-revc-regport sim-revc-regport-bad sim-regport-timing sim-regport-timing-bad
@@ -588,7 +601,7 @@ revc_synth_command = BUILD_DIR=$(REVC_DIR) RTL_FILES="$(revc_rtl_files)" yosys -
   && BUILD_DIR=$(REVC_DIR) $(OPENROAD) flow/synth_report.tcl
 
 revc_inputs := $(REVC_START) $(revc_synth_output) $(common) flow/edit.tcl flow/routing.tcl flow/extract.tcl eco/revc_wires.tcl \
-  flow/stream_gds.py eco/revc.tcl eco/revc_equiv.tcl eco/revc_clock_gate.v eco/revc_final.tcl eco/report_disturbance.tcl \
+  flow/stream_gds.py eco/revc.tcl eco/revc_netlist.tcl eco/revc_equiv.tcl eco/revc_clock_gate.v eco/revc_final.tcl eco/report_disturbance.tcl \
   eco/revc_picture.py scripts/compare_builds.tcl constraints/vpr_func.sdc constraints/vpr_revb_func.sdc
 revc_settings := $(REVC_START) $(REVC_DIR)
 revc_output := $(REVC_DIR)/final.gds

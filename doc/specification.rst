@@ -750,7 +750,7 @@ Revision C changes two behaviours of the register unit on revision B's routed la
 - Each event counter's bit 0 takes the event, not 0, when the counter is cleared. One multiplexer in front of the bit-0 flip-flop selects, under that counter's clear, between the bit's present next state and the event pulse. The clear also opens the counter's clock gate, so the bit is loaded in that cycle whatever the saturation. The upper bits still clear to 0.
 - ID reads 0x5650_5202. Only the read-data terms of ID bits 0 and 1 change.
 
-The changed nets are routed on Metal2 to Metal4 alone. Every other wire is held FIXED while the router runs and must come back word for word, except a wire with metal on Metal1 to Metal3 over a used spare, which stays free so that the router can reach the spare's pins (eco/revc.tcl). Left routed, the unchanged nets are the router's to rip up where a changed net meets them, and a wire held fixed over a spare's pin keeps the new net's pin access off it only by the router's own check, which missed one such short (run 75). After the route the metal of every changed and free net must touch no other net's metal on its layer, special wires included (eco/revc_wires.tcl; cell pins and obstructions are left to sign-off), and every net must meet the antenna rule.
+The changed nets are routed on Metal2 to Metal4 alone. A net with metal on Metal1 or Metal2 over a used spare loses its wire too and is routed again with them, so that the router can reach the spare's pins (eco/revc.tcl). Every other wire is held FIXED while the router runs and must come back word for word. Left routed, the unchanged nets are the router's to rip up where a changed net meets them. A wire held fixed over a spare's pin keeps the new net's pin access off it only by the router's own check, which missed one such short (run 75), and a wire kept there without guides stayed shorted to the new net through all of the router's iterations (run 78). A net that crosses a spare only on Metal3 or above keeps its wire: one such long net, routed again below Metal5, broke the cumulative antenna rule (run 78). After the route the metal of every changed and rerouted net must touch no other net's metal on its layer, special wires included (eco/revc_wires.tcl; cell pins and obstructions are left to sign-off), and every net must meet the antenna rule.
 
 The changed register unit is kept as a patch to the frozen RTL, which make applies to a copy for revision C alone. The base and revision B are built from the frozen RTL and keep their verdicts. Revision C keeps revision B's pins, outline, port budgets and clock tree.
 
@@ -907,7 +907,7 @@ The worst bound, 113.8 um, is on the two-port macro's address pins. Each pin is 
 
 The step (flow/macro_diodes.tcl) runs on the routed base twice: before the repair round (stage ``macro_diodes``) and after the ECO stage (stage ``eco_diodes``), since both reroute nets. For every macro input whose estimated ratio at any level below the one that joins diffusion is over 200 (flow/antenna.tcl), it puts an ``sg13g2_antennanp`` beside the pin, on the pin's net, and routes the change as one incremental edit, as the repair round does with its diodes. A diode already on the net counts as diffusion at the level where its piece of the net joins the pin's, so a pin that a diode already protects is under the ratio and left alone, and one whose diode joins only above its long run gets one of its own. The edit's reroute can move another macro input's net, so the pins are looked at again on the new routes, up to three rounds, and the step stops the build if a pin is still over 200 after them. ``reports/macro_diodes.rpt`` and ``reports/eco_diodes.rpt`` list each diode with its pin, net, route below the level that joins diffusion, bound and ratio, and the same pins after the edit. On run 47's routed base the step put in 14 diodes, 13 on data pins and one on ``u_node_mem0/A_ADDR[7]``, and the reroute left no router marker.
 
-Revision B runs the same step on its rerouted database before its ECO stage and again after it, but only on macro inputs whose net it rerouted or added (the nets whose wire differs from the base's final database), and its diodes count in its 3%. Revision C adds no cell: its router keeps every unchanged wire as drawn but those over a used spare (see Revision C), and a changed or free net that broke the bound would have to be fixed by its route alone, or listed.
+Revision B runs the same step on its rerouted database before its ECO stage and again after it, but only on macro inputs whose net it rerouted or added (the nets whose wire differs from the base's final database), and its diodes count in its 3%. Revision C adds no cell: its router keeps every unchanged wire as drawn but those on Metal1 or Metal2 over a used spare (see Revision C), and a changed or rerouted net that broke the bound would have to be fixed by its route alone, or listed.
 
 The project keeps no antenna check of its own: sign-off's antenna check is the verdict, and the estimate above only chooses the pins that get a diode.
 

@@ -14,93 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "start $start_db"
 
-# NAMES
-# Instance and net names from the netlist carry escaped brackets.
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-proc inst_named {name} {
-  set inst [$::block findInst [escaped $name]]
-  if {$inst eq "NULL"} {
-    error "no instance $name in $::start_db"
-  }
-  return $inst
-}
-proc net_named {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::block findNet [escaped $name]]
-  }
-  if {$net eq "NULL"} {
-    error "no net $name in $::start_db"
-  }
-  return $net
-}
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "[$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "net [$net getName] has no cell driver"
-}
-proc master_of {inst} {
-  return [[$inst getMaster] getName]
-}
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  error "[$inst getName] drives no net"
-}
-
-# The net that a chain of buffers and hold delay cells repeats.
-proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [master_of $inst]]
-}
-proc buffered_source {net} {
-  set driver [driver_inst $net]
-  while {[is_repeater $driver]} {
-    set net [pin_net $driver A]
-    set driver [driver_inst $net]
-  }
-  return $net
-}
-
-# Nets within a few gates of a pin's input side, buffers looked through.
-proc fanin_nets {net depth} {
-  set nets [list [$net getName]]
-  if {$depth == 0} {
-    return $nets
-  }
-  set driver [driver_inst $net]
-  if {[string match *dfr* [master_of $driver]]} {
-    return $nets
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets {*}[fanin_nets [$iterm getNet] [expr {[is_repeater $driver] ? $depth : $depth - 1}]]
-    }
-  }
-  return [lsort -unique $nets]
-}
-
-proc expect_master {net masters role} {
-  set driver [driver_inst $net]
-  if {[master_of $driver] ni $masters} {
-    error "$role: [$net getName] is driven by [$driver getName] ([master_of $driver]), expected one of $masters"
-  }
-  return $driver
-}
+source eco/revc_netlist.tcl
 
 # START STATE
 proc instance_state {inst} {
@@ -167,28 +81,27 @@ foreach {index name flop_name event_flop} $counters {
 }
 
 # ID READ DATA
-# The ID is the read value at address 0 in the decode state of a read. Its
-# select is built from the decoder's own terms, and bits 0 and 1 of the read
-# value flip under it: in the base the ID's bit 0 is 1 and bit 1 is 0 there.
-proc expect_address_pair {net bits} {
-  set gate [expect_master $net sg13g2_nor2_1 "address bits $bits"]
-  set sources [lsort [lmap pin {A B} {[driver_inst [buffered_source [pin_net $gate $pin]]] getName}]]
-  set expected [lsort [lmap bit $bits {format {u_regs.access_address[%d]} $bit}]]
-  if {[string map {\\ {}} $sources] ne $expected} {
-    error "[$net getName] is nor of $sources, expected $expected"
-  }
-}
-set id_read_blocked _08891_
-set address_high_zero _08852_
-set address_low_zero _08849_
-set address_middle_zero _08830_
-expect_address_pair [net_named $address_low_zero] {0 1}
-expect_address_pair [net_named $address_middle_zero] {2 3}
-expect_master [net_named $address_high_zero] sg13g2_nor2_1 "address bits 11 to 4"
-expect_master [net_named $id_read_blocked] sg13g2_nand2_1 "decode of a read"
+# The ID is the read value at address 0 in the decode state of a read, where
+# the base's bit 0 is 1 and bit 1 is 0. Its select is built from three nets
+# of the register unit's decoder: address zero, the decode state and the
+# access's write flop, whose 0 makes it a read. The two gate nets are named as
+# release 1.4's synthesis names them, and each is held to its function over
+# the flops that feed it, so that a netlist that names them otherwise stops
+# here. Bits 0 and 1 of the read value flip under the select.
+set address_zero _09180_
+set decode_state _09157_
+set access_write [pin_net [inst_named idf_write] Q]
+set address_flops [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {pin_net [inst_named "u_regs.access_address\[$bit\]"] Q}]
+set state_flops [lmap bit {0 1 2} {pin_net [inst_named "u_regs.state\[$bit\]"] Q}]
+expect_function [net_named $address_zero] $address_flops {{bits} {expr {[lsearch $bits 1] < 0}}} "address zero"
+# The decode state is 1 in the register unit's state encoding.
+expect_function [net_named $decode_state] $state_flops {{bits} {expr {$bits eq {1 0 0}}}} "decode state"
 foreach bit {0 1} {
   set read_next($bit) "u_regs.read_next\[$bit\]"
-  expect_master [net_named $read_next($bit)] sg13g2_o21ai_1 "read value bit $bit"
+  set loaded [buffered_source [pin_net [inst_named "read_data\[$bit\]"] D]]
+  if {[$loaded getName] ne [[net_named $read_next($bit)] getName]} {
+    error "read_data\[$bit\]/D is loaded from [$loaded getName], not from $read_next($bit)"
+  }
 }
 
 # SPARES
@@ -256,10 +169,8 @@ set_routing_resources
 set_routing_layers -signal Metal3-Metal4 -clock Metal4-Metal5
 global_route -start_incremental
 
-use_spare right_3 inverter_0 [list A $id_read_blocked] revc_id_read
-use_spare right_3 nand2_0 [list A $address_high_zero B $address_low_zero] revc_id_address_high_low
-use_spare right_3 nand2_1 [list A $address_middle_zero B revc_id_read] revc_id_address_middle
-use_spare right_3 nor2_0 {A revc_id_address_high_low B revc_id_address_middle} revc_id_select
+use_spare right_3 nand2_0 [list A $address_zero B $decode_state] revc_id_address_decode
+use_spare right_3 nor2_0 [list A revc_id_address_decode B [$access_write getName]] revc_id_select
 use_spare right_3 inverter_1 [list A $read_next(0)] revc_read_next_0_inverted
 use_spare right_3 nor2_1 {A revc_read_next_0_inverted B revc_id_select} revc_read_next_0
 use_spare right_3 xor2 [list A $read_next(1) B revc_id_select] revc_read_next_1
@@ -300,8 +211,16 @@ proc counter_next_xor {cluster name} {
 }
 counter_next_mux right_6 EMPTY_KEYFRAMES
 counter_next_mux right_3 DROPPED_FEATURES
-counter_next_nand right_6 REFUSED_INSERTS
-counter_next_xor right_6 SHORT_FEATURES
+# The NOR form needs an inverted clear in the netlist, which release 1.4's
+# synthesis gives REFUSED_INSERTS (release 1.3's gave it SHORT_FEATURES). The
+# counter that has one takes that form and the other the NAND form.
+if {[counter SHORT_FEATURES not_clear] ne ""} {
+  lassign {SHORT_FEATURES REFUSED_INSERTS} nor_counter nand_counter
+} else {
+  lassign {REFUSED_INSERTS SHORT_FEATURES} nor_counter nand_counter
+}
+counter_next_nand right_6 $nand_counter
+counter_next_xor right_6 $nor_counter
 
 # NOTHING ELSE CHANGES
 # No cell is added, removed, resized or moved, and only the used spares and
@@ -433,9 +352,28 @@ puts [read [open $report_dir/revc_equiv.rpt]]
 
 
 # ROUTING
-# Only the changed nets lose their wires, and TopMetal1, TopVia1 and the fill
-# stay as drawn.
-foreach name $changed_nets {
+# The changed nets lose their wires, and so does each unchanged net with
+# metal on Metal1 or Metal2 over a used spare (a free net), which is routed
+# again with them. The router reaches a spare's pins through Via1 from
+# Metal2, and a wire left there keeps it from them: in run 75 the router drew the new
+# net on right_6's multiplexer output onto net13938's fixed Metal2 wire over
+# that cell and reported no marker, and in run 78 net14680's Metal2 wire over
+# right_6's XOR gate, kept but without guides, shorted to the new net on its
+# output through all of the router's iterations. A free net keeps its pins,
+# so one of them is taken off and put back, which marks the net for the
+# incremental global route. TopMetal1, TopVia1 and the fill stay as drawn.
+set free_nets [nets_over_cells $used_spares $changed_nets]
+set channel [open $report_dir/revc_free_nets.txt w]
+puts $channel [join [lmap name $free_nets {string map {\\ {}} $name}] \n]
+close $channel
+puts "[llength $free_nets] unchanged nets over a used spare routed again: [join $free_nets {, }]"
+foreach name $free_nets {
+  set net [net_named $name]
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+foreach name [concat $changed_nets $free_nets] {
   set net [net_named $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -452,7 +390,7 @@ global_route -end_incremental -congestion_report_file $report_dir/revc_congestio
 # lose their guides, which only the first route needed. Their wires stay.
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 set changed_lookup [dict create]
-foreach name $changed_nets {
+foreach name [concat $changed_nets $free_nets] {
   dict set changed_lookup $name 1
 }
 
@@ -488,18 +426,7 @@ puts "$dropped_guides guides dropped from unchanged nets, $moved_guides moved do
 # unchanged wire is written again with FIXED paths, then with its own paths
 # after the route, and must come back word for word.
 
-#
-# An unchanged wire with metal on Metal1 to Metal3 over a used spare stays
-# free: fixed, it keeps the router from the spare's pins, and in run 75 the
-# router drew the new net on right_6's multiplexer output onto net13938's
-# fixed Metal2 wire over that cell and reported no marker. The free nets may
-# be routed again; the antenna and short checks below cover them.
-set free_nets [nets_over_cells $used_spares [dict keys $changed_lookup]]
-set channel [open $report_dir/revc_free_nets.txt w]
-puts $channel [join [lmap name $free_nets {string map {\\ {}} $name}] \n]
-close $channel
-puts "[llength $free_nets] unchanged nets over a used spare left free: [join $free_nets {, }]"
-set fixed_wires [fix_wires [concat [dict keys $changed_lookup] $free_nets]]
+set fixed_wires [fix_wires [dict keys $changed_lookup]]
 puts "[dict size $fixed_wires] unchanged wires fixed for the route"
 
 detailed_route -output_drc $report_dir/revc_route_drc.rpt -or_seed 1 -verbose 1
@@ -513,7 +440,7 @@ puts "[dict size $fixed_wires] unchanged wires as drawn after the route"
 
 # The router's own check reported no marker on run 75's short, so the metal
 # of the changed and free nets is held against every other net's here.
-set shorts [wire_shorts [concat [dict keys $changed_lookup] $free_nets]]
+set shorts [wire_shorts [dict keys $changed_lookup]]
 set channel [open $report_dir/revc_shorts.rpt w]
 puts $channel "metal of the changed and free nets touching another net's: [llength $shorts]"
 foreach short $shorts {

@@ -219,16 +219,20 @@ proc other_nets_touching {except regions} {
 }
 
 # SPARE CROSSINGS
-# The unchanged, routed nets whose metal on Metal1 to Metal3 lies over one of
-# the named instances. The router reaches a spare's pins from Metal2 and
-# Metal3, so such a wire must stay free to move (run 75: a fixed Metal2 wire
-# over right_6's multiplexer shorted to the new net on its output pin).
+# The unchanged, routed nets whose metal on Metal1 or Metal2 lies over one of
+# the named instances. The router reaches a spare's Metal1 pins through Via1
+# from Metal2, and metal there keeps it from them, so eco/revc.tcl routes
+# such a net again with the changed nets (run 75: a fixed Metal2 wire over
+# right_6's multiplexer shorted to the new net on its output pin; run 78: a
+# kept wire without guides did the same). Metal3 and above are left: a long
+# net that only crosses a spare there, routed again below Metal5, broke the
+# cumulative antenna rule (run 78: net15629, 225.0 against 200 on Metal3).
 proc nets_over_cells {inst_names except} {
   set block [ord::get_db_block]
   set regions {}
   foreach name $inst_names {
     set box [[$block findInst $name] getBBox]
-    foreach layer {Metal1 Metal2 Metal3} {
+    foreach layer {Metal1 Metal2} {
       lappend regions [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
