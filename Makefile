@@ -281,18 +281,32 @@ check-revc-shorts-bad:
 	@grep "^shorts of\|^drew\|^short check" $(LOGS)/revc_short.log
 	@echo "the short check names the drawn short"
 
+comma := ,
+
+# $(call failing_case,SCRIPT,LOG,SHOWN,EXPECTED,SAID): SCRIPT must end in an
+# error, its log must show the lines that match SHOWN and a line that starts
+# with EXPECTED, and SAID is printed.
+define failing_case
+	@mkdir -p $(LOGS)
+	@if $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1; then \
+	  echo "$(1) ended without an error"; exit 1; \
+	fi
+	@grep "$(3)" $(LOGS)/$(2).log
+	@grep -q "^$(4)" $(LOGS)/$(2).log || { tail -n 3 $(LOGS)/$(2).log; echo "$(1): not caught: $(4)"; exit 1; }
+	@echo "$(5)"
+endef
+
 # Revision C's function check must pass the two decoder nets that the ID
 # select takes and stop on each of three wrong nets.
 .PHONY: check-revc-function-bad
 check-revc-function-bad:
-	@mkdir -p $(LOGS)
-	@if $(OPENROAD) tests/cases/revc_function_bad.tcl > $(LOGS)/revc_function.log 2>&1; then \
-	  echo "the function check case ended without an error"; exit 1; \
-	fi
-	@grep "net, " $(LOGS)/revc_function.log
-	@grep -q "^function check stopped on all 3 wrong nets and passed both right nets" $(LOGS)/revc_function.log \
-	  || { tail -n 3 $(LOGS)/revc_function.log; echo "the function check missed a case"; exit 1; }
-	@echo "the function check stops on each wrong net"
+	$(call failing_case,tests/cases/revc_function_bad.tcl,revc_function,net$(comma) ,function check stopped on all 3 wrong nets and passed both right nets,the function check stops on each wrong net)
+
+# Revision C's TopMetal1 check must name the one net of three that crosses
+# to the register unit on TopMetal1.
+.PHONY: check-revc-top-metal-bad
+check-revc-top-metal-bad:
+	$(call failing_case,tests/cases/revc_top_metal.tcl,revc_top_metal,TopMetal1,top-metal check names the dropped_feature output alone,the TopMetal1 check names the net on TopMetal1)
 
 # A macro input still over the ratio must stop the diode step: with no round
 # allowed, the pins of the routed base that need a diode are left over.
@@ -320,7 +334,7 @@ check-macro-diodes-bad:
 SIGNOFF_FLAGS ?=
 signoff_levels := vpr vpr_revb vpr_revc vpr_111
 project_checks := check-floorplan check-floorplan-revb check-floorplan-bad check-gds-bad check-supply-bad check-antenna-figures-bad \
-  check-macro-diodes-bad check-revc-wires-bad check-revc-shorts-bad check-revc-function-bad \
+  check-macro-diodes-bad check-revc-wires-bad check-revc-shorts-bad check-revc-function-bad check-revc-top-metal-bad \
   check-disturbance-bad check-compare-builds-bad check-compare-gds-bad check-compare-pins-bad check-revc-equiv-bad sim-scan-shift-bad \
   sim-four-state sim-four-state-bad sim-capacity sim-word-latency sim-word-latency-bad sim-idle-macros-bad \
   sim-readback-bad sim-revc-regport sim-revc-regport-bad sim-regport-timing sim-regport-timing-bad

@@ -187,8 +187,32 @@ foreach bit {0 1} {
 proc counter {name field} {
   return [dict get $::counter_nets $name $field]
 }
+# The multiplexer takes the event net itself, unless that net reaches
+# TopMetal1: revision C keeps revision B's TopMetal1 and TopVia1, so such a
+# net keeps its wire and gains no load. The event then comes from the
+# netlist's own inverter of it, through the cluster's spare inverter. On
+# run 78's revision B, dropped_feature's net crosses to the register unit on
+# TopMetal1, and rerouted on Metal2 to Metal4 it lost its TopVia1, which
+# sign-off's frozen check failed.
+proc counter_event_input {cluster name} {
+  set event [net_named [counter $name event]]
+  if {![wire_on_layer $event TopMetal1]} {
+    return [$event getName]
+  }
+  foreach iterm [$event getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [master_of $inst]]} {
+      set inverted [output_net $inst]
+      if {[wire_on_layer $inverted TopMetal1]} continue
+      puts "$name: the event net [$event getName] reaches TopMetal1, so the event comes from [$inverted getName] through a spare inverter"
+      return [use_spare $cluster inverter_0 [list A [$inverted getName]] revc_[string tolower $name]_event]
+    }
+  }
+  error "$name: the event net [$event getName] reaches TopMetal1 and has no inverter load that does not"
+}
 proc counter_next_mux {cluster name} {
-  set output [use_spare $cluster mux2 [list A0 [counter $name next] A1 [counter $name event] S [counter $name clear]] \
+  set event [counter_event_input $cluster $name]
+  set output [use_spare $cluster mux2 [list A0 [counter $name next] A1 $event S [counter $name clear]] \
                 revc_[string tolower $name]_next_0]
   move_load [counter $name flop] D $output
 }
@@ -367,6 +391,12 @@ set channel [open $report_dir/revc_free_nets.txt w]
 puts $channel [join [lmap name $free_nets {string map {\\ {}} $name}] \n]
 close $channel
 puts "[llength $free_nets] unchanged nets over a used spare routed again: [join $free_nets {, }]"
+set top_nets [lmap name [concat $changed_nets $free_nets] {
+  expr {[wire_on_layer [net_named $name] TopMetal1] ? $name : [continue]}
+}]
+if {[llength $top_nets]} {
+  error "nets to be routed again reach TopMetal1, which revision C keeps as revision B's: [join $top_nets {, }]"
+}
 foreach name $free_nets {
   set net [net_named $name]
   set iterm [lindex [$net getITerms] 0]

@@ -218,6 +218,19 @@ proc other_nets_touching {except regions} {
   return $found
 }
 
+# TOP LAYERS
+# Revision C keeps revision B's TopMetal1 and TopVia1 shapes, so a net whose
+# wire reaches TopMetal1 (a TopVia1 has metal there too) must keep its wire.
+# tests/cases/revc_top_metal.tcl shows the check on a net that does.
+proc wire_on_layer {net layer} {
+  foreach box [wire_boxes $net] {
+    if {[lindex $box 0] eq $layer} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SPARE CROSSINGS
 # The unchanged, routed nets whose metal on Metal1 or Metal2 lies over one of
 # the named instances. The router reaches a spare's Metal1 pins through Via1
