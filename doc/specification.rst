@@ -750,7 +750,7 @@ Revision C changes two behaviours of the register unit on revision B's routed la
 - Each event counter's bit 0 takes the event, not 0, when the counter is cleared. One multiplexer in front of the bit-0 flip-flop selects, under that counter's clear, between the bit's present next state and the event pulse. The clear also opens the counter's clock gate, so the bit is loaded in that cycle whatever the saturation. The upper bits still clear to 0.
 - ID reads 0x5650_5202. Only the read-data terms of ID bits 0 and 1 change.
 
-The changed nets are routed on Metal2 to Metal4 alone. A net with metal on Metal1 or Metal2 over a used spare loses its wire too and is routed again with them, so that the router can reach the spare's pins (eco/revc.tcl). Every other wire is held FIXED while the router runs and must come back word for word. Left routed, the unchanged nets are the router's to rip up where a changed net meets them. A wire held fixed over a spare's pin keeps the new net's pin access off it only by the router's own check, which missed one such short (run 75), and a wire kept there without guides stayed shorted to the new net through all of the router's iterations (run 78). A net that crosses a spare only on Metal3 or above keeps its wire: one such long net, routed again below Metal5, broke the cumulative antenna rule (run 78). After the route the metal of every changed and rerouted net must touch no other net's metal on its layer, special wires included (eco/revc_wires.tcl; cell pins and obstructions are left to sign-off), and every net must meet the antenna rule.
+The changed nets are routed on Metal2 to Metal4 alone. A net with metal on Metal1 or Metal2 over a used spare loses its wire too and is routed again with them, because the router reaches a spare's pins through Via1 from Metal2, and a wire left there, fixed or without guides, can take the new net's pin access without a router marker. A net that crosses a spare only on Metal3 or above keeps its wire, since a long net routed again below Metal5 can break the cumulative antenna rule, and no net that reaches TopMetal1 is routed again. Every other wire is held FIXED while the router runs and must come back word for word: left routed, the unchanged nets are the router's to rip up where a changed net meets them (eco/revc.tcl). After the route the metal of every changed and rerouted net must touch no other net's metal on its layer, special wires included (eco/revc_wires.tcl; cell pins and obstructions are left to sign-off), and every net must meet the antenna rule.
 
 The changed register unit is kept as a patch to the frozen RTL, which make applies to a copy for revision C alone. The base and revision B are built from the frozen RTL and keep their verdicts. Revision C keeps revision B's pins, outline, port budgets and clock tree.
 

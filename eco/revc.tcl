@@ -190,10 +190,7 @@ proc counter {name field} {
 # The multiplexer takes the event net itself, unless that net reaches
 # TopMetal1: revision C keeps revision B's TopMetal1 and TopVia1, so such a
 # net keeps its wire and gains no load. The event then comes from the
-# netlist's own inverter of it, through the cluster's spare inverter. On
-# run 78's revision B, dropped_feature's net crosses to the register unit on
-# TopMetal1, and rerouted on Metal2 to Metal4 it lost its TopVia1, which
-# sign-off's frozen check failed.
+# netlist's own inverter of it, through the cluster's spare inverter.
 proc counter_event_input {cluster name} {
   set event [net_named [counter $name event]]
   if {![wire_on_layer $event TopMetal1]} {
@@ -236,8 +233,8 @@ proc counter_next_xor {cluster name} {
 counter_next_mux right_6 EMPTY_KEYFRAMES
 counter_next_mux right_3 DROPPED_FEATURES
 # The NOR form needs an inverted clear in the netlist, which release 1.4's
-# synthesis gives REFUSED_INSERTS (release 1.3's gave it SHORT_FEATURES). The
-# counter that has one takes that form and the other the NAND form.
+# synthesis gives REFUSED_INSERTS. The counter that has one takes that form
+# and the other the NAND form.
 if {[counter SHORT_FEATURES not_clear] ne ""} {
   lassign {SHORT_FEATURES REFUSED_INSERTS} nor_counter nand_counter
 } else {
@@ -378,14 +375,13 @@ puts [read [open $report_dir/revc_equiv.rpt]]
 # ROUTING
 # The changed nets lose their wires, and so does each unchanged net with
 # metal on Metal1 or Metal2 over a used spare (a free net), which is routed
-# again with them. The router reaches a spare's pins through Via1 from
-# Metal2, and a wire left there keeps it from them: in run 75 the router drew the new
-# net on right_6's multiplexer output onto net13938's fixed Metal2 wire over
-# that cell and reported no marker, and in run 78 net14680's Metal2 wire over
-# right_6's XOR gate, kept but without guides, shorted to the new net on its
-# output through all of the router's iterations. A free net keeps its pins,
-# so one of them is taken off and put back, which marks the net for the
-# incremental global route. TopMetal1, TopVia1 and the fill stay as drawn.
+# again with them: the router reaches a spare's pins through Via1 from
+# Metal2, and a wire left there, fixed or kept without guides, can take the
+# new net's pin access without a router marker (eco/revc_wires.tcl, SPARE
+# CROSSINGS). A free net keeps its pins, so one of them is taken off and put
+# back, which marks the net for the incremental global route. No net that
+# reaches TopMetal1 is routed again. TopMetal1, TopVia1 and the fill stay as
+# drawn.
 set free_nets [nets_over_cells $used_spares $changed_nets]
 set channel [open $report_dir/revc_free_nets.txt w]
 puts $channel [join [lmap name $free_nets {string map {\\ {}} $name}] \n]

@@ -235,11 +235,9 @@ proc wire_on_layer {net layer} {
 # The unchanged, routed nets whose metal on Metal1 or Metal2 lies over one of
 # the named instances. The router reaches a spare's Metal1 pins through Via1
 # from Metal2, and metal there keeps it from them, so eco/revc.tcl routes
-# such a net again with the changed nets (run 75: a fixed Metal2 wire over
-# right_6's multiplexer shorted to the new net on its output pin; run 78: a
-# kept wire without guides did the same). Metal3 and above are left: a long
-# net that only crosses a spare there, routed again below Metal5, broke the
-# cumulative antenna rule (run 78: net15629, 225.0 against 200 on Metal3).
+# such a net again with the changed nets. Metal3 and above are left: a long
+# net that crosses a spare only there, routed again below Metal5, can break
+# the cumulative antenna rule.
 proc nets_over_cells {inst_names except} {
   set block [ord::get_db_block]
   set regions {}

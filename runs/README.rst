@@ -710,14 +710,14 @@ Every run below is the full block, flat. Runs 1 to 9 come from ``make place`` at
      - 0 router markers; DRC with the extra rules passes on both
      - 42,911 placed cells (base), 41,917 (grade)
    * - 78
-     - aa0eaa0, with e1475d5's ECO stage
-     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone beside the locked limits: every level with the mended register port, the synchronizer placement and the ECO stage's clock edits; final +0.138 (base) in flow timing; SIGNOFF PASS ``vpr`` and ``vpr_111`` with ``--record``; revision B and revision C not signed off in this record (runs/release_1.4.rst)
-     - +0.495 (base), +0.308 (grade at 9.0 ns), sign-off
+     - aa0eaa0, with e1475d5's ECO stage; revision C's stage as 2b2e833
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone beside the locked limits: every level with the mended register port, the synchronizer placement and the ECO stage's clock edits; final +0.138 (base) in flow timing; SIGNOFF PASS ``vpr`` and ``vpr_111``; after the session's end the rest by hand in the same build folder: SIGNOFF PASS ``vpr_revb``; revision C stopped four times in its stage (the decoder's net names, the counters' inverted clear, a Metal2 short on a kept wire, an antenna miss on a rerouted one) and once at sign-off (``frozen``: a rerouted event net lost its TopVia1); its sixth build, 14 spares and 37 nets with 0 markers, 0 shorts and 0 antenna nets, gives SIGNOFF PASS ``vpr_revc``; every project check passed (runs/release_1.4.rst)
+     - +0.495 (base), +0.446 (revision B), +0.417 (revision C), +0.308 (grade at 9.0 ns), sign-off
      - 0.000
-     - +0.195 / +0.046 (base), — / +0.043 (grade), sign-off
+     - +0.195 / +0.046 (base), +0.195 / +0.072 (revision B), +0.194 / +0.072 (revision C), — / +0.043 (grade), sign-off
      - 0 (base)
-     - 0 router markers; DRC with the extra rules passes (base)
-     - 42,652 placed cells (base), 41,965 (grade)
+     - 0 router markers; DRC with the extra rules passes on every level
+     - 42,652 placed cells (base), 43,242 (revision B), 43,242 (revision C), 41,965 (grade)
 
 The cell area counts every standard cell after placement (repair buffers and ties included), and the utilization adds the 2.807 mm² of macros over the 6.21 mm² core. All hold misses of the placed runs are at macro inputs (376 endpoints at slow and 445 at fast in run 9), which the clock tree's macro tap and delay cells are planned to close. Run 9 is the RTL at P = 56 with 30,949 cells (buffers, inverter pairs and ties aside). Its placement also repairs the scan enable and test mode nets and groups the tie cells within 40 um, and it has no slew, capacitance or fanout violation left at the slow corner.
 
@@ -743,4 +743,4 @@ Records
 - `release_1.1.rst`: the build of release 1.1 (run 39), its verdicts and figures against release 1.0, and the first build that failed on one net's parasitics (run 38).
 - `release_1.0.rst`: the release builds from an empty build/, their verdicts and figures against the record, the release runs, the first attempt that did not repeat run 24, and the repair-round change after the release (runs 25 to 30).
 
-The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42 (run 47's is the same), with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `route_1_4_dev.png` and `route_111_1_4_dev.png` show run 78's base and grade, final databases of release 1.4's development builds with the mended register port, drawn by the final stage as `route.png`, and `revc_block_1_4_dev.png` and `revc_spares_1_4_dev.png` run 75's revision C, drawn as run 45's (EMPTY_KEYFRAMES's multiplexer now in right_6, above). `route_111.png` shows the grade's final database of run 56 (run 63's is the same), drawn as `route.png`. `signoff.csv` holds the figures of the last `--record` sign-off run of each revision (run 48 for the base and revision B, on run 42's databases, from release 1.2 on; run 39 at release 1.1, run 30 before it and run 26 at release 1.0; run 45 for revision C; run 56 for the grade).
+The picture `place.png` shows run 22 after placement: standard cells in blue, macros in grey, the TopMetal1 supply straps in amber and the pins in red. `route.png` shows the final database of run 42 (run 47's is the same), with the signal wires on Metal5 in green and on TopMetal1 in purple, and decap cells filling the free sites. `revc_block.png` and `revc_spares.png` show revision C's rewired nets (blue) and the spare gates used (red) on the whole block and in a window 150 um around the two clusters (run 45). `route_1_4_dev.png` and `route_111_1_4_dev.png` show run 78's base and grade, final databases of release 1.4's development builds with the mended register port, drawn by the final stage as `route.png`, and `revc_block_1_4_dev.png` and `revc_spares_1_4_dev.png` run 78's revision C, drawn as run 45's (14 spare gates, EMPTY_KEYFRAMES's multiplexer in right_6). `route_111.png` shows the grade's final database of run 56 (run 63's is the same), drawn as `route.png`. `signoff.csv` holds the figures of the last `--record` sign-off run of each level: run 78 for all four levels of release 1.4's development build (before it, release 1.2's run 48 for the base and revision B, run 45 for revision C and run 56 for the grade).

@@ -322,5 +322,38 @@ Run 78's base (stage times: global route 509 s, detailed route 2,004 s, macro in
 
 - ``vpr_111`` (18:12 to 18:50, started by hand into build/signoff/vpr_111_manual once the base's run had ended, beside revision B's build): ``SIGNOFF PASS vpr_111: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen against run 78's base. Setup +0.308 ns at slow at 9.0 ns (run 77: +0.463), hold +0.043 ns at fast (run 77: +0.053), port skew 0.277 ns, IR drop 0.116% (1.39 mV), 34.28 mW, 20,905 query cycles, 41,965 placed cells; final database md5 5e2c13c9ccfd4b915c517153dbc6a6e8. Its figures are in runs/signoff.csv.
 
-The base and the grade are the first levels of the mended register port signed off with every fix. Revision B's and revision C's builds and sign-off runs of run 78 had not finished when this record was written, and run 78's project checks had not run.
+The base and the grade are the first levels of the mended register port signed off with every fix.
 
+Run 78's revision B and revision C
+----------------------------------
+
+The session that ran run 78 ended during revision B's views. Its build folder was kept, and the rest of ``make signoff`` was run by hand in the same checkout, at commit 5d0af58 (whose changes since e1475d5 are only records, the README and pictures, so every stage up to revision B found its inputs unchanged) with revision C's stage as commit f629215 has it (below): ``make revb-views``, ``signoff run signoff/vpr_revb.toml --record``, ``make revc-views``, ``signoff run signoff/vpr_revc.toml --record``, and beside it every project check of ``make signoff``, the scan shift of the base and the grade's floorplan, pin and scan checks.
+
+Revision B (stage 17:28 to 18:50, 4,913 s, beside the base's sign-off run): 0 macro inputs over the ratio before and after its ECO stage, 0 router markers; disturbance 592 of 42,668 instances (1.39%: 556 cells and buffers and 34 antenna diodes added, 2 moved), clock-tree differences 0, spare cells changed 0 of 450; flow timing +0.080 ns setup and +0.042 ns hold at fast (run 75: +0.009 ns), feature inputs +0.459 ns setup and +0.550 ns hold. Its abstract against its pin table: PINS MATCH. Final database 90135de81796f84be232cddd0d490e24.
+
+- ``vpr_revb`` (19:11 to 19:46): ``SIGNOFF PASS vpr_revb: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 4 of 4, DRC with the kit's extra rules. Setup +0.446 ns at slow (run 75: +0.338), hold +0.072 ns at fast, port skew 0.359 ns (``feature_data[255]``), IR drop 0.160% (1.92 mV), 32.61 mW, 20,900 query cycles, 43,242 placed cells. Its figures are in runs/signoff.csv.
+
+Revision C stopped five times on run 78's revision B, four times in its stage and once at sign-off, before the build that was signed off:
+
+1. On its names. The ECO script took the ID select's decoder nets by the names of release 1.3's synthesis (``_08849_`` and three more), and release 1.4's synthesis of the mended RTL gives those names to other gates: ``address bits 0 1: _08849_ is driven by _31734_ (sg13g2_a21oi_1), expected one of sg13g2_nor2_1``. The new netlist has no single net for address bits 11 to 4 at zero, but one for the whole address at zero (``_09180_``) and one for the decode state (``_09157_``). The select is now those two nets and the write flop ``idf_write`` (a read when 0) in two spares, a NAND and a NOR, where it took four. Each of the two nets is held to its function over every value of the flops that feed it (``expect_function`` in eco/revc_netlist.tcl: the address over its 12 flops, the decode state, 1 in the state encoding, over its 3), and ``make check-revc-function-bad`` sees the check stop on three wrong nets (the zero term of address bits 1 and 0, the decode state's inverse, and a read-value net whose cone reaches other flops) and pass the two right ones.
+2. On the counters. The NOR form needs an inverted clear in the netlist, which release 1.4's synthesis gives REFUSED_INSERTS and not SHORT_FEATURES: ``SHORT_FEATURES has no inverted clear for the NOR form``. The counter that has one now takes that form and the other the NAND form, both in right_6 as before.
+3. On the router. The early equivalence proved the 6 flops that the change reaches, and the router ended its iterations with 2 markers, one Metal2 short between ``net14680`` and ``revc_refused_inserts_next_0`` at (1929.02, 1280.44) um: ``net14680``'s Metal2 wire lies over right_6's XOR gate, and kept free without guides it was never moved.
+4. On the antenna rule. Each unchanged net with metal on Metal1 to Metal3 over a used spare (13 nets) lost its wire and was routed again with the changed nets. The route ended with 0 markers, but ``net15629``, a 638-um net from a wire buffer that crosses a spare only on Metal3 and above and had a Metal5 piece, came back on Metal2 to Metal4 at 225.02 on Metal3 against the cumulative limit of 200. The stage now routes again only the nets with metal on Metal1 or Metal2 over a used spare, through which the router reaches the spare's pins (5 nets: ``_02242_``, ``u_quantizer.node_compare[0]``'s output, ``net14680``, ``net11201`` and ``net11177``), and keeps every other wire (commit f629215).
+5. At sign-off. That build (13 spares, 36 nets changed, 0 markers, 0 shorts, 0 antenna nets, 889 s) gave ``SIGNOFF FAIL vpr_revc (not signed off): 29 passed; failed: frozen`` (20:32 to 21:09): ``layer/TopMetal1: 1 changes: dropped_feature$_DFF_PN0_.Q (TopVia1EWNS gone from 2012.6 959.7)``, and the same on TopVia1. That net crosses from its flop to the register unit on TopMetal1; with a new load for right_3's multiplexer it was routed again on Metal2 to Metal4. The stage's own comparison held base layers, outline, special nets, block vias and ports, and not the signal wires on TopMetal1. Its other figures: setup +0.404 ns, hold +0.072 ns at fast, 32.61 mW. Now a counter whose event net reaches TopMetal1 takes the event from the netlist's own inverter of it (``_48886_``, whose output ``_22848_`` runs on Metal2 and Metal3) through the cluster's spare inverter, and the stage stops before routing any net that reaches TopMetal1 (commit 2b2e833; ``make check-revc-top-metal-bad`` sees the check name that net alone among three).
+
+Revision C as signed off (stage 909 s): 14 spares rewired (right_3: NAND, NOR, two inverters, a second NOR, XOR and multiplexer; right_6: multiplexer, two inverters, two NANDs, NOR and XOR; release 1.3: 15), 37 nets changed by the edit and 42 wires differing from revision B, 43,462 unchanged wires as drawn after the route, base layers 239,488 instances with 0 differing, 0 router markers, 0 shorts of the changed and rerouted nets, 0 antenna nets, early equivalence 6 of 6 flops proved; disturbance 14 of 43,258 instances (0.03%, 14 spares rewired in place), clock-tree differences 0; flow timing +0.080 ns setup and +0.042 ns hold at fast, revision B's. The write flop's net now also reaches right_3's NOR, 890 um from its farthest load. Its abstract against revision B's pin table: PINS MATCH. Final database fd23a8dca178412268ead5c3a47d4c63. The pictures runs/revc_block_1_4_dev.png and runs/revc_spares_1_4_dev.png are this revision C's.
+
+- ``vpr_revc`` (21:30 to 22:05): ``SIGNOFF PASS vpr_revc: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 8 of 8 (ports, pins, pin order, outline, base layers, clock tree, TopMetal1, TopVia1: 0 changes), DRC with the kit's extra rules. Setup +0.417 ns at slow (revision B: +0.446), hold +0.072 ns at fast, port skew 0.359 ns, IR drop 0.160% (1.92 mV), 32.61 mW, 20,900 query cycles on its patched bench, 30,893 logic cells and 43,242 placed. Its figures are in runs/signoff.csv.
+
+Every project check of ``make signoff`` passed beside revision C's first sign-off run (20:32 to 21:12: the 27 in the Makefile's list then, the scan shift of the base's final netlist, the grade's floorplan, pin and scan checks); ``make check-revc-equiv-bad`` and ``make check-revc-function-bad`` passed again on the signed-off revision C's files, and ``make check-revc-top-metal-bad`` passed once it was written. With this, run 78 gives ``SIGNOFF PASS`` on all four levels of the mended register port. The verdicts come from one build folder but not from one ``make signoff`` run, and revision C's stage is that of commit 2b2e833 (the later commits change its comments only).
+
+``clk`` spread over its flops at slow, extracted (``scripts/clock_regions.tcl`` on the final databases and their views' SPEF): 1.049 ns on the base (2.831 to 3.880 ns), 1.031 ns on revision B, 1.031 ns on revision C and 0.538 ns on the grade (3.041 to 3.579 ns).
+
+
+Open after run 78
+-----------------
+
+- The release build of release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` of one commit from an empty build/, has not been made. Run 78's four verdicts come from one build folder, but its ``make signoff`` was finished by hand, and revision C's stage changed during it (commits f629215 and 2b2e833).
+- Revision C's ECO script takes the ID select's two decoder nets by their names in release 1.4's synthesis and holds each to its function; it does not search the netlist for them.
+- Mutant 108 (``engaged_seen`` set on a take) survives the sign-off bench; ``make sim-regport-timing`` fails on it by its figures alone.
+- flow/layer_rc.tcl still lacks the fitting run's name in its header; the regenerated copy was lost with an earlier machine, and regenerating it needs run 47's placement database.

@@ -29,32 +29,33 @@ vpr_111,setup_slack_ns,0.307775
 vpr_111,synth_cells,30931
 vpr_111,timed_endpoints,26593
 vpr_111,wire_length_um,3.27959e+06
-vpr_revb,bench_query_cycles,20887
-vpr_revb,cell_area_um2,791038
+vpr_revb,bench_query_cycles,20900
+vpr_revb,cell_area_um2,797520
 vpr_revb,core_area_um2,6.09451e+06
 vpr_revb,die_area_um2,6.22662e+06
-vpr_revb,excepted_endpoints,458
+vpr_revb,excepted_endpoints,462
 vpr_revb,exceptions,17
-vpr_revb,hold_slack_ns,0.05165
+vpr_revb,hold_slack_ns,0.07187
 vpr_revb,max_delays_ns,10
 vpr_revb,multicycles,5
 vpr_revb,period_ns,10
-vpr_revb,power_mw,33.6729
-vpr_revb,setup_slack_ns,0.337931
-vpr_revb,synth_cells,30859
-vpr_revb,timed_endpoints,26563
-vpr_revb,wire_length_um,3.38192e+06
-vpr_revc,bench_query_cycles,20887
-vpr_revc,cell_area_um2,780107
+vpr_revb,power_mw,32.6068
+vpr_revb,setup_slack_ns,0.445711
+vpr_revb,synth_cells,30931
+vpr_revb,timed_endpoints,26593
+vpr_revb,wire_length_um,3.39082e+06
+vpr_revc,bench_query_cycles,20900
+vpr_revc,cell_area_um2,797520
 vpr_revc,core_area_um2,6.09451e+06
 vpr_revc,die_area_um2,6.22662e+06
-vpr_revc,excepted_endpoints,330
-vpr_revc,exceptions,15
-vpr_revc,hold_slack_ns,0.052533
+vpr_revc,excepted_endpoints,462
+vpr_revc,exceptions,17
+vpr_revc,hold_slack_ns,0.071805
 vpr_revc,max_delays_ns,10
+vpr_revc,multicycles,5
 vpr_revc,period_ns,10
-vpr_revc,power_mw,32.9122
-vpr_revc,setup_slack_ns,0.32569
-vpr_revc,synth_cells,30824
-vpr_revc,timed_endpoints,26563
-vpr_revc,wire_length_um,3.2977e+06
+vpr_revc,power_mw,32.6109
+vpr_revc,setup_slack_ns,0.416793
+vpr_revc,synth_cells,30904
+vpr_revc,timed_endpoints,26593
+vpr_revc,wire_length_um,3.39988e+06

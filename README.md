@@ -16,14 +16,44 @@ The 111-MHz grade's final database (run 56, which the release build, run 63, rep
 
 ## Status
 
-Release 1.4 is in development and not signed off; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction, gives each abstract antenna figures (runs/release_1.4.rst), and mends the register port: an access that the host withdraws with `reg_ack` low is never acknowledged, and the access after it is performed and answered with its own data (specification, Register handshake). The change reopens the RTL, so every level is being laid out again; of the mended design only run 78's base and grade are signed off so far.
+Release 1.4 is in development and not released; release 1.3 stays current. Release 1.4 builds every level with one flow, protects the macro inputs by construction, gives each abstract antenna figures (runs/release_1.4.rst), and mends the register port: an access that the host withdraws with `reg_ack` low is never acknowledged, and the access after it is performed and answered with its own data (specification, Register handshake). The change reopened the RTL, so every level was laid out again. Run 78 signs off all four levels of the mended design with the development bars (`--record`, the kit's extra DRC rules included): `SIGNOFF PASS` on the base, revision B, revision C and the grade. The release build, `make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/, has not been made, so there is no release 1.4 tag.
 
 - RTL and bench (commit 5b9e8be): the locked bench's twelve runs pass, `+test=regport` with its withdrawals among them (query 20,900 cycles); `make sim-regport-timing` holds the port's figures that the interface description gives, and fails on the port before the change (`make sim-regport-timing-bad`).
-- Run 76 (commit 5b9e8be) laid out the base and the grade from synthesis. The base's development sign-off (`--record`, extra DRC rules) gave `SIGNOFF FAIL vpr` (27 passed; failed: clocks, electrical): the `rclk` tree's root drove 16 leaf buffers against the fanout limit of 8, and the feature registers came 0.673 ns after the mean `clk` arrival against 0.5 ns. Setup +0.519 ns, hold +0.053 ns, DRC, LVS and routing passed.
-- Run 77 (commit a1f9b2f) reran the ECO stage on run 76's repaired base and grade, which now splits a clock net over the fanout limit and advances a late port-register gate: `SIGNOFF PASS vpr_111` on the grade (30 passed, frozen 4 of 4; setup +0.463 ns at 9.0 ns, hold +0.053 ns at fast, port skew 0.242 ns, IR drop 0.117%); and `SIGNOFF FAIL vpr` on the base (28 passed; failed: clocks). The fanout and the feature registers pass, but `u_scorer.skid_valid` is clocked 0.531 ns before the mean against 0.5 ns. Setup +0.514 ns, hold +0.051 ns. The ECO stage now holds each port register in both directions (commit e1475d5).
-- Run 76's placement set one synchronizer's two stages 610 um apart with a scan hop buffer on its first stage, which the project's floorplan and scan check rejects; run 77's layouts keep it, so they are not hand-off layouts whatever their sign-off verdict. Global placement now moves each first stage onto its second (commit aa0eaa0). Run 78, `make signoff SIGNOFF_FLAGS=--record` of aa0eaa0 from a clean clone with e1475d5's ECO stage, builds all four levels with every fix; its base gives `SIGNOFF PASS vpr` (29 passed; setup +0.495 ns, hold +0.046 ns at fast, port skew 0.355 ns, IR drop 0.151%) and its grade `SIGNOFF PASS vpr_111` (30 passed; setup +0.308 ns at 9.0 ns, hold +0.043 ns, port skew 0.277 ns), the first levels of the mended design signed off. Its revision B and revision C had not finished when this README was written, so revision B and revision C of the mended design have no signed-off layout yet.
-- Revision C's stage now leaves the unchanged wires over a used spare free for the router and stops on any short of the changed and free nets (`make check-revc-shorts-bad`); it has not yet run on a layout (run 75's revision C failed sign-off on such a short).
-- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 8579188 (the later commits change only the README, the run records, runs/signoff.csv and the pictures), under `env -i` with only PATH and an empty HOME, in 1,213 s beside run 78's build (and on aa0eaa0 in 1,378 s).
+- Runs 76 and 77 (commits 5b9e8be and a1f9b2f) laid out the base and the grade from synthesis. Run 76's base failed its development sign-off on the `rclk` root's fanout (16 against 8) and on the feature registers' port skew (0.673 ns against 0.5); the ECO stage now splits a clock net over the fanout limit and holds each port register within 0.4 ns of the mean both ways (flow/clock_edit.tcl, commits a1f9b2f and e1475d5). Run 76's placement also set one synchronizer's two stages 610 um apart, which the floorplan and scan check rejects; global placement now moves each first stage onto its second (commit aa0eaa0). Neither run's layouts are hand-off layouts.
+- Run 78, `make signoff SIGNOFF_FLAGS=--record` of aa0eaa0 with e1475d5's ECO stage, from a clean clone beside the locked limits at 8 threads. The session that ran it ended during revision B's views; the rest of `make signoff` was then run by hand in the same build folder, with revision C's stage as commit 2b2e833 has it (runs/release_1.4.rst, Run 78's revision B and revision C):
+  - `SIGNOFF PASS vpr` (29 passed; setup +0.495 ns, hold +0.046 ns at fast, port skew 0.355 ns, IR drop 0.151%).
+  - `SIGNOFF PASS vpr_revb` (30 passed, frozen 4 of 4; setup +0.446 ns, hold +0.072 ns, port skew 0.359 ns, IR drop 0.160%; 592 of 42,668 instances disturbed, 1.39%, clock-tree differences 0).
+  - `SIGNOFF PASS vpr_revc` (30 passed, frozen 8 of 8; setup +0.417 ns, hold +0.072 ns, IR drop 0.160%; 14 spares rewired, 37 nets changed, nothing else), on its sixth build: the first four stopped in the stage on release 1.3's net names, on the counters' inverted clear, on a Metal2 short and on an antenna miss, and the fifth failed sign-off's `frozen` on one net that lost its TopVia1 (runs/release_1.4.rst).
+  - `SIGNOFF PASS vpr_111` (30 passed, frozen 4 of 4 against run 78's base; setup +0.308 ns at 9.0 ns, hold +0.043 ns, port skew 0.277 ns, IR drop 0.116%), run by hand into build/signoff/vpr_111_manual once the base's run had ended.
+  - Every project check of `make signoff` passed (the 27 then listed, and `make check-revc-top-metal-bad` added after them), with the scan shift of the base's final netlist and the grade's floorplan, pin and scan checks; `make compare-pins` gives PINS MATCH for the base, revision B and revision C.
+- Revision C's stage on the mended RTL (commits f629215 and 2b2e833). Release 1.4's synthesis renamed the decoder nets that the stage took by name and moved the inverted clear that its NOR form needs to another counter, so the stage stopped on both. The ID select is now the decoder's address-zero and decode-state nets, each held to its function over the flops that feed it (`make check-revc-function-bad`), with the write flop, in two spares; the counter with an inverted clear takes the NOR form. A net with metal on Metal1 or Metal2 over a used spare is routed again with the changed nets, which cleared a Metal2 short that a kept wire over right_6's XOR gate held through every router iteration; nets that cross a spare only higher up keep their wires, since one such 638-um net, routed again, broke the antenna rule. A counter's event net that reaches TopMetal1 keeps its wire, and its multiplexer takes the event from the netlist's own inverter of it through a spare inverter; the stage stops before routing again any net that reaches TopMetal1 (`make check-revc-top-metal-bad`), since revision C keeps revision B's TopMetal1 and TopVia1.
+- `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 2b2e833 under `env -i` with only PATH and an empty HOME, in 1,206 s, beside revision C's sign-off run, and on f629215 in 1,217 s. The later commits change only comments, documents, the README, the run records, runs/signoff.csv and the pictures.
+
+<img src="runs/route_1_4_dev.png" alt="Run 78, base" width="48%"> <img src="runs/route_111_1_4_dev.png" alt="Run 78, grade" width="48%">
+
+<img src="runs/revc_block_1_4_dev.png" alt="Run 78, revision C" width="58%"> <img src="runs/revc_spares_1_4_dev.png" alt="Run 78, revision C's spare clusters" width="38%">
+
+Run 78's routed base and grade, drawn as the pictures above, and its revision C, drawn as release 1.3's: the whole block, and a window 150 um around the two spare clusters used with the changed nets in blue and the 14 spare gates used in red.
+
+Release 1.4's development build, run 78, at the targets (sign-off runs with `--record`; each level's figures from its own sign-off run):
+
+| Target (specification) | Base | Revision B | Revision C | 111-MHz grade |
+|---|---|---|---|---|
+| 100 MHz (grade: 111 MHz) at slow with OCV, hold at all corners | setup +0.495 ns, hold +0.046 ns (fast) | setup +0.446 ns, hold +0.072 ns (fast) | setup +0.417 ns, hold +0.072 ns (fast) | setup +0.308 ns at 9.0 ns, hold +0.043 ns (fast) |
+| feature inputs 3.5 / 5.0 ns, candidate outputs 4.0 / 5.5 ns | sign-off's `slack` and `constrained` pass in both modes | pass (revision B's budgets) | pass (revision B's budgets) | pass (the base's budgets) |
+| 512-feature query within 28,000 cycles | 20,900 cycles | 20,900 cycles | 20,900 cycles (its patched bench) | 20,905 cycles (bench at 9.0 ns) |
+| word within 48 cycles of the last beat, no contention | `make sim-word-latency` passes on the RTL | same RTL | same quantizer | same RTL |
+| utilization 56%, 3:2 outline, die at most 6.23 mm² | 55.8% at synthesis, die 3,056.13 x 2,037.42 um, goals pass | same outline, goals pass | same outline, goals pass | same outline, goals pass |
+| clock-pin slew, port registers near the mean | pass (76.0 ps, port skew 0.355 ns) | pass (71.0 ps, port skew 0.359 ns) | pass (71.0 ps, port skew 0.359 ns) | pass (105.5 ps, port skew 0.277 ns) |
+| `clk` spread over its flops at slow, extracted (the plan's aim 0.3 ns) | 1.049 ns | 1.031 ns | 1.031 ns (revision B's tree) | 0.538 ns |
+| slew, capacitance, fanout, routing, antennas, DRC with the extra rules, LVS, parasitics | pass | pass | pass | pass |
+| static IR drop 3% per rail | 0.151% (1.82 mV), 32.12 mW on the workload | 0.160% (1.92 mV), 32.61 mW | 0.160% (1.92 mV), 32.61 mW | 0.116% (1.39 mV), 34.28 mW at 9.0 ns |
+| cells, sign-off (logic; placed) | 30,920; 42,652 | 30,920; 43,242 | 30,893; 43,242 | 30,920; 41,965 |
+| at most 3% of instances changed, clock tree frozen | | 592 of 42,668 (1.39%: 556 added, 34 diodes, 2 moved), clock-tree differences 0, spare cells changed 0 of 450 | 14 of 43,258 (0.03%: 14 spares rewired, nothing added, removed, resized or moved), clock-tree differences 0 | |
+| metal-only change: base layers, TopMetal1 and TopVia1 as revision B's | | | 0 changes on ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and TopVia1; 37 nets changed, 42 wires differ | |
+| sign-off | `SIGNOFF PASS vpr`, 29 passed | `SIGNOFF PASS vpr_revb`, 30 passed (frozen 4 of 4) | `SIGNOFF PASS vpr_revc`, 30 passed (frozen 8 of 8) | `SIGNOFF PASS vpr_111`, 30 passed (frozen 4 of 4 against run 78's base) |
+
+The record check compares nothing in a `--record` run (it writes runs/signoff.csv), so it is not among the passed checks; a release run compares against those figures.
 
 The target table below is release 1.3's.
 
@@ -111,7 +141,7 @@ The floorplan, macro placement, power grid, spare grid and pins are release 1.3'
 - Global route repairs setup in its rounds and leaves hold to the repair round: its estimate clocked a slice's partial registers up to 0.67 ns late, and hold cells sized on that cost the popcount 0.5 ns once routed (runs 68 to 70).
 - A flow step after detailed routing (stage `macro_diodes`) and again after the ECO stage (stage `eco_diodes`) puts an `sg13g2_antennanp` beside every macro input whose route below the level that joins diffusion would carry its gate over the kit's cumulative ratio, by the macro LEF's gate area and pin metal and 0.38 um² of pin excess taken from run 64's three gates (run 66). A diode already on the net counts where it joins; the step repeats up to three rounds, since its own reroute can move another macro net, and stops the build if a pin is left over 200 (`make check-macro-diodes-bad`). Revision B runs it, before and after its ECO stage, on the macro inputs that it reroutes. `scripts/macro_input_routes.tcl` lists every macro input with its route and estimate.
 - Hold repair keeps 50 ps of margin at the output ports and the macro inputs (20 ps elsewhere), and the repair round and the ECO stage put a strong buffer beside each driver with over 0.5 ns of slew on a path within 0.1 ns of failing setup (specification, Timing budgets; Global route and estimate).
-- Revision C's router holds every unchanged wire FIXED and each must come back word for word (`make check-revc-wires-bad`), but for the wires with metal on Metal1 to Metal3 over a used spare, which stay free; after the route the stage stops on any changed or free net whose metal touches another net's (`make check-revc-shorts-bad`). In run 71 the router had rerouted 45 unchanged nets and left two against the antenna rule, and in run 75 a fixed wire over right_6's multiplexer took the new output net's pin access, a short that the router's own check did not report. Its EMPTY_KEYFRAMES multiplexer moves to cluster right_6 and DROPPED_FEATURES's to right_3, since release 1.4's clock tree clocks `u_regs.count_value[0]` 0.56 ns after its event flop at fast (runs 73 and 74).
+- Revision C's router holds every unchanged wire FIXED and each must come back word for word (`make check-revc-wires-bad`), but for the nets with metal on Metal1 or Metal2 over a used spare, which are routed again with the changed nets; after the route the stage stops on any changed or rerouted net whose metal touches another net's (`make check-revc-shorts-bad`), and before it on any net to be routed again that reaches TopMetal1 (`make check-revc-top-metal-bad`). In run 71 the router had rerouted 45 unchanged nets and left two against the antenna rule, in run 75 a fixed wire over right_6's multiplexer took the new output net's pin access, a short that the router's own check did not report, and in run 78 a kept wire over right_6's XOR gate did the same, and a counter's event net lost its TopVia1. Its EMPTY_KEYFRAMES multiplexer moves to cluster right_6 and DROPPED_FEATURES's to right_3, since release 1.4's clock tree clocks `u_regs.count_value[0]` 0.56 ns after its event flop at fast (runs 73 and 74). On release 1.4's netlist the ID select takes the decoder's address-zero and decode-state nets, each held to its function (`make check-revc-function-bad`), in two spares, and DROPPED_FEATURES's event comes through a spare inverter from the netlist's own inverter of it (run 78).
 - The ECO stage of the base and the grade splits a clock net over Liberty's fanout limit into groups of at most eight behind copies of its driver, and takes out the tree's delay buffer nearest a clock gate whose port registers are over 0.3 ns late at slow, extracted (flow/clock_edit.tcl, run 77); revision B keeps the base's tree.
 - Global placement moves each synchronizer's first stage onto its second stage, so that the two stay side by side and no scan hop buffer loads the first stage (commit aa0eaa0).
 - Each abstract carries `ANTENNAPARTIALMETALAREA`, `ANTENNADIFFAREA` and `ANTENNAGATEAREA` per layer on every signal pin from its own database, and `make check-antenna-figures-bad` is a project check.
@@ -164,6 +194,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make check-macro-diodes-bad` | the macro input diode step on the routed base with no round allowed, which must stop on the pins left over the ratio |
 | `make check-revc-wires-bad` | revision C's wire check on revision B's final database with one wire moved by one database unit, which must name that net alone |
 | `make check-revc-shorts-bad` | revision C's short check on revision B's final database, which must find no short for a routed net and name the net of a Metal2 segment drawn over it |
+| `make check-revc-function-bad` | revision C's function check on revision B's final database, which must pass the two decoder nets that the ID select takes and stop on each of three wrong nets |
+| `make check-revc-top-metal-bad` | revision C's TopMetal1 check on revision B's final database, which must name, of three nets that the change touches, the one that crosses to the register unit on TopMetal1 |
 | `make check-antenna-figures-bad` | the abstract on a copy of the final database with an input port that reaches no gate and an output port without a driver, which must stop on both |
 | `make revc-synth` | revision C's synthesized netlist alone, from its patched RTL |
 | `make sim-scan-shift` | shifts a pattern through all nine chains of a netlist written from a database (`SCAN_DB=`) |
@@ -179,7 +211,7 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 
 ## Open items
 
-- Release 1.4 (in development): of the mended register port only run 78's base and grade are signed off (`SIGNOFF PASS vpr`, `SIGNOFF PASS vpr_111`). Run 78 (`make signoff SIGNOFF_FLAGS=--record` of commit aa0eaa0 from a clean clone) is the build that carries every fix: the register port, the synchronizer placement, the ECO stage's clock edits and revision C's free wires and short check; its revision B and revision C had not finished here, nor its project checks. After it, the release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/) is still to be made. Revision B of run 75 held +0.052 ns at fast at sign-off with +0.009 ns in the flow's timing (`index_write_data[28]`), because the ECO stage mends hold only below 0. Revision C's ECO script changed on release 1.4's revision B, each change recorded as a fault: its equivalence walk passes diodes by, its two multiplexers swap clusters for hold (runs 71, 73 and 74), and the wires over a used spare stay free with a short check after the route (run 75's short). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gives the same figures and differs in its header lines only; it waits for the release commit, because a changed stage input reruns every stage.
+- Release 1.4 (in development): run 78 signs off all four levels with `--record`. It was finished by hand in its own build folder after the session that ran it ended, and revision C's stage changed during it (commits f629215 and 2b2e833), so no single `make signoff` run made all four verdicts. The release build (`make signoff SIGNOFF_FLAGS=--release` of one commit from an empty build/, about six hours on this machine) is still to be made, and release 1.4 has no tag. The ECO stage mends hold only below 0: revision B held +0.042 ns at fast in the flow's timing in run 78 (+0.009 ns in run 75) and +0.072 ns at sign-off. Revision C's ECO script changed on release 1.4's revision B, each change recorded as a fault: its equivalence walk passes diodes by, its two multiplexers swap clusters for hold (runs 71, 73 and 74), the nets with metal on Metal1 or Metal2 over a used spare are routed again with a short check after the route (runs 75 and 78), the ID select and the NOR form follow release 1.4's netlist, and no net that reaches TopMetal1 is routed again (run 78). flow/layer_rc.tcl regenerated with the run named (FIT_RUN='run 47') gave the same figures and differed in its header lines only; that copy was lost with an earlier machine, and regenerating it needs run 47's placement database, which only a rebuild of release 1.2 gives.
 - The clock-tree stage's estimate put run 76's feature registers 0.38 ns after the `clk` register mean where the routed base had 0.67 ns; only the ECO stage, on extraction, sees the port skew that sign-off holds to 0.5 ns, and it can only take out a delay buffer of the tree (run 77: +0.687 to +0.302 ns). A late group with no such buffer above its gate is reported and left.
 - The locked bench drives `reg_req` and the host inputs with non-blocking assignments inside its tasks, which Verilator 5.046 runs as blocking (warning INITIALDLY), so the design can sample a change on the edge after which the bench makes it. The register-port timing bench drives its inputs 1 ps after the edge, and its counts are one edge longer than they would be with the locked bench's drive (tests/vpr_regport_timing_tb.sv).
 - Mutant 108 of sign-off's mutants check (the port's `engaged_seen` set on a take) survives the sign-off bench, which passes its bar with it; at the specified clocks it gives no functional error, and `make sim-regport-timing` fails on it by its figures alone (runs/release_1.4.rst, run 76).
@@ -187,18 +219,19 @@ build/ is not part of the repository. Every result in it is rebuilt from the com
 - Antennas on macro inputs (release 1.4 in development): the diode step runs before the repair round and again after the ECO stage, and stops the build if a macro input is left over 200 by its estimate; on run 75 no level's ECO database has one after the step. The estimate follows the macro LEF, whose data pins run 64's reading of the GDS found pessimistic (data pins up to 415 by the estimate passed it), so most of the diodes (19 of 22 on the base and the grade) sit on data pins that may not need them. Release 1.3's released layouts keep run 64's three gates (215.2 on the base, revision B and revision C; 244.5 and 234.4 on the grade) unrepaired.
 - Global route against routed on the base (run 71): 19 of the 30 worst endpoints within 0.3 ns; the popcounts of leaf slice 1 and node slice 3 and the fold into `u_bow.word` read 0.25 to 0.35 ns too well, and the estimate misjudges the long clock nets that cross a macro row (0.74 pF estimated against 0.56 pF extracted on `clknet_5_11_0_clk_regs`). Release 1.3's base still takes the hand table.
 - The fitted estimate comes from run 47's placement. Run 62's refit on the grade's own placement is ready but not adopted.
-- The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 1.054 ns on run 75's base, 1.063 ns on its revision B (revision C has revision B's tree) and 0.746 ns on its grade (release 1.3: 0.725 ns on the base, run 47, and 0.798 ns on the grade, run 56), at slow, extracted. On release 1.4's revision B it put `u_regs.count_value[0]` 0.56 ns after its neighbour `empty_keyframe` at fast, which moved revision C's multiplexer (run 73). Three balance steps for the grade (runs 57, 58 and 61) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns). The second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup, and the third, which moved the slices' macro taps with their row gates, still lost 0.27 ns at the first global route. The spread is the plan's aim and no sign-off item, so it is not on the pending list. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
+- The clock spread over the `clk` flops is above the plan's aim of 0.3 ns: 1.049 ns on run 78's base, 1.031 ns on its revision B, 1.031 ns on its revision C and 0.538 ns on its grade, at slow, extracted (release 1.3: 0.725 ns on the base, run 47, and 0.798 ns on the grade, run 56). On release 1.4's revision B it put `u_regs.count_value[0]` 0.56 ns after its neighbour `empty_keyframe` at fast, which moved revision C's multiplexer (run 73). Three balance steps for the grade (runs 57, 58 and 61) were not kept. The first narrowed the spread after the tree from 0.481 to 0.288 ns but not at global route (0.704 against 0.695 ns). The second, on the global-route estimate, took the late row-register clocks away from the 1024-deep reads and lost 0.36 ns of setup, and the third, which moved the slices' macro taps with their row gates, still lost 0.27 ns at the first global route. The spread is the plan's aim and no sign-off item, so it is not on the pending list. The tree builder's own options changed nothing or made it worse (run 55). Sign-off's `clocks` passes on all levels.
 - The grade's popcount and fold share one chain at 9.0 ns, with +0.069 and +0.101 ns in the flow's timing (run 56), and the grade's hold at fast is +0.044 ns at sign-off. Neither has margin for a much different placement.
 - The timing views are compared file by file, but `write_timing_model` does not fix the order of a pin's arcs from one session to the next: the grade's slow and fast Liberty models of run 63 list the two setup arcs of `rrst_n` in the other order than run 56's, with the same arcs and values. A comparison of Liberty views should sort each pin's arcs first.
 - Decap cells make each detailed reroute slower: the repair round took 2,261 s and the ECO stage 1,691 s in run 38, against 1,192 s and 680 s in run 28.
-- Hold at the fast corner is the thinnest sign-off margin: +0.039 ns on the base of release 1.2 (run 47), +0.053 ns on revisions B and C and +0.044 ns on the grade (runs 56 and 63), against setup margins of 0.31 to 0.34 ns (release 1.1: +0.036 ns in run 39). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
+- Hold at the fast corner is the thinnest sign-off margin: +0.046 ns on run 78's base, +0.072 ns on its revision B, +0.072 ns on its revision C and +0.043 ns on its grade, against setup margins of 0.31 to 0.50 ns (release 1.3: +0.039 ns on the base, +0.053 ns on revisions B and C, +0.044 ns on the grade). In run 42 the repair round ended at +0.004 ns of setup at the kit's Liberty, thinner than run 39's +0.100.
 - When its incremental global route ends with an overflowed edge, OpenROAD also writes the congestion report to a file in the working folder named after a database handle (run 40, runs/release_1.1.rst). The flow does not remove such files; they are not part of the repository.
 - The flow reads the kit's Liberty, whose slack is lower than sign-off's at every endpoint (up to 117 ps on hold and 343 ps on setup, runs/repair_round.rst). The flow is therefore pessimistic, never optimistic; with sign-off's Liberty files it agrees within 11 ps.
 - The four-state simulation runs on the synthesized netlist, because Icarus 13 does not elaborate the quantizer's variably indexed part selects.
 - Two drawn mutants survive sign-off's mutants check (29 of 30 and 19 of 20 caught, against bars of 26 and 14), and neither can be seen at the ports: mutant 4 moves the leaf address only while the leaf macros are idle, and mutant 104 starts a phantom descent of quantizer slot 1 after a core reset, whose word the bag-of-words unit ignores during its reset sweep. The idle-macro check on the RTL catches both (`make sim-idle-macros-bad`), but it is outside the sign-off bench, whose design check allows no reach inside the design, so sign-off still counts them as survivors.
 - The plan's scan chain limit of 600 flops cannot hold the 5,778 `clk` flops in nine chains; the chains are held to at most 730 flops each (doc/integration.rst, Test).
 - The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000 cells. They ran on the same databases outside the release runs (runs 42, 48, 45 and 56), not in them.
-- Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter. Such long nets broke the cumulative antenna rule on their first routes. The stage routes the changed nets on Metal2 to Metal4 and holds every other wire FIXED while the router runs: left routed, the unchanged nets were the router's to rip up, and on release 1.4's revision B it rerouted 45 of them and left two against the antenna rule (run 71). Each unchanged wire must come back word for word (`make check-revc-wires-bad`), but for those over a used spare, which stay free because a fixed wire there took the new output net's pin access (run 75); the stage's short check covers the changed and free nets' wires against every other net's, but not cell pins or obstructions, which are left to sign-off (`make check-revc-shorts-bad`).
+- Revision C's spare cluster right_6 stands 335 to 593 um from the logic it joins, because the cluster nearest the register unit holds only enough gates for the ID and one counter, and on release 1.4's netlist right_3's NOR joins the write flop's net 890 um from its farthest load. Such long nets broke the cumulative antenna rule on their first routes. The stage routes the changed nets on Metal2 to Metal4 and holds every other wire FIXED while the router runs: left routed, the unchanged nets were the router's to rip up, and on release 1.4's revision B it rerouted 45 of them and left two against the antenna rule (run 71). Each unchanged wire must come back word for word (`make check-revc-wires-bad`), but for the nets with metal on Metal1 or Metal2 over a used spare, which are routed again because a wire there took the new output net's pin access (runs 75 and 78); a net that crosses a spare only higher up keeps its wire, and one such long net, routed again, broke the antenna rule (run 78). The stage's short check covers the changed and rerouted nets' wires against every other net's, but not cell pins or obstructions, which are left to sign-off (`make check-revc-shorts-bad`).
+- Revision C's ECO script takes the ID select's two decoder nets by the names that release 1.4's synthesis gives them (`_09180_`, `_09157_`). It holds each to its function over the flops that feed it, so a synthesis that names them otherwise stops the stage (run 78 stopped so on release 1.3's names), but it does not search the netlist for such a net.
 - The ECO stage's own equivalence proves only the flops that the change reaches (six). The whole netlist is proved by sign-off's `equiv` and `rtl` checks.
 - Revision C's register-port run reaches the clock offsets that the handshake's 4:1 clock ratio skips by stretching eight low phases of `rclk` by 10 ns in that run. The other eleven runs keep `rclk` at exactly 40 ns. A saturated counter cleared in the cycle of an event (65,535 to 1) is not swept.
 - The pin comparison takes the core origin and die size as arguments (from the integration notes), because the committed pin tables do not state them.
