@@ -345,7 +345,7 @@ Revision C as signed off (stage 909 s): 14 spares rewired (right_3: NAND, NOR, t
 
 - ``vpr_revc`` (21:30 to 22:05): ``SIGNOFF PASS vpr_revc: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 8 of 8 (ports, pins, pin order, outline, base layers, clock tree, TopMetal1, TopVia1: 0 changes), DRC with the kit's extra rules. Setup +0.417 ns at slow (revision B: +0.446), hold +0.072 ns at fast, port skew 0.359 ns, IR drop 0.160% (1.92 mV), 32.61 mW, 20,900 query cycles on its patched bench, 30,893 logic cells and 43,242 placed. Its figures are in runs/signoff.csv.
 
-Every project check of ``make signoff`` passed beside revision C's first sign-off run (20:32 to 21:12: the 27 in the Makefile's list then, the scan shift of the base's final netlist, the grade's floorplan, pin and scan checks); ``make check-revc-equiv-bad`` and ``make check-revc-function-bad`` passed again on the signed-off revision C's files, and ``make check-revc-top-metal-bad`` passed once it was written. With this, run 78 gives ``SIGNOFF PASS`` on all four levels of the mended register port. The verdicts come from one build folder but not from one ``make signoff`` run, and revision C's stage is that of commit 2b2e833 (the later commits change its comments only).
+Every project check of ``make signoff`` passed beside revision C's first sign-off run (20:32 to 21:12: the 27 in the Makefile's list then, the scan shift of the base's final netlist, the grade's floorplan, pin and scan checks); ``make check-revc-equiv-bad`` and ``make check-revc-function-bad`` passed again on the signed-off revision C's files, and ``make check-revc-top-metal-bad`` passed once it was written. With this, run 78 gives ``SIGNOFF PASS`` on all four levels of the mended register port. The verdicts come from one build folder but not from one ``make signoff`` run, and revision C's stage is that of commit 2b2e833. ``make revc REVC_DIR=build/vpr_revc_check`` at commit 829f260, whose revision C scripts differ from 2b2e833's in comments only, built the same final database byte for byte (fd23a8dca178412268ead5c3a47d4c63, the same synthesized netlist), ``scripts/compare_builds.tcl`` finds 0 cells and 0 wires apart, and ``scripts/compare_gds.py`` finds the two GDS the same but for dates (7,021,131 records).
 
 ``clk`` spread over its flops at slow, extracted (``scripts/clock_regions.tcl`` on the final databases and their views' SPEF): 1.049 ns on the base (2.831 to 3.880 ns), 1.031 ns on revision B, 1.031 ns on revision C and 0.538 ns on the grade (3.041 to 3.579 ns).
 

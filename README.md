@@ -25,6 +25,7 @@ Release 1.4 is in development and not released; release 1.3 stays current. Relea
   - `SIGNOFF PASS vpr_revb` (30 passed, frozen 4 of 4; setup +0.446 ns, hold +0.072 ns, port skew 0.359 ns, IR drop 0.160%; 592 of 42,668 instances disturbed, 1.39%, clock-tree differences 0).
   - `SIGNOFF PASS vpr_revc` (30 passed, frozen 8 of 8; setup +0.417 ns, hold +0.072 ns, IR drop 0.160%; 14 spares rewired, 37 nets changed, nothing else), on its sixth build: the first four stopped in the stage on release 1.3's net names, on the counters' inverted clear, on a Metal2 short and on an antenna miss, and the fifth failed sign-off's `frozen` on one net that lost its TopVia1 (runs/release_1.4.rst).
   - `SIGNOFF PASS vpr_111` (30 passed, frozen 4 of 4 against run 78's base; setup +0.308 ns at 9.0 ns, hold +0.043 ns, port skew 0.277 ns, IR drop 0.116%), run by hand into build/signoff/vpr_111_manual once the base's run had ended.
+  - Revision C's stage at commit 829f260 (comments changed since 2b2e833) builds the signed-off database again byte for byte (`make revc REVC_DIR=build/vpr_revc_check`; the GDS the same but for dates).
   - Every project check of `make signoff` passed (the 27 then listed, and `make check-revc-top-metal-bad` added after them), with the scan shift of the base's final netlist and the grade's floorplan, pin and scan checks; `make compare-pins` gives PINS MATCH for the base, revision B and revision C.
 - Revision C's stage on the mended RTL (commits f629215 and 2b2e833). Release 1.4's synthesis renamed the decoder nets that the stage took by name and moved the inverted clear that its NOR form needs to another counter, so the stage stopped on both. The ID select is now the decoder's address-zero and decode-state nets, each held to its function over the flops that feed it (`make check-revc-function-bad`), with the write flop, in two spares; the counter with an inverted clear takes the NOR form. A net with metal on Metal1 or Metal2 over a used spare is routed again with the changed nets, which cleared a Metal2 short that a kept wire over right_6's XOR gate held through every router iteration; nets that cross a spare only higher up keep their wires, since one such 638-um net, routed again, broke the antenna rule. A counter's event net that reaches TopMetal1 keeps its wire, and its multiplexer takes the event from the netlist's own inverter of it through a spare inverter; the stage stops before routing again any net that reaches TopMetal1 (`make check-revc-top-metal-bad`), since revision C keeps revision B's TopMetal1 and TopVia1.
 - `bash .ci/run` passed (22 of 22 steps) in a clean clone of commit 2b2e833 under `env -i` with only PATH and an empty HOME, in 1,206 s, beside revision C's sign-off run, and on f629215 in 1,217 s. The later commits change only comments, documents, the README, the run records, runs/signoff.csv and the pictures.
